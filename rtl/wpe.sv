@@ -237,6 +237,9 @@ module wpe
   logic                     coal_hold;
   logic                     hold_new_packet;
   logic                     bubble_req;
+  logic [ENTRY_RECS-1:0]    records_spare;
+  logic [4:0]               records_claimed;
+  logic                     records_wait;
 
   assign hold_new_packet = xlat_hold | commit_hold | coal_hold;
   assign bubble_req      = ctx_bubble_req | xlat_bubble_req;
@@ -326,6 +329,9 @@ module wpe
     .init_busy          (ctx_init_busy),
     .hold_new_packet    (hold_new_packet),
     .bubble_req         (bubble_req),
+    .records_spare      (records_spare),
+    .records_claimed    (records_claimed),
+    .records_wait       (records_wait),
     .ctx_rd_valid       (ctx_rd_valid),
     .ctx_rd_qp          (ctx_rd_qp),
     .hdr_beat           (hdr_beat),
@@ -346,6 +352,8 @@ module wpe
     .pay_data           (pay_data),
     .pay_mask           (pay_mask),
     .pay_last           (pay_last),
+    .pkt_valid          (pkt_valid),
+    .pkt_len            (pkt_len),
     .crc_valid          (crc_valid),
     .crc_tag            (crc_tag),
     .crc_pass           (crc_pass),
@@ -667,7 +675,10 @@ module wpe
     .commit_ppn1      (commit_ppn1),
     .discard_valid    (discard_valid),
     .discard_entry    (discard_entry),
+    .records_claimed  (records_claimed),
+    .records_wait     (records_wait),
     .hold             (coal_hold),
+    .records_spare    (records_spare),
     .buf_wen          (buf_wen),
     .buf_waddr        (buf_waddr),
     .buf_wdata        (buf_wdata),

@@ -36,7 +36,11 @@ module wpe_coalescer
   input  logic                          discard_valid,
   input  logic [ENTRY_BITS-1:0]         discard_entry,
 
+  // admission
+  input  logic [4:0]                    records_claimed,
+  input  logic                          records_wait,
   output logic                          hold,
+  output logic [ENTRY_RECS-1:0]         records_spare,
 
   // buffer write port
   output logic                          buf_wen,
@@ -75,7 +79,6 @@ module wpe_coalescer
   localparam int PENDING_BITS  = 4;
   localparam int WINDOW_BITS   = VA_BITS - 9;
   localparam int STAMP_BITS    = 9;
-  localparam int HOLD_RECORDS  = 2;
 
   // The ingress presents the tlast beat two cycles after its s_axis handshake,
   // so the latency count starts that much earlier than the payload beat.
@@ -1134,7 +1137,7 @@ module wpe_coalescer
     end
   end
 
-  assign pressure = ((free_rows < 8'(WINDOW_ROWS)) | (free_records < 5'd2)) & ~draining;
+  assign pressure = ((free_rows < 8'(WINDOW_ROWS)) | records_wait) & ~draining;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -1694,7 +1697,68 @@ module wpe_coalescer
     if (rst) begin
       hold <= 1'b1;
     end else begin
-      hold <= startup | (free_records < 5'(HOLD_RECORDS));
+      hold <= startup;
+    end
+  end
+
+  // Count the records that decided packets still claim
+  // A decided packet claims one record for each 512-byte window that its
+  // payload touches. A waiting decision claims them all. The packet in the
+  // aligner claims the windows that its remaining rows start, the first row
+  // always among them, whether that row opens a record or joins one. A row at
+  // the row stage that opens a record keeps its claim until it takes it.
+  logic [2:0] decision_claim [DECISIONS];
+  logic [3:0] pair_claim     [DECISIONS / 2];
+  logic [5:0] queue_claim;
+  logic [3:0] cur_span;
+  logic [2:0] cur_claim;
+  logic [7:0] records_left;
+
+  // Add the waiting claims as a tree
+  always_comb begin
+    for (int i = 0; i < DECISIONS; i++) begin
+      decision_claim[i] = (decision_used[i] && decision_accept[i] && decision_payload[i])
+                        ? decision_sum[i][11:9] + 3'd1 : 3'd0;
+    end
+    for (int i = 0; i < DECISIONS / 2; i++) begin
+      pair_claim[i] = 4'(decision_claim[2*i]) + 4'(decision_claim[2*i + 1]);
+    end
+    queue_claim = (6'(pair_claim[0]) + 6'(pair_claim[1])) + (6'(pair_claim[2]) + 6'(pair_claim[3]));
+  end
+
+  // The packet spans at most five windows, so the low window bits of its
+  // next row and of its last row give the windows still to start.
+  assign cur_span  = cur_final_window[3:0] - cur_window_bits;
+  assign cur_claim = (cur_active && cur_writes && !cur_aborted && cur_rows_left != '0)
+                   ? 3'(cur_span) + 3'(cur_first_pending || cur_row_index == 4'd0)
+                   : 3'd0;
+
+  // Offer the spare records to the ingress
+  // The decided claims are registered, so a record taken in this cycle is
+  // counted twice in the next, which is safe. The ingress gives a decision's
+  // claim back a cycle late to match. Its own claims are registers, so a
+  // packet admitted in this cycle is missing from the count that the ingress
+  // sees in the next one. That is safe too, because a packet that keeps a
+  // claim past beat 0 has a second beat, so no beat 0 is admitted then.
+  logic [6:0] decided_claim;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decided_claim <= '0;
+    end else begin
+      decided_claim <= (7'(queue_claim) + 7'(cur_claim)) + 7'(b_valid & b_new);
+    end
+  end
+
+  assign records_left = 8'(free_records) - 8'(decided_claim) - 8'(records_claimed);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      records_spare <= '0;
+    end else begin
+      for (int k = 0; k < ENTRY_RECS; k++) begin
+        records_spare[k] <= ~records_left[7] & (records_left[6:0] > 7'(k));
+      end
     end
   end
 
@@ -1996,5 +2060,9 @@ module wpe_coalescer
 
   assert property (@(posedge clk)
     rst || pending_count <= (PENDING_BITS + 1)'(PENDING));
+
+  // Check that every row that opens a record finds one
+  assert property (@(posedge clk)
+    rst || !(b_valid && b_new && !record_next_valid));
 
 endmodule

@@ -18,6 +18,9 @@ module wpe_ingress
   input  logic                    init_busy,
   input  logic                    hold_new_packet,
   input  logic                    bubble_req,
+  input  logic [ENTRY_RECS-1:0]   records_spare,
+  output logic [4:0]              records_claimed,
+  output logic                    records_wait,
 
   output logic                    ctx_rd_valid,
   output logic [QP_BITS-1:0]      ctx_rd_qp,
@@ -41,6 +44,9 @@ module wpe_ingress
   output logic [DATA_BITS-1:0]    pay_data,
   output logic [KEEP_BITS-1:0]    pay_mask,
   output logic                    pay_last,
+
+  input  logic                    pkt_valid,
+  input  logic [LEN_BITS-1:0]     pkt_len,
 
   output logic                    crc_valid,
   output logic [PKT_TAG_BITS-1:0] crc_tag,
@@ -79,6 +85,12 @@ module wpe_ingress
     return ~({KEEP_BITS{1'b1}} << count);
   endfunction
 
+  // Count the 512-byte windows that a payload can touch at any address
+  function automatic logic [2:0] windows(logic [LEN_BITS-1:0] length);
+    return 3'(length >= 12'd1) + 3'(length >= 12'd2) + 3'(length >= 12'd514)
+         + 3'(length >= 12'd1026) + 3'(length >= 12'd1538);
+  endfunction
+
   // Head register and one skid entry, both loaded from the pins
   // The head register is the input register of stage I. A beat accepted
   // while the head is stalled waits in the skid entry, so the head always
@@ -99,6 +111,7 @@ module wpe_ingress
   logic [QP_BITS-1:0]        skid_user;
   logic                      skid_last;
   logic                      advance;
+  logic                      records_short;
 
   assign accept        = s_axis_tvalid & ready;
   assign s_axis_tready = ready;
@@ -201,7 +214,7 @@ module wpe_ingress
   logic pay_free;
 
   assign pay_free = ~pay_valid | pay_ready;
-  assign advance  = head_valid & pay_free & ~(beat_zero & (hold_new_packet | bubble_now));
+  assign advance  = head_valid & pay_free & ~(beat_zero & (hold_new_packet | bubble_now | records_short));
 
   assign ctx_rd_valid = advance & beat_zero;
   assign ctx_rd_qp    = head_user;
@@ -239,6 +252,49 @@ module wpe_ingress
       first_bad = head_byte[6] != UDP_PROTO;
     end
   end
+
+  // Bound the write records of the head packet
+  // The IP length less the header and ICRC bytes known at beat 0 is never
+  // below the payload. Bit k of head_needs is set from the shortest payload
+  // that can touch k + 1 windows of 512 bytes. A length above 12 bits is over
+  // any MTU, so that packet is dropped at H before it takes a record.
+  logic [11:0]           ip4_low;
+  logic [11:0]           ip6_low;
+  logic [ENTRY_RECS-1:0] head_needs;
+  logic [2:0]            head_bound;
+
+  assign ip4_low = ip4_length[11:0];
+  assign ip6_low = ip6_length[11:0];
+
+  always_comb begin
+    if (first_ipv6) begin
+      head_needs = {ip6_low >= 12'd1562, ip6_low >= 12'd1050, ip6_low >= 12'd538,
+                    ip6_low >= 12'd26, ip6_low >= 12'd25};
+    end else begin
+      unique case ({reth_opcode(head_byte[28]), imm_opcode(head_byte[28])})
+        2'b11: begin
+          head_needs = {ip4_low >= 12'd1602, ip4_low >= 12'd1090, ip4_low >= 12'd578,
+                        ip4_low >= 12'd66, ip4_low >= 12'd65};
+        end
+        2'b10: begin
+          head_needs = {ip4_low >= 12'd1598, ip4_low >= 12'd1086, ip4_low >= 12'd574,
+                        ip4_low >= 12'd62, ip4_low >= 12'd61};
+        end
+        2'b01: begin
+          head_needs = {ip4_low >= 12'd1586, ip4_low >= 12'd1074, ip4_low >= 12'd562,
+                        ip4_low >= 12'd50, ip4_low >= 12'd49};
+        end
+        default: begin
+          head_needs = {ip4_low >= 12'd1582, ip4_low >= 12'd1070, ip4_low >= 12'd558,
+                        ip4_low >= 12'd46, ip4_low >= 12'd45};
+        end
+      endcase
+    end
+  end
+
+  assign records_short = |(head_needs & ~records_spare);
+  assign head_bound    = 3'(head_needs[0]) + 3'(head_needs[1]) + 3'(head_needs[2])
+                       + 3'(head_needs[3]) + 3'(head_needs[4]);
 
   // Offset the MTU by the fixed header and ICRC bytes one cycle ahead
   always_ff @(posedge clk) begin
@@ -452,6 +508,48 @@ module wpe_ingress
       tag <= tag + 1'b1;
     end
   end
+
+  // Claim write records until the decision
+  // The packet from beat 0 to its header claims its bound. From the header to
+  // the decision it claims the windows of its payload length, which the
+  // decision carries unchanged, so the decision gives back that same count.
+  // It does so a cycle late, once the coalescer's registered count has it.
+  logic [2:0] open_claim;
+  logic [3:0] header_claim;
+  logic       decided;
+  logic [2:0] decided_windows;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decided <= 1'b0;
+    end else begin
+      decided <= pkt_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decided_windows <= windows(pkt_len);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_claim   <= '0;
+      header_claim <= '0;
+      records_wait <= 1'b0;
+    end else begin
+      if (advance && beat_zero && !head_last) begin
+        open_claim <= head_bound;
+      end else if (advance && decide) begin
+        open_claim <= '0;
+      end
+      header_claim <= header_claim
+                    + (hdr_valid ? 4'(windows(hdr_pay_len)) : 4'd0)
+                    - (decided ? 4'(decided_windows) : 4'd0);
+      records_wait <= head_valid & beat_zero & records_short;
+    end
+  end
+
+  assign records_claimed = 5'(open_claim) + 5'(header_claim);
 
   // Drop counts, one cycle after the decision
   always_ff @(posedge clk) begin
