@@ -376,6 +376,11 @@ Up to two beats of that packet (the head and the skid entry) can be accepted bef
 ``s_axis_tready`` falls, so the stream stops with beat 0 or beat 1 accepted. When the
 stall ends, ``s_axis_tready`` stays low one more cycle while the skid entry drains.
 
+Beat 0 also waits until enough write records are free for the packet, which takes one
+record for each 512-byte window that its payload touches. The bound comes from the IP
+length in beat 0 (see *Marquetry-WPE specification*, section Write-record admission),
+and once beat 0 is admitted the packet never waits for records.
+
 Packet checks
 -------------
 

@@ -470,9 +470,9 @@ its packets to commit. A write closes:
 * at the last row of a packet that ends its message,
 * on eviction, at the first row of the packet that takes the slot,
 * IDLE_TIMEOUT cycles after its last packet left the aligner (0 disables this),
-* under pressure, when fewer than 16 rows or fewer than 2 records are free, least
-  recently used idle write first and only while no record is on its way back from the
-  host,
+* under pressure, when fewer than 16 rows are free or beat 0 of a packet waits for
+  write records, least recently used idle write first and only while no record is on
+  its way back from the host,
 * on a discard of one of its packets,
 * when a packet of the same QP opens a fresh write, which abandons the old message.
 
@@ -511,8 +511,92 @@ one of them still finds its resources:
    * - Commit
      - Free packet table entries are fewer than 1 for each such packet, plus 1.
    * - Coalescer
-     - Fewer than 2 records are free, and after a core reset until the commit
-       crossing is first ready.
+     - After a core reset until the commit crossing is first ready.
+   * - Ingress
+     - Fewer write records are spare than the packet's bound (see Write-record
+       admission).
+
+Write-record admission
+----------------------
+
+A row that finds no free write record stalls the row stage, and the stream then stops
+in the middle of a packet. Records are therefore claimed per packet, from its beat 0
+until its rows have taken them, and the ingress admits beat 0 only while the records
+that are free and not claimed, the spare records, cover the packet's bound. A packet
+takes at most one record for each 512-byte window that its payload touches. A payload
+of n bytes touches at most windows(n) of them at any VA:
+
+.. list-table:: Windows that a payload can touch
+   :header-rows: 1
+
+   * - Payload bytes
+     - 0
+     - 1
+     - 2 to 513
+     - 514 to 1025
+     - 1026 to 1537
+     - 1538 to 2048
+   * - windows(n)
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+
+A packet's claim changes as it moves through the block:
+
+.. list-table:: Claim of one packet
+   :header-rows: 1
+   :widths: 40 60
+
+   * - From
+     - Claim
+   * - Beat 0 (admission)
+     - The bound, windows(n) of the length n found at beat 0. For IPv4 n is the
+       total length less 44 bytes, and less 16 more for a RETH and 4 for an ImmDt by
+       the opcode. For IPv6 n is the payload length field less 24 bytes.
+   * - Header beat
+     - windows(payload length), or nothing for a packet dropped at H
+   * - One cycle after the decision
+     - The windows that the payload touches at its VA,
+       ((VA mod 512) + length - 1) / 512 + 1, or nothing for a dropped packet or one
+       without payload
+   * - Each row that starts a window
+     - One less. A row that opens a record keeps that one at the row stage until it
+       takes the record.
+
+The bound is safe rather than exact. The BTH pad is not taken off, and an IPv6 opcode
+arrives in beat 1, so an IPv6 RETH and ImmDt count as payload. A payload up to 23
+bytes short of a step in the table can therefore be held for one record more than it
+takes. From the decision on the claim is exact, except that a packet whose first row
+joins an open write gives that claim back without taking a record.
+
+Every admitted packet finds its records, because the free records are never fewer
+than the claims:
+
+* No step raises a packet's claim. The bound's length is at least the payload, and no
+  VA makes a payload touch more than windows(n) windows.
+* A record is taken only by a row that starts a window of its packet, and that row
+  still holds the window's claim when it takes the record.
+* The coalescer registers the claims of decided packets, so for one cycle a record
+  just taken is counted both as taken and as claimed. The ingress gives a decision's
+  header claim back a cycle after the decision, once that register holds the new
+  claim, so the two overlap for a cycle instead of leaving a gap.
+* The ingress compares against spare records registered from the previous cycle's
+  counts, which miss a packet admitted in that cycle. A packet that keeps a claim has
+  at least two beats, so no beat 0 is admitted in the cycle after it. A one-beat
+  packet is dropped at its own beat 0 and claims nothing.
+
+A core reset clears every claim together with the packets that hold them: the
+ingress's beat-0 and header claims, the decision queue, the aligner, the row stage and
+the registered count. The free count returns to 16 and the spare count to 0, so beat 0
+waits for the first count after the reset as well as for the sweep. A packet dropped
+at H gives its claim back at its header beat, and one dropped at D or K gets a
+decision that claims nothing. A discarded packet in the aligner gives back its
+remaining claim at once, while a discarded decision that still waits in the queue
+keeps its claim until it leaves. A host reset alone returns records to the free count
+and changes no claim.
 
 The host unit pops a commit entry, reads one record a cycle and raises AWVALID 2
 cycles after the pop, at most two bursts ahead of W. It reads the rows of a burst from
