@@ -569,8 +569,10 @@ A packet's claim changes as it moves through the block:
 The bound is safe rather than exact. The BTH pad is not taken off, and an IPv6 opcode
 arrives in beat 1, so an IPv6 RETH and ImmDt count as payload. A payload up to 23
 bytes short of a step in the table can therefore be held for one record more than it
-takes. From the decision on the claim is exact, except that a packet whose first row
-joins an open write gives that claim back without taking a record.
+takes. Only the low 12 bits of the length are compared, because a longer packet is
+above any MTU and is dropped at H before it takes a record. From the decision on the
+claim is exact, except that a packet whose first row joins an open write gives that
+claim back without taking a record.
 
 Every admitted packet finds its records, because the free records are never fewer
 than the claims:
