@@ -268,20 +268,67 @@ module wpe_commit
   // early, so the select takes that match and not the full grant.
   logic [ENTRIES-1:0]  commit_pick;
   logic [PPN_BITS-1:0] select_ppn0;
-  logic [PPN_BITS-1:0] select_ppn1;
 
   assign commit_pick = fast_any ? crc_hit : late_grant;
 
   always_comb begin
     select_ppn0 = '0;
-    select_ppn1 = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (commit_pick[i]) begin
         select_ppn0 = select_ppn0 | entry_ppn0[i];
-        select_ppn1 = select_ppn1 | (page1_post[i] ? page1_ppn : entry_ppn1[i]);
       end
     end
   end
+
+  // Select the second PPN without this cycle's second page
+  // The second page posted this cycle comes late from the translation unit,
+  // so its entry is left out of this pick and decided on its own. Leaving it
+  // out changes the pick only when that entry is the one released, and its
+  // PPN is then page1_ppn. A posted entry never has page1_ready set, because
+  // it was allocated a cycle ago with a second page to come.
+  logic [ENTRIES-1:0]  held_base;
+  logic [ENTRIES-1:0]  held_fast;
+  logic [ENTRIES-1:0]  held_late;
+  logic [ENTRIES-1:0]  held_pick;
+  logic [ENTRIES-1:0]  post_lower;
+  logic                held_fast_any;
+  logic [PPN_BITS-1:0] held_ppn1;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      held_base[i]  = valid[i] & ~fail[i] & ~discard[i] & page0_ready[i] & ~blocked[i];
+      held_fast[i]  = held_base[i] & page1_ready[i] & crc_valid & crc_pass & crc_hit[i];
+      held_late[i]  = held_base[i] & page1_ready[i] & crc_done[i] & crc_good[i];
+      post_lower[i] = |(post_grant >> (i + 1));
+    end
+  end
+
+  assign held_fast_any = |held_fast;
+  assign held_pick     = held_fast_any ? crc_hit : (discard_any ? '0 : lowest(held_late));
+
+  always_comb begin
+    held_ppn1 = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (held_pick[i]) begin
+        held_ppn1 = held_ppn1 | entry_ppn1[i];
+      end
+    end
+  end
+
+  // Decide the posted entry's release
+  // It is released on its ICRC result of this cycle, or as the lowest late
+  // commit when no fast commit or discard goes first.
+  logic post_fast;
+  logic post_late;
+  logic post_commit;
+
+  assign post_fast   = crc_valid & crc_pass & (|(post_grant & held_base & crc_hit));
+  assign post_late   = (|(post_grant & held_base & crc_done & crc_good)) & ~held_fast_any & ~discard_any
+                     & ~(|(held_late & post_lower));
+  assign post_commit = page1_valid & page1_early & (post_fast | post_late);
+
+  assert property (@(posedge clk)
+    rst || !page1_valid || !(|(post_grant & page1_ready)));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -296,7 +343,7 @@ module wpe_commit
   always_ff @(posedge clk) begin
     commit_entry  <= encode(commit_pick);
     commit_ppn0   <= select_ppn0;
-    commit_ppn1   <= select_ppn1;
+    commit_ppn1   <= post_commit ? page1_ppn : held_ppn1;
     discard_entry <= encode(discard_grant);
   end
 

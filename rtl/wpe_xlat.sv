@@ -183,7 +183,7 @@ module wpe_xlat
   logic [7:0]          k_room_generate;
   logic [7:0]          k_room_propagate;
   logic                k_room_top;
-  logic                w_valid;
+  logic                w_post;
   logic                w_accept;
 
   // Port use by the header stages
@@ -438,12 +438,14 @@ module wpe_xlat
   assign key_short = k_room_top ^ (group_total(k_room_generate, k_room_propagate) | (&k_room_propagate));
   assign key_pass  = k_key_basic & base_ok & ~key_short;
 
+  // Register the second page's post on its own, apart from the wider use of
+  // w_accept, because the commit unit's release select waits for it.
   always_ff @(posedge clk) begin
     if (rst) begin
-      w_valid  <= 1'b0;
+      w_post   <= 1'b0;
       w_accept <= 1'b0;
     end else begin
-      w_valid  <= k_valid & k_cross;
+      w_post   <= k_valid & k_cross & decide_accept;
       w_accept <= decide_accept & k_cross;
     end
   end
@@ -517,6 +519,7 @@ module wpe_xlat
   logic                    result_wait;
   logic [ATU_TAG_BITS-1:0] result_tag;
   logic                    result_filled;
+  logic                    result_early;
   logic                    result_fault;
   logic                    result_no_fill;
   logic [KEY_BITS-1:0]     result_key;
@@ -540,6 +543,8 @@ module wpe_xlat
                     & (result_key == compare_key) & (result_vpn == compare_vpn);
 
   // Register the lookup result for the next step
+  // result_early is the second page's early flag, result_hit or a fill
+  // without a fault, taken whole into one flop for the commit unit's select.
   always_ff @(posedge clk) begin
     if (rst) begin
       result_page0 <= 1'b0;
@@ -556,6 +561,7 @@ module wpe_xlat
     result_wait    <= ~lookup_hit & ~cam_filled & (cam_hit | bypass_hit);
     result_tag     <= bypass_hit ? alloc_tag : cam_tag;
     result_filled  <= ~lookup_hit & cam_filled;
+    result_early   <= lookup_hit | (cam_filled & ~fill_fault);
     result_fault   <= fill_fault;
     result_no_fill <= set_stale;
     result_key     <= compare_key;
@@ -587,8 +593,8 @@ module wpe_xlat
   assign page0_ppn   = k_need ? resolve_ppn : '0;
   assign page0_tag   = resolve_tag;
 
-  assign page1_valid = w_valid & w_accept;
-  assign page1_early = result_hit | (result_filled & ~result_fault);
+  assign page1_valid = w_post;
+  assign page1_early = result_early;
   assign page1_done  = resolve_done;
   assign page1_fault = resolve_fault;
   assign page1_ppn   = resolve_ppn;
@@ -888,7 +894,7 @@ module wpe_xlat
     end
   end
 
-  assign tags_needed  = {1'b0, admitted, 1'b0} + 5'(w_valid & w_accept) + 5'd2;
+  assign tags_needed  = {1'b0, admitted, 1'b0} + 5'(w_post) + 5'd2;
   assign port_waiting = (apb_request & ~apb_go) | (fill_port_want & ~fill_go);
 
   always_ff @(posedge clk) begin
