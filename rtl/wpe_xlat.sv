@@ -168,9 +168,7 @@ module wpe_xlat
   logic [VPN_BITS-1:0] d_vpn;
   logic                d_need;
   logic                d_cross;
-  logic [12:0]         page_end;
   logic [VA_BITS-1:0]  d_va;
-  logic [LEN_BITS-1:0] d_len;
   logic [LEN_BITS:0]   d_len_negated;
   logic [23:0]         d_key_tag;
   logic                d_check_tag;
@@ -321,7 +319,6 @@ module wpe_xlat
       d_vpn         <= lookup_va[VA_BITS-1:12];
       d_need        <= lookup_len != '0;
       d_va          <= lookup_va;
-      d_len         <= lookup_len;
       d_len_negated <= -{1'b0, lookup_len};
       d_key_tag     <= lookup_key_tag;
       d_check_tag   <= lookup_check_tag;
@@ -329,8 +326,14 @@ module wpe_xlat
   end
 
   // Find a second page at D
-  assign page_end = 13'(d_va[11:0]) + 13'(d_len);
-  assign d_cross  = d_need & (page_end > 13'd4096);
+  // The last byte lies at va + len - 1, and len - 1 is the inverted negated
+  // length, so the payload crosses a page when that sum carries into bit 12.
+  logic [11:0] length_less_one;
+  logic [12:0] last_byte;
+
+  assign length_less_one = ~d_len_negated[11:0];
+  assign last_byte       = 13'(d_va[11:0]) + 13'(length_less_one);
+  assign d_cross         = d_need & last_byte[12];
 
   // Carry out of an 8-bit group, and whether the group propagates a carry in
   function automatic logic [1:0] group_carry(logic [7:0] generate_bits, logic [7:0] propagate_bits);
@@ -602,30 +605,38 @@ module wpe_xlat
 
   // Update the LRU bits
   // Each bit names the way to replace next. A hit or a fill makes the other
-  // way the one to replace. A hit is written one cycle after its compare,
-  // which keeps the 256-bit decode off the SRAM output. The fill engine
-  // reads through the pending hit, and a fill of the same set in the compare
-  // cycle cancels it, because the fill is the later update.
+  // way the one to replace. Both are written two cycles after their SRAM
+  // access, a hit one cycle after its compare and a fill one cycle after its
+  // port write. The updates then keep the order of the accesses and never
+  // meet, and the 256-bit decode stays off the SRAM output and the port
+  // grants. The fill engine reads through the pending hit.
   logic [255:0] lru;
   logic         fill_write;
   logic         hit_pending;
   logic [7:0]   hit_set;
   logic         hit_way0;
+  logic         fill_pending;
+  logic [7:0]   fill_set;
+  logic         fill_replace;
   logic         lru_fill_set;
 
   assign fill_write = fill_go & (fill_step == FILL_WRITE);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hit_pending <= 1'b0;
+      hit_pending  <= 1'b0;
+      fill_pending <= 1'b0;
     end else begin
-      hit_pending <= lookup_hit & ~(fill_write & (fill_vpn[7:0] == compare_vpn[7:0]));
+      hit_pending  <= lookup_hit;
+      fill_pending <= fill_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    hit_set  <= compare_vpn[7:0];
-    hit_way0 <= hit0;
+    hit_set      <= compare_vpn[7:0];
+    hit_way0     <= hit0;
+    fill_set     <= fill_vpn[7:0];
+    fill_replace <= ~fill_way;
   end
 
   always_ff @(posedge clk) begin
@@ -635,8 +646,8 @@ module wpe_xlat
       if (hit_pending) begin
         lru[hit_set] <= hit_way0;
       end
-      if (fill_write) begin
-        lru[fill_vpn[7:0]] <= ~fill_way;
+      if (fill_pending) begin
+        lru[fill_set] <= fill_replace;
       end
     end
   end
@@ -897,26 +908,30 @@ module wpe_xlat
   assign tags_needed  = {1'b0, admitted, 1'b0} + 5'(w_post) + 5'd2;
   assign port_waiting = (apb_request & ~apb_go) | (fill_port_want & ~fill_go);
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      wait_count <= '0;
-      hold       <= 1'b0;
-    end else begin
-      if (!port_waiting) begin
-        wait_count <= '0;
-      end else if (wait_count != 5'(WAIT_LIMIT)) begin
-        wait_count <= wait_count + 5'd1;
-      end
-      hold <= (tags_free < tags_needed) | (wait_count == 5'(WAIT_LIMIT));
-    end
-  end
-
   // Register the bubble request, which only feeds a count of 16 waiting cycles
   always_ff @(posedge clk) begin
     if (rst) begin
       bubble_req <= 1'b0;
     end else begin
       bubble_req <= port_waiting;
+    end
+  end
+
+  // Count the waiting cycles from the bubble request
+  // The count runs one cycle behind the wait, which keeps the port grants off
+  // the counter. The 16th waiting cycle is therefore a bubble request on top
+  // of a count of 15.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_count <= '0;
+      hold       <= 1'b0;
+    end else begin
+      if (!bubble_req) begin
+        wait_count <= '0;
+      end else if (wait_count != 5'(WAIT_LIMIT)) begin
+        wait_count <= wait_count + 5'd1;
+      end
+      hold <= (tags_free < tags_needed) | (bubble_req & (wait_count >= 5'(WAIT_LIMIT - 1)));
     end
   end
 
