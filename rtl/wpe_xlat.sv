@@ -328,12 +328,15 @@ module wpe_xlat
   // Find a second page at D
   // The last byte lies at va + len - 1, and len - 1 is the inverted negated
   // length, so the payload crosses a page when that sum carries into bit 12.
-  logic [11:0] length_less_one;
-  logic [12:0] last_byte;
+  // A header that goes on to D is at most 2048 bytes long (the MTU check at
+  // H), so bit 11 of len - 1 is clear and the carry needs bit 11 of the VA
+  // and a carry out of the bits below it.
+  logic [10:0] length_less_one;
+  logic [11:0] last_byte;
 
-  assign length_less_one = ~d_len_negated[11:0];
-  assign last_byte       = 13'(d_va[11:0]) + 13'(length_less_one);
-  assign d_cross         = d_need & last_byte[12];
+  assign length_less_one = ~d_len_negated[10:0];
+  assign last_byte       = 12'(d_va[10:0]) + 12'(length_less_one);
+  assign d_cross         = d_need & d_va[11] & last_byte[11];
 
   // Carry out of an 8-bit group, and whether the group propagates a carry in
   function automatic logic [1:0] group_carry(logic [7:0] generate_bits, logic [7:0] propagate_bits);
