@@ -386,27 +386,34 @@ module wpe_context
   // A read cycle never drains the buffer and only adds the slot write behind
   // it, so the newest match is the slot write or else the last matching
   // entry. An APB read starts only with an empty buffer. The SRAM data then
-  // passes a single mux on its way to H.
+  // passes a single mux on its way to H. The slot data is chosen last,
+  // because its gap flag waits for the header check at H.
   logic    override_next;
   stored_t override_data_next;
   logic    override_valid;
   stored_t override_data;
+  logic    buffer_hit;
+  stored_t buffer_pick;
+  logic    slot_hit;
 
   always_comb begin
-    override_next      = 1'b0;
-    override_data_next = slot_data;
+    buffer_hit  = 1'b0;
+    buffer_pick = buffer_data[0];
     for (int i = 0; i < BUFFER_DEPTH; i++) begin
       if (buffer_valid[i] && buffer_qp[i] == ctx_rd_qp) begin
-        override_next      = 1'b1;
-        override_data_next = buffer_data[i];
+        buffer_hit  = 1'b1;
+        buffer_pick = buffer_data[i];
       end
     end
-    if (slot_write && slot_qp == ctx_rd_qp) begin
-      override_next      = 1'b1;
-      override_data_next = slot_data;
-    end
-    if (!ctx_rd_valid) begin
-      override_next      = slot_write & (slot_qp == ind_req_index);
+  end
+
+  assign slot_hit = slot_write & (ctx_rd_valid ? (slot_qp == ctx_rd_qp) : (slot_qp == ind_req_index));
+
+  always_comb begin
+    override_next = slot_hit | (ctx_rd_valid & buffer_hit);
+    if (ctx_rd_valid && buffer_hit && !slot_hit) begin
+      override_data_next = buffer_pick;
+    end else begin
       override_data_next = slot_data;
     end
   end
