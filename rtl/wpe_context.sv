@@ -394,7 +394,8 @@ module wpe_context
   stored_t override_data;
   logic    buffer_hit;
   stored_t buffer_pick;
-  logic    slot_hit;
+  logic    slot_hit_read;
+  logic    slot_hit_index;
 
   always_comb begin
     buffer_hit  = 1'b0;
@@ -407,11 +408,15 @@ module wpe_context
     end
   end
 
-  assign slot_hit = slot_write & (ctx_rd_valid ? (slot_qp == ctx_rd_qp) : (slot_qp == ind_req_index));
+  // Compare each slot source with the packet's QP on its own, so that the
+  // rollback decision only selects among the results.
+  assign slot_hit_read  = rollback_apply ? (rollback_qp == ctx_rd_qp)
+                        : (w_apb_write ? (apb_qp == ctx_rd_qp) : (w_header_write & (w_qp == ctx_rd_qp)));
+  assign slot_hit_index = slot_write & (slot_qp == ind_req_index);
 
   always_comb begin
-    override_next = slot_hit | (ctx_rd_valid & buffer_hit);
-    if (ctx_rd_valid && buffer_hit && !slot_hit) begin
+    override_next = ctx_rd_valid ? (slot_hit_read | buffer_hit) : slot_hit_index;
+    if (ctx_rd_valid && buffer_hit && !slot_hit_read) begin
       override_data_next = buffer_pick;
     end else begin
       override_data_next = slot_data;
