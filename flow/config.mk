@@ -73,11 +73,17 @@ export POST_DETAIL_PLACE_TCL = flow/scripts/detail_place_done.tcl
 # Clock tree
 # The trees start at the controllers' outputs, so the PLL legs and scan_clk get none. The root nets
 # keep the default rule, because timing repair after the tree can stop on a non-default rule (ODB-0445).
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+# Clusters of up to 40 sinks within 80 um and buffers at most 100 um apart gave the core tree four
+# levels instead of seven in a tree-only trial on the placed design, and its latest sink 366 ps
+# instead of 433 ps at the slow corner, with skew at 48 ps. The root is a BUFx12f, because the
+# controller's select cell drives it over the wire from the clock pin to the tree's center.
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -clk_nets {core_clk_int host_clk_int apb_clk_int} \
-  -root_buf BUFx12_ASAP7_75t_SL -buf_list {$(CTS_BUF_LIST)}
+  -root_buf BUFx12f_ASAP7_75t_SL -buf_list {$(CTS_BUF_LIST)} \
+  -sink_clustering_size 40 -sink_clustering_max_diameter 80 -distance_between_buffers 100
 export PRE_CTS_TCL  = flow/scripts/tree_prepare.tcl
+export PORT_BUFFER  = BUFx4_ASAP7_75t_SL
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
 
 # The scan_clk legs into the host controller and the APB mux are delayed with these buffers.
@@ -86,9 +92,11 @@ export SCAN_LEG_BUFFER = BUFx2_ASAP7_75t_L
 # Timing repair after the tree
 # Only hold is repaired, at both corners with a margin. Setup repair is left out while the RTL misses
 # setup by more than repair can recover, because it did not stop at its -max_iterations cap.
+# At a cap of 2% of the cells, hold repair stopped at -33 ps with the register files' write data
+# still short, so the cap is 4%.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 20
-export HOLD_BUFFER_PERCENT    = 2
+export HOLD_BUFFER_PERCENT    = 4
 
 # Report metrics only at the end
 # With the test controls free, test_mode selects the clocks ahead of the ports' reference pins, and

@@ -118,10 +118,10 @@ unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports test_scan_en]
 
 # Repair hold
-# Setup is not repaired here. On this RTL it gained about 100 ps of the 519 ps missed, at 5 to 25 s a
-# move, and -max_iterations did not stop it. Hold repair is capped by its buffer count, because past
-# about 3,000 buffers it stalled at -22 ps on a scan input and added a buffer every move without
-# changing TNS. Reaching the cap is an error (RSZ-0060), which is reported and passed over.
+# Setup is not repaired here. On an earlier RTL it gained about 100 ps of the 519 ps missed, at 5 to
+# 25 s a move, and -max_iterations did not stop it. Hold repair is capped by its buffer count,
+# because once it stalled at -22 ps on a scan input and added a buffer every move without changing
+# TNS. Reaching the cap is an error (RSZ-0060), which is reported and passed over.
 source $::env(WPE_SDC)
 estimate_parasitics -placement
 if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {

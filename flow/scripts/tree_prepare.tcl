@@ -20,3 +20,66 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "tree: [llength $::sram_clock_pins] SRAM clock pins taken off before the tree"
+
+# Buffer the ports that switch
+# The flow's port buffering leaves out the clock ports, and the scan ports are joined to their chains
+# after it. Each such port gets one buffer beside its pin, which the tree step legalizes. Ports
+# without a load and outputs tied to a constant are left as they are.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set driver NULL
+  foreach iterm $iterms {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set direction [$bterm getIoType]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  if {$direction eq "INPUT" && [llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  if {$direction eq "OUTPUT"} {
+    if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[llength $iterms] == 1 && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+  }
+
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inst [odb::dbInst_create $block $port_buffer "port_buffer_$added"]
+  set inner [odb::dbNet_create $block "port_net_$added"]
+  $inner setSigType [$net getSigType]
+  if {$direction eq "INPUT"} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts "ports: buffer on $direction $name"
+  incr added
+}
+puts "ports: $added port buffers added"
