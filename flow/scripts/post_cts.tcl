@@ -98,10 +98,11 @@ foreach root {host_clk_int apb_clk_int} {
   for {set round 0} {$round < 6 && $core_mean - $mean > 15.0} {incr round} {
     set count [expr {max(1, int(($core_mean - $mean) / $step))}]
     lassign [iterm_center $select] x y
+    # Name the buffers and nets apart, because a netlist reader refuses a cell named like a net.
     for {set k 0} {$k < $count} {incr k} {
       insert_buffer -buffer_cell $leg_buffer -load_pins [list [$select getName]] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name scan_leg_$root -net_name scan_leg_$root
+        -buffer_name scan_leg_buffer_$root -net_name scan_leg_net_$root
     }
     estimate_parasitics -placement
     set before $mean
