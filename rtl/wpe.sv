@@ -223,6 +223,7 @@ module wpe
   logic                     pkt_msg_end;
   logic                     commit_valid;
   logic [ENTRY_BITS-1:0]    commit_entry;
+  logic [ENTRIES-1:0]       commit_select;
   logic [PPN_BITS-1:0]      commit_ppn0;
   logic [PPN_BITS-1:0]      commit_ppn1;
   logic                     discard_valid;
@@ -559,6 +560,7 @@ module wpe
     .pkt_msg_end        (pkt_msg_end),
     .commit_valid       (commit_valid),
     .commit_entry       (commit_entry),
+    .commit_select      (commit_select),
     .commit_ppn0        (commit_ppn0),
     .commit_ppn1        (commit_ppn1),
     .discard_valid      (discard_valid),
@@ -663,6 +665,7 @@ module wpe
     .pkt_msg_end      (pkt_msg_end),
     .commit_valid     (commit_valid),
     .commit_entry     (commit_entry),
+    .commit_select    (commit_select),
     .commit_ppn0      (commit_ppn0),
     .commit_ppn1      (commit_ppn1),
     .discard_valid    (discard_valid),

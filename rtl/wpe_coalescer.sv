@@ -31,6 +31,7 @@ module wpe_coalescer
   // commits and discards
   input  logic                          commit_valid,
   input  logic [ENTRY_BITS-1:0]         commit_entry,
+  input  logic [ENTRIES-1:0]            commit_select,
   input  logic [PPN_BITS-1:0]           commit_ppn0,
   input  logic [PPN_BITS-1:0]           commit_ppn1,
   input  logic                          discard_valid,
@@ -340,9 +341,12 @@ module wpe_coalescer
 
   // Packet-table entries
 
-  // list_record holds the records that a packet has written, in address order.
+  // list_record holds the records that a packet has written, in address
+  // order, and list_hit the same records as a mask.
   logic [REC_BITS-1:0]   list_record  [ENTRIES][ENTRY_RECS];
   logic [2:0]            list_count   [ENTRIES];
+  logic [RECORDS-1:0]    list_hit     [ENTRIES];
+  logic [ENTRIES-1:0]    list_first_page;
   logic [8:0]            entry_offset [ENTRIES];
   logic [STAMP_BITS-1:0] entry_stamp  [ENTRIES];
   logic [ENTRIES-1:0]    entry_stamp_valid;
@@ -933,35 +937,66 @@ module wpe_coalescer
 
   // Every record of the packet but its last was closed at a window boundary,
   // so those hold no other uncommitted packet. The last may still be open.
-  logic [2:0]          commit_count;
-  logic [REC_BITS-1:0] commit_record [ENTRY_RECS];
-  logic                commit_first_page;
-  logic [ENTRY_RECS-1:0] commit_in;
+  // The entry tables are read through the one-hot commit select, and the
+  // records come from the entry's mask, so no record number is decoded here.
+  logic [2:0]            commit_count;
+  logic [REC_BITS-1:0]   commit_record [ENTRY_RECS];
+  logic                  commit_first_page;
+  logic [RECORDS-1:0]    commit_hit;
+  logic [RECORDS-1:0]    release_ready;
+  logic [RECORDS-1:0]    commit_released;
   logic [ENTRY_RECS-1:0] commit_release;
-  logic [2:0]          commit_entry_count;
-  logic [REC_BITS-1:0] commit_entry_record [ENTRY_RECS];
+  logic [2:0]            commit_place [ENTRY_RECS];
+  logic [2:0]            commit_entry_count;
+  logic [REC_BITS-1:0]   commit_entry_record [ENTRY_RECS];
+  logic [STAMP_BITS-1:0] commit_stamp;
+  logic                  commit_stamped;
 
   always_comb begin
-    commit_count = list_count[commit_entry];
+    commit_count      = '0;
+    commit_first_page = 1'b0;
+    commit_hit        = '0;
+    commit_stamp      = '0;
+    commit_stamped    = 1'b0;
     for (int i = 0; i < ENTRY_RECS; i++) begin
-      commit_record[i] = list_record[commit_entry][i];
+      commit_record[i] = '0;
     end
-    commit_first_page = record_window[commit_record[0]][3];
-    for (int i = 0; i < ENTRY_RECS; i++) begin
-      commit_in[i]      = commit_valid & (3'(i) < commit_count);
-      commit_release[i] = commit_in[i]
-                        & (record_state[commit_record[i]] == RECORD_CLOSED)
-                        & count_is_one[commit_record[i]]
-                        & ~record_empty[commit_record[i]];
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (commit_select[e]) begin
+        commit_count      = commit_count | list_count[e];
+        commit_first_page = commit_first_page | list_first_page[e];
+        commit_hit        = commit_hit | list_hit[e];
+        commit_stamp      = commit_stamp | entry_stamp[e];
+        commit_stamped    = commit_stamped | entry_stamp_valid[e];
+        for (int i = 0; i < ENTRY_RECS; i++) begin
+          commit_record[i] = commit_record[i] | list_record[e][i];
+        end
+      end
     end
+  end
+
+  // Find the records that the commit releases
+  always_comb begin
+    for (int r = 0; r < RECORDS; r++) begin
+      release_ready[r] = (record_state[r] == RECORD_CLOSED) & count_is_one[r] & ~record_empty[r];
+    end
+    commit_released = commit_hit & release_ready;
+  end
+
+  // Pack them in list order
+  always_comb begin
     commit_entry_count = '0;
     for (int i = 0; i < ENTRY_RECS; i++) begin
-      commit_entry_record[i] = commit_record[0];
+      commit_release[i]  = (3'(i) < commit_count) & release_ready[commit_record[i]];
+      commit_place[i]    = commit_entry_count;
+      commit_entry_count = commit_entry_count + 3'(commit_release[i]);
     end
-    for (int i = 0; i < ENTRY_RECS; i++) begin
-      if (commit_release[i]) begin
-        commit_entry_record[commit_entry_count] = commit_record[i];
-        commit_entry_count = commit_entry_count + 3'd1;
+    for (int j = 0; j < ENTRY_RECS; j++) begin
+      commit_entry_record[j] = '0;
+      for (int i = j; i < ENTRY_RECS; i++) begin
+        if (commit_release[i] && commit_place[i] == 3'(j)) begin
+          commit_entry_record[j] = commit_entry_record[j] | commit_record[i];
+        end
       end
     end
   end
@@ -1043,7 +1078,6 @@ module wpe_coalescer
 
   // Count and close records
 
-  logic [RECORDS-1:0] commit_hit;
   logic [RECORDS-1:0] linked_busy;
   logic [5:0]         count_next [RECORDS];
   logic [RECORDS-1:0] count_zero;
@@ -1056,12 +1090,6 @@ module wpe_coalescer
   logic [RECORDS-1:0] discard_close;
 
   always_comb begin
-    commit_hit = '0;
-    for (int i = 0; i < ENTRY_RECS; i++) begin
-      if (commit_in[i]) begin
-        commit_hit[commit_record[i]] = 1'b1;
-      end
-    end
     linked_busy = '0;
     for (int s = 0; s < SLOTS; s++) begin
       if (slot_busy[s] && slot_linked[s]) begin
@@ -1278,7 +1306,7 @@ module wpe_coalescer
   logic [COMMIT_BITS-1:0] commit_entry_bits;
 
   always_comb begin
-    commit_entry_valid     = commit_entry_count != '0;
+    commit_entry_valid     = |commit_released;
     commit_entry_bits      = '0;
     commit_entry_bits[2:0] = commit_entry_count;
     for (int i = 0; i < ENTRY_RECS; i++) begin
@@ -1323,12 +1351,7 @@ module wpe_coalescer
   logic [RECORDS-1:0] released;
 
   always_comb begin
-    released = '0;
-    for (int i = 0; i < ENTRY_RECS; i++) begin
-      if (commit_release[i]) begin
-        released[commit_record[i]] = 1'b1;
-      end
-    end
+    released = commit_released;
     if (b_own_release) begin
       released[b_record] = 1'b1;
     end
@@ -1365,8 +1388,8 @@ module wpe_coalescer
 
   always_ff @(posedge clk) begin
     stage_data[0]    <= commit_entry_bits;
-    stage_stamp[0]   <= entry_stamp[commit_entry];
-    stage_stamped[0] <= entry_stamp_valid[commit_entry];
+    stage_stamp[0]   <= commit_stamp;
+    stage_stamped[0] <= commit_stamped;
     stage_data[1]    <= row_entry;
     stage_stamp[1]   <= b_stamp;
     stage_stamped[1] <= row_entry_stamped;
@@ -1820,14 +1843,17 @@ module wpe_coalescer
     for (int e = 0; e < ENTRIES; e++) begin
       if (rst) begin
         list_count[e]        <= '0;
+        list_hit[e]          <= '0;
         entry_stamp_valid[e] <= 1'b0;
       end else begin
         if (pkt_valid && pkt_accept && pkt_entry == ENTRY_BITS'(e)) begin
           list_count[e]        <= '0;
+          list_hit[e]          <= '0;
           entry_stamp_valid[e] <= 1'b0;
         end else begin
           if (b_append && b_entry == ENTRY_BITS'(e) && list_count[e] != 3'(ENTRY_RECS)) begin
-            list_count[e] <= list_count[e] + 3'd1;
+            list_count[e]          <= list_count[e] + 3'd1;
+            list_hit[e][b_record] <= 1'b1;
           end
           if (stamp_entry && st_entry == ENTRY_BITS'(e)) begin
             entry_stamp_valid[e] <= 1'b1;
@@ -1840,6 +1866,11 @@ module wpe_coalescer
   always_ff @(posedge clk) begin
     if (b_append && list_count[b_entry] != 3'(ENTRY_RECS)) begin
       list_record[b_entry][list_count[b_entry]] <= b_record;
+    end
+    // Every row of a record lies in the record's window, so the row's
+    // window gives the page of the list's first record.
+    if (b_append && list_count[b_entry] == '0) begin
+      list_first_page[b_entry] <= b_window_bits[3];
     end
     if (b_write && b_first && !b_committed_now) begin
       entry_offset[b_entry] <= b_start;
@@ -1989,6 +2020,10 @@ module wpe_coalescer
 
   assert property (@(posedge clk)
     rst || !(step && !cur_active) || beat_tag == head_tag);
+
+  // Check that a joined record is in the row's window
+  assert property (@(posedge clk)
+    rst || !(b_append && !b_new) || record_window[b_old] == b_window_bits);
 
   // Check the queue bounds
   assert property (@(posedge clk)

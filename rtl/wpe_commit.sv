@@ -26,6 +26,7 @@ module wpe_commit
   // commits and discards
   output logic                    commit_valid,
   output logic [ENTRY_BITS-1:0]   commit_entry,
+  output logic [ENTRIES-1:0]      commit_select,
   output logic [PPN_BITS-1:0]     commit_ppn0,
   output logic [PPN_BITS-1:0]     commit_ppn1,
   output logic                    discard_valid,
@@ -283,12 +284,18 @@ module wpe_commit
     end
   end
 
+  // Register the commit one-hot as well
+  // The coalescer reads its tables through this select, so that no entry
+  // number is decoded on its paths. The pick is zero in a cycle without a
+  // commit, so the select also stands for commit_valid.
   always_ff @(posedge clk) begin
     if (rst) begin
       commit_valid  <= 1'b0;
+      commit_select <= '0;
       discard_valid <= 1'b0;
     end else begin
       commit_valid  <= commit_now;
+      commit_select <= commit_pick;
       discard_valid <= discard_now;
     end
   end
