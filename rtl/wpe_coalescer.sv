@@ -253,9 +253,11 @@ module wpe_coalescer
   assign pkt_lane_sum = {7'd0, pkt_va[4:0]} + pkt_len - 12'd1;
   assign pkt_rows     = pkt_lane_sum[11:5] + 7'd1;
 
-  assign head_from_queue = |(decision_used & decision_head);
-
-  // Read the waiting decision through its one-hot pointer
+  // Read the waiting decision
+  // The fields that stay as pushed are registered a cycle ahead for the
+  // decision that will be at the head, so the slot match starts at flops.
+  // The fields that commits and discards change are read through the
+  // one-hot head pointer.
   logic [ENTRY_BITS-1:0]   waiting_entry;
   logic [QP_BITS-1:0]      waiting_qp;
   logic [VA_BITS-1:0]      waiting_va;
@@ -272,32 +274,12 @@ module wpe_coalescer
   logic [PPN_BITS-1:0]     waiting_ppn1;
 
   always_comb begin
-    waiting_entry     = '0;
-    waiting_qp        = '0;
-    waiting_va        = '0;
-    waiting_payload   = 1'b0;
-    waiting_sum       = '0;
-    waiting_rows      = '0;
-    waiting_offset    = '0;
-    waiting_msg_end   = 1'b0;
-    waiting_accept    = 1'b0;
-    waiting_tag       = '0;
     waiting_committed = 1'b0;
     waiting_dropped   = 1'b0;
     waiting_ppn0      = '0;
     waiting_ppn1      = '0;
     for (int i = 0; i < DECISIONS; i++) begin
       if (decision_head[i]) begin
-        waiting_entry     = waiting_entry | decision_entry[i];
-        waiting_qp        = waiting_qp | decision_qp[i];
-        waiting_va        = waiting_va | decision_va[i];
-        waiting_payload   = waiting_payload | decision_payload[i];
-        waiting_sum       = waiting_sum | decision_sum[i];
-        waiting_rows      = waiting_rows | decision_rows[i];
-        waiting_offset    = waiting_offset | decision_offset[i];
-        waiting_msg_end   = waiting_msg_end | decision_msg_end[i];
-        waiting_accept    = waiting_accept | decision_accept[i];
-        waiting_tag       = waiting_tag | decision_tag[i];
         waiting_committed = waiting_committed | decision_committed[i];
         waiting_dropped   = waiting_dropped | decision_dropped[i];
         waiting_ppn0      = waiting_ppn0 | decision_ppn0[i];
@@ -722,9 +704,14 @@ module wpe_coalescer
   assign queue_pop = consume;
 
   // Stamp the tlast time
+  // The stamp itself is written for every accepted packet. A stamp of a
+  // committed or aborted packet is never read, because its valid bit stays
+  // low and a later packet of the same entry writes its own stamp first.
+  logic stamp_write;
   logic stamp_entry;
 
-  assign stamp_entry = consume & beat_last & st_accepted & ~st_committed & ~st_aborted;
+  assign stamp_write = consume & beat_last & st_accepted;
+  assign stamp_entry = stamp_write & ~st_committed & ~st_aborted;
 
   // Advance the packet
   always_ff @(posedge clk) begin
@@ -1875,7 +1862,7 @@ module wpe_coalescer
     if (b_write && b_first && !b_committed_now) begin
       entry_offset[b_entry] <= b_start;
     end
-    if (stamp_entry) begin
+    if (stamp_write) begin
       entry_stamp[st_entry] <= beat_stamp;
     end
   end
@@ -1894,7 +1881,6 @@ module wpe_coalescer
         slot_valid[s]         <= 1'b0;
         slot_busy[s]          <= 1'b0;
         slot_close_request[s] <= 1'b0;
-        slot_idle[s]          <= '0;
       end else if (final_slot && st_slot_hit[s]) begin
         slot_busy[s] <= 1'b0;
         if (st_aborted || (st_join && slot_unlink[s])) begin
@@ -1903,7 +1889,6 @@ module wpe_coalescer
         end else begin
           slot_valid[s]         <= st_final_open;
           slot_close_request[s] <= 1'b0;
-          slot_idle[s]          <= cfg_idle_timeout;
         end
       end else if (start_slot && st_slot_hit[s]) begin
         slot_busy[s] <= 1'b1;
@@ -1915,6 +1900,20 @@ module wpe_coalescer
       end else if ((close_now && close_slot == SLOT_BITS'(s)) || slot_unlink[s]) begin
         slot_valid[s]         <= 1'b0;
         slot_close_request[s] <= 1'b0;
+      end
+    end
+  end
+
+  // Count the idle time
+  // The count is reloaded at the end of every packet, also one that leaves
+  // its slot invalid, because an invalid slot's count is read only after
+  // its next packet reloads it. So no close or abort sits on this path.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (rst) begin
+        slot_idle[s] <= '0;
+      end else if (final_slot && st_slot_hit[s]) begin
+        slot_idle[s] <= cfg_idle_timeout;
       end else if (slot_idle[s] != '0 && !slot_busy[s]) begin
         slot_idle[s] <= slot_idle[s] - 16'd1;
       end
@@ -1950,6 +1949,101 @@ module wpe_coalescer
 
   assign decision_pop  = step & ~cur_active;
   assign decision_push = pkt_valid & ~(decision_pop & ~head_from_queue);
+
+  // Prefetch the next head decision
+  // Both the current and the following position are read, and the pop picks
+  // one late. A decision written this cycle is taken from the packet
+  // decision port. It is also taken when the decision goes straight to the
+  // aligner, and head_from_queue is then low.
+  logic                 head_advance;
+  logic [DECISIONS-1:0] head_following;
+  logic [DECISIONS-1:0] tail_hit;
+  logic [DECISIONS-1:0] used_next;
+
+  assign head_advance   = decision_pop & head_from_queue;
+  assign head_following = {decision_head[DECISIONS-2:0], decision_head[DECISIONS-1]};
+
+  always_comb begin
+    for (int i = 0; i < DECISIONS; i++) begin
+      tail_hit[i]  = decision_tail == DECISION_BITS'(i);
+      used_next[i] = (decision_push & tail_hit[i])
+                   | (decision_used[i] & ~(head_advance & decision_head[i]));
+    end
+  end
+
+  logic [ENTRY_BITS-1:0]   read_entry   [2];
+  logic [QP_BITS-1:0]      read_qp      [2];
+  logic [VA_BITS-1:0]      read_va      [2];
+  logic                    read_payload [2];
+  logic [11:0]             read_sum     [2];
+  logic [6:0]              read_rows    [2];
+  logic [4:0]              read_offset  [2];
+  logic                    read_msg_end [2];
+  logic                    read_accept  [2];
+  logic [PKT_TAG_BITS-1:0] read_tag     [2];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      read_entry[k]   = '0;
+      read_qp[k]      = '0;
+      read_va[k]      = '0;
+      read_payload[k] = 1'b0;
+      read_sum[k]     = '0;
+      read_rows[k]    = '0;
+      read_offset[k]  = '0;
+      read_msg_end[k] = 1'b0;
+      read_accept[k]  = 1'b0;
+      read_tag[k]     = '0;
+      for (int i = 0; i < DECISIONS; i++) begin
+        if ((k == 0) ? decision_head[i] : head_following[i]) begin
+          if (pkt_valid && tail_hit[i]) begin
+            read_entry[k]   = read_entry[k] | pkt_entry;
+            read_qp[k]      = read_qp[k] | pkt_qp;
+            read_va[k]      = read_va[k] | pkt_va;
+            read_payload[k] = read_payload[k] | (pkt_len != '0);
+            read_sum[k]     = read_sum[k] | pkt_sum;
+            read_rows[k]    = read_rows[k] | pkt_rows;
+            read_offset[k]  = read_offset[k] | pkt_offset;
+            read_msg_end[k] = read_msg_end[k] | pkt_msg_end;
+            read_accept[k]  = read_accept[k] | pkt_accept;
+            read_tag[k]     = read_tag[k] | pkt_tag;
+          end else begin
+            read_entry[k]   = read_entry[k] | decision_entry[i];
+            read_qp[k]      = read_qp[k] | decision_qp[i];
+            read_va[k]      = read_va[k] | decision_va[i];
+            read_payload[k] = read_payload[k] | decision_payload[i];
+            read_sum[k]     = read_sum[k] | decision_sum[i];
+            read_rows[k]    = read_rows[k] | decision_rows[i];
+            read_offset[k]  = read_offset[k] | decision_offset[i];
+            read_msg_end[k] = read_msg_end[k] | decision_msg_end[i];
+            read_accept[k]  = read_accept[k] | decision_accept[i];
+            read_tag[k]     = read_tag[k] | decision_tag[i];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_from_queue <= 1'b0;
+    end else begin
+      head_from_queue <= |(used_next & (head_advance ? head_following : decision_head));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    waiting_entry   <= read_entry[head_advance];
+    waiting_qp      <= read_qp[head_advance];
+    waiting_va      <= read_va[head_advance];
+    waiting_payload <= read_payload[head_advance];
+    waiting_sum     <= read_sum[head_advance];
+    waiting_rows    <= read_rows[head_advance];
+    waiting_offset  <= read_offset[head_advance];
+    waiting_msg_end <= read_msg_end[head_advance];
+    waiting_accept  <= read_accept[head_advance];
+    waiting_tag     <= read_tag[head_advance];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
