@@ -484,6 +484,12 @@ goes out as a commit entry of its own with one or two records. Commit entries re
 16-deep queue in front of the host crossing in the cycle after the event that forms
 them, and leave it in order.
 
+The commit unit registers each commit both as an entry number and as a one-hot select
+of the 16 entries. Each entry keeps its records as the ordered list and also as a mask
+of the 16 records, so the coalescer reads the committed entry through the select and
+takes the released records from the mask. Only the packing into list order reads the
+list, and no record number is decoded on the release paths.
+
 A discard cuts the first record of the packet at the packet's first byte and frees
 the rows past the cut at once. Later records of the packet are emptied. A record left
 empty is freed without a host write. Open writes touched by the discard are closed,

@@ -350,6 +350,10 @@ module wpe_coalescer
   logic [RECORDS-1:0]     slot_record_hit [SLOTS];
   logic [SLOTS-1:0]       slot_linked;
   logic [SLOTS-1:0]       slot_unlink;
+  logic [SLOTS-1:0]       slot_discarded;
+  logic [SLOTS-1:0]       slot_swept_kept;
+  logic [SLOTS-1:0]       slot_swept_added;
+  logic [SLOTS-1:0]       slot_picked;
 
   record_state_t             record_state  [RECORDS];
   logic [8:0]                record_start  [RECORDS];
@@ -830,8 +834,13 @@ module wpe_coalescer
   // Row stage
 
   logic [REC_BITS-1:0] b_old;
+  logic [RECORDS-1:0]  b_old_hit;
   logic                b_linked;
+  logic                b_old_open;
   logic [REC_BITS-1:0] b_record;
+  logic [RECORDS-1:0]  b_record_hit;
+  logic [RECORDS-1:0]  record_next_hit;
+  logic [RECORDS-1:0]  record_open;
   logic                b_write;
   logic                b_old_close;
   logic                b_committed_now;
@@ -849,34 +858,51 @@ module wpe_coalescer
 
   // Look up the slot's record as the row stage loads, taking a record
   // that the row in front links to the same slot in that cycle.
+  // The record is kept both as a number and one-hot, and the one-hot form
+  // selects the record's state and counts on the row stage's paths.
   logic [REC_BITS-1:0] st_slot_record;
+  logic [RECORDS-1:0]  st_slot_record_hit;
 
   always_comb begin
-    st_slot_record = '0;
+    st_slot_record     = '0;
+    st_slot_record_hit = '0;
     for (int s = 0; s < SLOTS; s++) begin
       if (st_slot_hit[s]) begin
-        st_slot_record = st_slot_record | slot_record[s];
+        st_slot_record     = st_slot_record | slot_record[s];
+        st_slot_record_hit = st_slot_record_hit | slot_record_hit[s];
       end
+    end
+    for (int r = 0; r < RECORDS; r++) begin
+      record_next_hit[r] = record_next == REC_BITS'(r);
+      record_open[r]     = record_state[r] == RECORD_OPEN;
     end
   end
 
   always_ff @(posedge clk) begin
     if (b_ready && step && emit) begin
-      b_old <= (b_write && b_new && |(st_slot_hit & b_slot_hit)) ? record_next : st_slot_record;
+      if (b_write && b_new && |(st_slot_hit & b_slot_hit)) begin
+        b_old     <= record_next;
+        b_old_hit <= record_next_hit;
+      end else begin
+        b_old     <= st_slot_record;
+        b_old_hit <= st_slot_record_hit;
+      end
     end
   end
 
-  assign b_linked = |(slot_linked & b_slot_hit);
-  assign b_record = b_new ? record_next : b_old;
+  assign b_linked     = |(slot_linked & b_slot_hit);
+  assign b_old_open   = |(b_old_hit & record_open);
+  assign b_record     = b_new ? record_next : b_old;
+  assign b_record_hit = b_new ? record_next_hit : b_old_hit;
 
   // A row whose record was closed under it belongs to a discarded packet.
   assign b_drop = b_discarded
                 | (discard_valid & (discard_entry == b_entry) & ~b_committed)
                 | (snap_valid & (snap_entry == b_entry) & ~b_committed)
-                | (~b_new & (~b_linked | (record_state[b_old] != RECORD_OPEN)));
+                | (~b_new & (~b_linked | ~b_old_open));
 
   assign b_write         = b_fire & ~b_drop;
-  assign b_old_close     = b_write & b_new & b_linked & (record_state[b_old] == RECORD_OPEN);
+  assign b_old_close     = b_write & b_new & b_linked & b_old_open;
   assign b_committed_now = b_committed | (commit_valid & (commit_entry == b_entry));
   assign b_ppn_now       = b_committed ? b_ppn : (b_second_page ? commit_ppn1 : commit_ppn0);
   // The entry of a committed packet may already belong to a new packet, so
@@ -885,9 +911,11 @@ module wpe_coalescer
   assign b_counts        = b_append;
   assign b_waddr         = b_need_row ? row_next : slot_tail[b_slot];
 
+  // The aligner's own slot is busy, and both sweeps pass over the records of
+  // busy slots, so only a discard of its record unlinks it.
   assign abort_cur = cur_active & ((discard_valid & (discard_entry == cur_entry) & ~cur_committed)
                    | (b_fire & b_drop & (b_entry == cur_entry))
-                   | (cur_has_slot & cur_join & |(slot_unlink & cur_slot_hit)));
+                   | (cur_has_slot & cur_join & |(slot_discarded & cur_slot_hit)));
 
   // Register the buffer write
   logic [KEEP_BITS-1:0] buf_bytes;
@@ -1066,8 +1094,15 @@ module wpe_coalescer
   // Count and close records
 
   logic [RECORDS-1:0] linked_busy;
+  logic [5:0]         count_base [RECORDS];
   logic [5:0]         count_next [RECORDS];
   logic [RECORDS-1:0] count_zero;
+  logic [RECORDS-1:0] zero_next;
+  logic [RECORDS-1:0] one_next;
+  logic [RECORDS-1:0] two_next;
+  logic [RECORDS-1:0] snap_qp_open;
+  logic [RECORDS-1:0] sweep_kept;
+  logic [RECORDS-1:0] sweep_added;
   logic [RECORDS-1:0] zero_kept;
   logic [RECORDS-1:0] zero_added;
   logic [RECORDS-1:0] count_added;
@@ -1084,15 +1119,26 @@ module wpe_coalescer
       end
     end
     for (int r = 0; r < RECORDS; r++) begin
-      count_fresh[r] = b_write & b_new & (record_next == REC_BITS'(r));
-      count_added[r] = b_counts & (b_record == REC_BITS'(r));
+      count_fresh[r] = b_write & b_new & record_next_hit[r];
+      count_added[r] = b_counts & b_record_hit[r];
+      // Count without the row first and add the row last, since the row's
+      // own write decision comes latest.
+      count_base[r] = record_count[r] - {5'd0, commit_hit[r]} - {5'd0, snap_hit[r]};
       if (count_fresh[r]) begin
         count_next[r] = {5'd0, b_counts};
+        zero_next[r]  = ~b_counts;
+        one_next[r]   = b_counts;
+        two_next[r]   = 1'b0;
+      end else if (count_added[r]) begin
+        count_next[r] = count_base[r] + 6'd1;
+        zero_next[r]  = count_base[r] == 6'd63;
+        one_next[r]   = count_base[r] == 6'd0;
+        two_next[r]   = count_base[r] == 6'd1;
       end else begin
-        count_next[r] = record_count[r]
-                      + {5'd0, count_added[r]}
-                      - {5'd0, commit_hit[r]}
-                      - {5'd0, snap_hit[r]};
+        count_next[r] = count_base[r];
+        zero_next[r]  = count_base[r] == 6'd0;
+        one_next[r]   = count_base[r] == 6'd1;
+        two_next[r]   = count_base[r] == 6'd2;
       end
       // Decide a zero count from the registered small counts, so that the row
       // stage's own packet joins only at the end.
@@ -1111,12 +1157,13 @@ module wpe_coalescer
       empty_next[r] = record_empty[r]
                     | (snap_hit[r] & (~snap_first_hit[r] | ~snap_keeps));
       // Close every other open write of the QP that still waits on a packet,
-      // so that no later packet joins bytes that a rollback discards.
-      sweep_close[r] = snap_valid & (snap_count != '0) & ~snap_hit[r]
-                     & (record_state[r] == RECORD_OPEN)
-                     & (record_qp[r] == snap_qp)
-                     & ~count_zero[r] & ~linked_busy[r];
-      discard_close[r] = (snap_hit[r] & (record_state[r] == RECORD_OPEN)) | sweep_close[r];
+      // so that no later packet joins bytes that a rollback discards. The
+      // record that the row takes is not free, so its count decides alone.
+      snap_qp_open[r]  = snap_valid & (snap_count != '0) & snap_qp_hit[r] & record_open[r];
+      sweep_kept[r]    = snap_qp_open[r] & ~snap_hit[r] & ~linked_busy[r] & ~zero_kept[r];
+      sweep_added[r]   = snap_qp_open[r] & ~snap_hit[r] & ~linked_busy[r] & ~zero_added[r];
+      sweep_close[r]   = count_added[r] ? sweep_added[r] : sweep_kept[r];
+      discard_close[r] = (snap_hit[r] & record_open[r]) | sweep_close[r];
     end
   end
 
@@ -1233,24 +1280,30 @@ module wpe_coalescer
 
   always_comb begin
     for (int r = 0; r < RECORDS; r++) begin
-      sweep_open[r] = (record_state[r] == RECORD_OPEN) & (record_qp[r] == b_qp)
-                    & ~(b_linked & (b_old == REC_BITS'(r))) & ~linked_busy[r] & ~snap_hit[r]
-                    & ~(snap_valid & (snap_count != '0) & (record_qp[r] == snap_qp) & ~zero_kept[r]);
+      sweep_open[r] = record_open[r] & (record_qp[r] == b_qp)
+                    & ~(b_linked & b_old_hit[r]) & ~linked_busy[r] & ~snap_hit[r]
+                    & ~(snap_valid & (snap_count != '0) & snap_qp_hit[r] & ~zero_kept[r]);
     end
   end
 
+  // Pick the sweep before the row's write decision, which gates it last
+  logic               b_sweep_go;
+  logic [RECORDS-1:0] sweep_pick;
+
+  assign b_sweep_go = b_write & b_first & b_new;
+
   always_comb begin
-    b_sweep_valid = 1'b0;
-    b_sweep       = '0;
-    b_sweep_hit   = '0;
+    sweep_pick = '0;
+    b_sweep    = '0;
     for (int r = RECORDS - 1; r >= 0; r--) begin
-      if (b_write && b_first && b_new && sweep_open[r]) begin
-        b_sweep_valid  = 1'b1;
-        b_sweep        = REC_BITS'(r);
-        b_sweep_hit    = '0;
-        b_sweep_hit[r] = 1'b1;
+      if (sweep_open[r]) begin
+        sweep_pick    = '0;
+        sweep_pick[r] = 1'b1;
+        b_sweep       = REC_BITS'(r);
       end
     end
+    b_sweep_valid = b_sweep_go & (|sweep_open);
+    b_sweep_hit   = b_sweep_go ? sweep_pick : '0;
   end
 
   assign b_own_close     = b_write & b_closes;
@@ -1258,9 +1311,9 @@ module wpe_coalescer
   // does not take the row either.
   logic b_own_zero;
 
-  assign b_own_zero      = b_new ? ~b_counts : (b_counts ? zero_added[b_old] : zero_kept[b_old]);
-  assign b_own_release   = b_own_close & b_own_zero & ~snap_hit[b_record];
-  assign b_old_release   = b_old_close & zero_kept[b_old] & ~snap_hit[b_old] & ~record_empty[b_old];
+  assign b_own_zero      = b_new ? ~b_counts : (b_counts ? |(b_old_hit & zero_added) : |(b_old_hit & zero_kept));
+  assign b_own_release   = b_own_close & b_own_zero & ~|(b_record_hit & snap_hit);
+  assign b_old_release   = b_old_close & |(b_old_hit & zero_kept & ~snap_hit & ~record_empty);
   assign b_sweep_release = |(b_sweep_hit & zero_kept);
 
   // Pack the released records in order
@@ -1340,10 +1393,10 @@ module wpe_coalescer
   always_comb begin
     released = commit_released;
     if (b_own_release) begin
-      released[b_record] = 1'b1;
+      released = released | b_record_hit;
     end
     if (b_old_release) begin
-      released[b_old] = 1'b1;
+      released = released | b_old_hit;
     end
     if (b_sweep_release) begin
       released = released | b_sweep_hit;
@@ -1714,9 +1767,9 @@ module wpe_coalescer
 
   always_comb begin
     for (int r = 0; r < RECORDS; r++) begin
-      closing[r] = (b_own_close & (b_record == REC_BITS'(r)))
+      closing[r] = (b_own_close & b_record_hit[r])
                  | b_sweep_hit[r]
-                 | (b_old_close & (b_old == REC_BITS'(r)))
+                 | (b_old_close & b_old_hit[r])
                  | discard_close[r]
                  | (close_now & close_has_record & (close_record == REC_BITS'(r)));
     end
@@ -1769,9 +1822,9 @@ module wpe_coalescer
   always_ff @(posedge clk) begin
     for (int r = 0; r < RECORDS; r++) begin
       record_count[r]  <= count_next[r];
-      count_is_zero[r] <= count_next[r] == 6'd0;
-      count_is_one[r]  <= count_next[r] == 6'd1;
-      count_is_two[r]  <= count_next[r] == 6'd2;
+      count_is_zero[r] <= zero_next[r];
+      count_is_one[r]  <= one_next[r];
+      count_is_two[r]  <= two_next[r];
       if (record_use && record_next == REC_BITS'(r)) begin
         record_start[r]  <= b_start;
         record_window[r] <= b_window_bits;
@@ -1782,13 +1835,13 @@ module wpe_coalescer
       end
       if (snap_valid && snap_count != '0 && snap_first_hit[r] && snap_keeps) begin
         record_last[r] <= snap_last;
-      end else if (b_write && b_record == REC_BITS'(r)) begin
+      end else if (b_write && b_record_hit[r]) begin
         record_last[r] <= b_end;
       end
-      if (b_write && b_need_row && b_record == REC_BITS'(r)) begin
+      if (b_write && b_need_row && b_record_hit[r]) begin
         record_rows[r][b_row_index] <= row_next;
       end
-      if (b_write && b_committed_now && b_record == REC_BITS'(r)) begin
+      if (b_write && b_committed_now && b_record_hit[r]) begin
         record_ppn[r] <= b_ppn_now;
       end else if (commit_hit[r]) begin
         record_ppn[r] <= (record_window[r][3] == commit_first_page) ? commit_ppn0 : commit_ppn1;
@@ -1798,9 +1851,18 @@ module wpe_coalescer
 
   // Link slots and fill the entry tables
 
+  // Unlink a slot whose record closes
+  // The sweeps are found for both outcomes of the row's count, which is
+  // applied last because the row's write decision comes latest.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_unlink[s] = slot_linked[s] & |(slot_record_hit[s] & (discard_close | b_sweep_hit));
+      slot_discarded[s]   = slot_linked[s] & |(slot_record_hit[s] & snap_hit & record_open);
+      slot_swept_kept[s]  = |(slot_record_hit[s] & sweep_kept);
+      slot_swept_added[s] = |(slot_record_hit[s] & ((b_record_hit & sweep_added) | (~b_record_hit & sweep_kept)));
+      slot_picked[s]      = |(slot_record_hit[s] & sweep_pick);
+      slot_unlink[s]      = slot_discarded[s]
+                          | (slot_linked[s] & ((b_counts ? slot_swept_added[s] : slot_swept_kept[s])
+                                               | (b_sweep_go & slot_picked[s])));
     end
   end
 
@@ -1883,7 +1945,7 @@ module wpe_coalescer
         slot_close_request[s] <= 1'b0;
       end else if (final_slot && st_slot_hit[s]) begin
         slot_busy[s] <= 1'b0;
-        if (st_aborted || (st_join && slot_unlink[s])) begin
+        if (st_aborted || (st_join && (cur_active ? slot_discarded[s] : slot_unlink[s]))) begin
           slot_valid[s]         <= 1'b0;
           slot_close_request[s] <= 1'b1;
         end else begin
