@@ -504,6 +504,11 @@ module wpe_coalescer
   end
 
   // Choose the slot
+  // The waiting decision and the decision port are both matched, and the
+  // head select picks a result, so that it does not fan out ahead of the
+  // compares.
+  logic [SLOTS-1:0]     queue_match;
+  logic [SLOTS-1:0]     port_match;
   logic [SLOTS-1:0]     slot_hit;
   logic [SLOTS-1:0]     slot_free;
   logic [SLOTS-1:0]     slot_lru;
@@ -518,10 +523,14 @@ module wpe_coalescer
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
+      queue_match[s]    = (slot_qp[s] == waiting_qp)
+                        & (slot_window[s] == waiting_va[VA_BITS-1:9])
+                        & (slot_end[s] == waiting_va[8:0]);
+      port_match[s]     = (slot_qp[s] == pkt_qp)
+                        & (slot_window[s] == pkt_va[VA_BITS-1:9])
+                        & (slot_end[s] == pkt_va[8:0]);
       slot_hit[s]       = slot_valid[s] & slot_allowed[s]
-                        & (slot_qp[s] == head_qp)
-                        & (slot_window[s] == head_va[VA_BITS-1:9])
-                        & (slot_end[s] == head_va[8:0]);
+                        & (head_from_queue ? queue_match[s] : port_match[s]);
       slot_free[s]      = ~slot_valid[s] & slot_allowed[s];
       slot_evictable[s] = slot_valid[s] & slot_allowed[s];
     end
@@ -676,9 +685,6 @@ module wpe_coalescer
   logic                 done;
   logic [STAMP_BITS-1:0] st_stamp;
 
-  assign beat_data   = queue_data[queue_head];
-  assign beat_last   = queue_last[queue_head];
-  assign beat_stamp  = queue_stamp[queue_head];
   assign rotated     = rotate_lanes(beat_data, st_rotate);
   assign carry_lanes = lanes_below(st_rotate);
 
@@ -706,6 +712,45 @@ module wpe_coalescer
   assign st_stamp        = (consume & beat_last) ? beat_stamp : cur_stamp;
 
   assign queue_pop = consume;
+
+  // Prefetch the head beat
+  // The beat that will be at the head is registered a cycle ahead, so the
+  // aligner starts at flops and not at a six-way read of 256 bits. Both the
+  // head and the following position are read, and the pop picks one late.
+  // A beat written this cycle is taken from the payload port.
+  logic [2:0]            queue_following;
+  logic [DATA_BITS-1:0]  read_data  [2];
+  logic                  read_last  [2];
+  logic [STAMP_BITS-1:0] read_stamp [2];
+
+  assign queue_following = queue_step(queue_head);
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      read_data[k]  = '0;
+      read_last[k]  = 1'b0;
+      read_stamp[k] = '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (((k == 0) ? queue_head : queue_following) == 3'(i)) begin
+          if (queue_push && queue_tail == 3'(i)) begin
+            read_data[k]  = read_data[k] | pay_data;
+            read_last[k]  = read_last[k] | pay_last;
+            read_stamp[k] = read_stamp[k] | now;
+          end else begin
+            read_data[k]  = read_data[k] | queue_data[i];
+            read_last[k]  = read_last[k] | queue_last[i];
+            read_stamp[k] = read_stamp[k] | queue_stamp[i];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data  <= read_data[queue_pop];
+    beat_last  <= read_last[queue_pop];
+    beat_stamp <= read_stamp[queue_pop];
+  end
 
   // Stamp the tlast time
   // The stamp itself is written for every accepted packet. A stamp of a
