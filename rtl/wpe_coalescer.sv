@@ -504,9 +504,11 @@ module wpe_coalescer
   end
 
   // Choose the slot
-  // The waiting decision and the decision port are both matched, and the
-  // head select picks a result, so that it does not fan out ahead of the
-  // compares.
+  // The addresses of the waiting decision and of the decision port are both
+  // matched, and the head select picks a result, so that it does not fan out
+  // ahead of the wide compares. The QP is matched after the select because
+  // synthesis merges the port's QP register with the context unit's write
+  // QP, whose other loads are the translation macros.
   logic [SLOTS-1:0]     queue_match;
   logic [SLOTS-1:0]     port_match;
   logic [SLOTS-1:0]     slot_hit;
@@ -523,13 +525,12 @@ module wpe_coalescer
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      queue_match[s]    = (slot_qp[s] == waiting_qp)
-                        & (slot_window[s] == waiting_va[VA_BITS-1:9])
+      queue_match[s]    = (slot_window[s] == waiting_va[VA_BITS-1:9])
                         & (slot_end[s] == waiting_va[8:0]);
-      port_match[s]     = (slot_qp[s] == pkt_qp)
-                        & (slot_window[s] == pkt_va[VA_BITS-1:9])
+      port_match[s]     = (slot_window[s] == pkt_va[VA_BITS-1:9])
                         & (slot_end[s] == pkt_va[8:0]);
       slot_hit[s]       = slot_valid[s] & slot_allowed[s]
+                        & (slot_qp[s] == head_qp)
                         & (head_from_queue ? queue_match[s] : port_match[s]);
       slot_free[s]      = ~slot_valid[s] & slot_allowed[s];
       slot_evictable[s] = slot_valid[s] & slot_allowed[s];
