@@ -31,6 +31,7 @@ module wpe_coalescer
   // commits and discards
   input  logic                          commit_valid,
   input  logic [ENTRY_BITS-1:0]         commit_entry,
+  input  logic [ENTRIES-1:0]            commit_select,
   input  logic [PPN_BITS-1:0]           commit_ppn0,
   input  logic [PPN_BITS-1:0]           commit_ppn1,
   input  logic                          discard_valid,
@@ -255,9 +256,11 @@ module wpe_coalescer
   assign pkt_lane_sum = {7'd0, pkt_va[4:0]} + pkt_len - 12'd1;
   assign pkt_rows     = pkt_lane_sum[11:5] + 7'd1;
 
-  assign head_from_queue = |(decision_used & decision_head);
-
-  // Read the waiting decision through its one-hot pointer
+  // Read the waiting decision
+  // The fields that stay as pushed are registered a cycle ahead for the
+  // decision that will be at the head, so the slot match starts at flops.
+  // The fields that commits and discards change are read through the
+  // one-hot head pointer.
   logic [ENTRY_BITS-1:0]   waiting_entry;
   logic [QP_BITS-1:0]      waiting_qp;
   logic [VA_BITS-1:0]      waiting_va;
@@ -274,32 +277,12 @@ module wpe_coalescer
   logic [PPN_BITS-1:0]     waiting_ppn1;
 
   always_comb begin
-    waiting_entry     = '0;
-    waiting_qp        = '0;
-    waiting_va        = '0;
-    waiting_payload   = 1'b0;
-    waiting_sum       = '0;
-    waiting_rows      = '0;
-    waiting_offset    = '0;
-    waiting_msg_end   = 1'b0;
-    waiting_accept    = 1'b0;
-    waiting_tag       = '0;
     waiting_committed = 1'b0;
     waiting_dropped   = 1'b0;
     waiting_ppn0      = '0;
     waiting_ppn1      = '0;
     for (int i = 0; i < DECISIONS; i++) begin
       if (decision_head[i]) begin
-        waiting_entry     = waiting_entry | decision_entry[i];
-        waiting_qp        = waiting_qp | decision_qp[i];
-        waiting_va        = waiting_va | decision_va[i];
-        waiting_payload   = waiting_payload | decision_payload[i];
-        waiting_sum       = waiting_sum | decision_sum[i];
-        waiting_rows      = waiting_rows | decision_rows[i];
-        waiting_offset    = waiting_offset | decision_offset[i];
-        waiting_msg_end   = waiting_msg_end | decision_msg_end[i];
-        waiting_accept    = waiting_accept | decision_accept[i];
-        waiting_tag       = waiting_tag | decision_tag[i];
         waiting_committed = waiting_committed | decision_committed[i];
         waiting_dropped   = waiting_dropped | decision_dropped[i];
         waiting_ppn0      = waiting_ppn0 | decision_ppn0[i];
@@ -343,9 +326,12 @@ module wpe_coalescer
 
   // Packet-table entries
 
-  // list_record holds the records that a packet has written, in address order.
+  // list_record holds the records that a packet has written, in address
+  // order, and list_hit the same records as a mask.
   logic [REC_BITS-1:0]   list_record  [ENTRIES][ENTRY_RECS];
   logic [2:0]            list_count   [ENTRIES];
+  logic [RECORDS-1:0]    list_hit     [ENTRIES];
+  logic [ENTRIES-1:0]    list_first_page;
   logic [8:0]            entry_offset [ENTRIES];
   logic [STAMP_BITS-1:0] entry_stamp  [ENTRIES];
   logic [ENTRIES-1:0]    entry_stamp_valid;
@@ -367,6 +353,10 @@ module wpe_coalescer
   logic [RECORDS-1:0]     slot_record_hit [SLOTS];
   logic [SLOTS-1:0]       slot_linked;
   logic [SLOTS-1:0]       slot_unlink;
+  logic [SLOTS-1:0]       slot_discarded;
+  logic [SLOTS-1:0]       slot_swept_kept;
+  logic [SLOTS-1:0]       slot_swept_added;
+  logic [SLOTS-1:0]       slot_picked;
 
   record_state_t             record_state  [RECORDS];
   logic [8:0]                record_start  [RECORDS];
@@ -517,6 +507,13 @@ module wpe_coalescer
   end
 
   // Choose the slot
+  // The addresses of the waiting decision and of the decision port are both
+  // matched, and the head select picks a result, so that it does not fan out
+  // ahead of the wide compares. The QP is matched after the select because
+  // synthesis merges the port's QP register with the context unit's write
+  // QP, whose other loads are the translation macros.
+  logic [SLOTS-1:0]     queue_match;
+  logic [SLOTS-1:0]     port_match;
   logic [SLOTS-1:0]     slot_hit;
   logic [SLOTS-1:0]     slot_free;
   logic [SLOTS-1:0]     slot_lru;
@@ -531,10 +528,13 @@ module wpe_coalescer
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
+      queue_match[s]    = (slot_window[s] == waiting_va[VA_BITS-1:9])
+                        & (slot_end[s] == waiting_va[8:0]);
+      port_match[s]     = (slot_window[s] == pkt_va[VA_BITS-1:9])
+                        & (slot_end[s] == pkt_va[8:0]);
       slot_hit[s]       = slot_valid[s] & slot_allowed[s]
                         & (slot_qp[s] == head_qp)
-                        & (slot_window[s] == head_va[VA_BITS-1:9])
-                        & (slot_end[s] == head_va[8:0]);
+                        & (head_from_queue ? queue_match[s] : port_match[s]);
       slot_free[s]      = ~slot_valid[s] & slot_allowed[s];
       slot_evictable[s] = slot_valid[s] & slot_allowed[s];
     end
@@ -689,9 +689,6 @@ module wpe_coalescer
   logic                 done;
   logic [STAMP_BITS-1:0] st_stamp;
 
-  assign beat_data   = queue_data[queue_head];
-  assign beat_last   = queue_last[queue_head];
-  assign beat_stamp  = queue_stamp[queue_head];
   assign rotated     = rotate_lanes(beat_data, st_rotate);
   assign carry_lanes = lanes_below(st_rotate);
 
@@ -720,10 +717,54 @@ module wpe_coalescer
 
   assign queue_pop = consume;
 
+  // Prefetch the head beat
+  // The beat that will be at the head is registered a cycle ahead, so the
+  // aligner starts at flops and not at a six-way read of 256 bits. Both the
+  // head and the following position are read, and the pop picks one late.
+  // A beat written this cycle is taken from the payload port.
+  logic [2:0]            queue_following;
+  logic [DATA_BITS-1:0]  read_data  [2];
+  logic                  read_last  [2];
+  logic [STAMP_BITS-1:0] read_stamp [2];
+
+  assign queue_following = queue_step(queue_head);
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      read_data[k]  = '0;
+      read_last[k]  = 1'b0;
+      read_stamp[k] = '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (((k == 0) ? queue_head : queue_following) == 3'(i)) begin
+          if (queue_push && queue_tail == 3'(i)) begin
+            read_data[k]  = read_data[k] | pay_data;
+            read_last[k]  = read_last[k] | pay_last;
+            read_stamp[k] = read_stamp[k] | now;
+          end else begin
+            read_data[k]  = read_data[k] | queue_data[i];
+            read_last[k]  = read_last[k] | queue_last[i];
+            read_stamp[k] = read_stamp[k] | queue_stamp[i];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data  <= read_data[queue_pop];
+    beat_last  <= read_last[queue_pop];
+    beat_stamp <= read_stamp[queue_pop];
+  end
+
   // Stamp the tlast time
+  // The stamp itself is written for every accepted packet. A stamp of a
+  // committed or aborted packet is never read, because its valid bit stays
+  // low and a later packet of the same entry writes its own stamp first.
+  logic stamp_write;
   logic stamp_entry;
 
-  assign stamp_entry = consume & beat_last & st_accepted & ~st_committed & ~st_aborted;
+  assign stamp_write = consume & beat_last & st_accepted;
+  assign stamp_entry = stamp_write & ~st_committed & ~st_aborted;
 
   // Advance the packet
   always_ff @(posedge clk) begin
@@ -842,8 +883,13 @@ module wpe_coalescer
   // Row stage
 
   logic [REC_BITS-1:0] b_old;
+  logic [RECORDS-1:0]  b_old_hit;
   logic                b_linked;
+  logic                b_old_open;
   logic [REC_BITS-1:0] b_record;
+  logic [RECORDS-1:0]  b_record_hit;
+  logic [RECORDS-1:0]  record_next_hit;
+  logic [RECORDS-1:0]  record_open;
   logic                b_write;
   logic                b_old_close;
   logic                b_committed_now;
@@ -861,34 +907,51 @@ module wpe_coalescer
 
   // Look up the slot's record as the row stage loads, taking a record
   // that the row in front links to the same slot in that cycle.
+  // The record is kept both as a number and one-hot, and the one-hot form
+  // selects the record's state and counts on the row stage's paths.
   logic [REC_BITS-1:0] st_slot_record;
+  logic [RECORDS-1:0]  st_slot_record_hit;
 
   always_comb begin
-    st_slot_record = '0;
+    st_slot_record     = '0;
+    st_slot_record_hit = '0;
     for (int s = 0; s < SLOTS; s++) begin
       if (st_slot_hit[s]) begin
-        st_slot_record = st_slot_record | slot_record[s];
+        st_slot_record     = st_slot_record | slot_record[s];
+        st_slot_record_hit = st_slot_record_hit | slot_record_hit[s];
       end
+    end
+    for (int r = 0; r < RECORDS; r++) begin
+      record_next_hit[r] = record_next == REC_BITS'(r);
+      record_open[r]     = record_state[r] == RECORD_OPEN;
     end
   end
 
   always_ff @(posedge clk) begin
     if (b_ready && step && emit) begin
-      b_old <= (b_write && b_new && |(st_slot_hit & b_slot_hit)) ? record_next : st_slot_record;
+      if (b_write && b_new && |(st_slot_hit & b_slot_hit)) begin
+        b_old     <= record_next;
+        b_old_hit <= record_next_hit;
+      end else begin
+        b_old     <= st_slot_record;
+        b_old_hit <= st_slot_record_hit;
+      end
     end
   end
 
-  assign b_linked = |(slot_linked & b_slot_hit);
-  assign b_record = b_new ? record_next : b_old;
+  assign b_linked     = |(slot_linked & b_slot_hit);
+  assign b_old_open   = |(b_old_hit & record_open);
+  assign b_record     = b_new ? record_next : b_old;
+  assign b_record_hit = b_new ? record_next_hit : b_old_hit;
 
   // A row whose record was closed under it belongs to a discarded packet.
   assign b_drop = b_discarded
                 | (discard_valid & (discard_entry == b_entry) & ~b_committed)
                 | (snap_valid & (snap_entry == b_entry) & ~b_committed)
-                | (~b_new & (~b_linked | (record_state[b_old] != RECORD_OPEN)));
+                | (~b_new & (~b_linked | ~b_old_open));
 
   assign b_write         = b_fire & ~b_drop;
-  assign b_old_close     = b_write & b_new & b_linked & (record_state[b_old] == RECORD_OPEN);
+  assign b_old_close     = b_write & b_new & b_linked & b_old_open;
   assign b_committed_now = b_committed | (commit_valid & (commit_entry == b_entry));
   assign b_ppn_now       = b_committed ? b_ppn : (b_second_page ? commit_ppn1 : commit_ppn0);
   // The entry of a committed packet may already belong to a new packet, so
@@ -897,9 +960,11 @@ module wpe_coalescer
   assign b_counts        = b_append;
   assign b_waddr         = b_need_row ? row_next : slot_tail[b_slot];
 
+  // The aligner's own slot is busy, and both sweeps pass over the records of
+  // busy slots, so only a discard of its record unlinks it.
   assign abort_cur = cur_active & ((discard_valid & (discard_entry == cur_entry) & ~cur_committed)
                    | (b_fire & b_drop & (b_entry == cur_entry))
-                   | (cur_has_slot & cur_join & |(slot_unlink & cur_slot_hit)));
+                   | (cur_has_slot & cur_join & |(slot_discarded & cur_slot_hit)));
 
   // Register the buffer write
   logic [KEEP_BITS-1:0] buf_bytes;
@@ -936,35 +1001,66 @@ module wpe_coalescer
 
   // Every record of the packet but its last was closed at a window boundary,
   // so those hold no other uncommitted packet. The last may still be open.
-  logic [2:0]          commit_count;
-  logic [REC_BITS-1:0] commit_record [ENTRY_RECS];
-  logic                commit_first_page;
-  logic [ENTRY_RECS-1:0] commit_in;
+  // The entry tables are read through the one-hot commit select, and the
+  // records come from the entry's mask, so no record number is decoded here.
+  logic [2:0]            commit_count;
+  logic [REC_BITS-1:0]   commit_record [ENTRY_RECS];
+  logic                  commit_first_page;
+  logic [RECORDS-1:0]    commit_hit;
+  logic [RECORDS-1:0]    release_ready;
+  logic [RECORDS-1:0]    commit_released;
   logic [ENTRY_RECS-1:0] commit_release;
-  logic [2:0]          commit_entry_count;
-  logic [REC_BITS-1:0] commit_entry_record [ENTRY_RECS];
+  logic [2:0]            commit_place [ENTRY_RECS];
+  logic [2:0]            commit_entry_count;
+  logic [REC_BITS-1:0]   commit_entry_record [ENTRY_RECS];
+  logic [STAMP_BITS-1:0] commit_stamp;
+  logic                  commit_stamped;
 
   always_comb begin
-    commit_count = list_count[commit_entry];
+    commit_count      = '0;
+    commit_first_page = 1'b0;
+    commit_hit        = '0;
+    commit_stamp      = '0;
+    commit_stamped    = 1'b0;
     for (int i = 0; i < ENTRY_RECS; i++) begin
-      commit_record[i] = list_record[commit_entry][i];
+      commit_record[i] = '0;
     end
-    commit_first_page = record_window[commit_record[0]][3];
-    for (int i = 0; i < ENTRY_RECS; i++) begin
-      commit_in[i]      = commit_valid & (3'(i) < commit_count);
-      commit_release[i] = commit_in[i]
-                        & (record_state[commit_record[i]] == RECORD_CLOSED)
-                        & count_is_one[commit_record[i]]
-                        & ~record_empty[commit_record[i]];
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (commit_select[e]) begin
+        commit_count      = commit_count | list_count[e];
+        commit_first_page = commit_first_page | list_first_page[e];
+        commit_hit        = commit_hit | list_hit[e];
+        commit_stamp      = commit_stamp | entry_stamp[e];
+        commit_stamped    = commit_stamped | entry_stamp_valid[e];
+        for (int i = 0; i < ENTRY_RECS; i++) begin
+          commit_record[i] = commit_record[i] | list_record[e][i];
+        end
+      end
     end
+  end
+
+  // Find the records that the commit releases
+  always_comb begin
+    for (int r = 0; r < RECORDS; r++) begin
+      release_ready[r] = (record_state[r] == RECORD_CLOSED) & count_is_one[r] & ~record_empty[r];
+    end
+    commit_released = commit_hit & release_ready;
+  end
+
+  // Pack them in list order
+  always_comb begin
     commit_entry_count = '0;
     for (int i = 0; i < ENTRY_RECS; i++) begin
-      commit_entry_record[i] = commit_record[0];
+      commit_release[i]  = (3'(i) < commit_count) & release_ready[commit_record[i]];
+      commit_place[i]    = commit_entry_count;
+      commit_entry_count = commit_entry_count + 3'(commit_release[i]);
     end
-    for (int i = 0; i < ENTRY_RECS; i++) begin
-      if (commit_release[i]) begin
-        commit_entry_record[commit_entry_count] = commit_record[i];
-        commit_entry_count = commit_entry_count + 3'd1;
+    for (int j = 0; j < ENTRY_RECS; j++) begin
+      commit_entry_record[j] = '0;
+      for (int i = j; i < ENTRY_RECS; i++) begin
+        if (commit_release[i] && commit_place[i] == 3'(j)) begin
+          commit_entry_record[j] = commit_entry_record[j] | commit_record[i];
+        end
       end
     end
   end
@@ -1046,10 +1142,16 @@ module wpe_coalescer
 
   // Count and close records
 
-  logic [RECORDS-1:0] commit_hit;
   logic [RECORDS-1:0] linked_busy;
+  logic [5:0]         count_base [RECORDS];
   logic [5:0]         count_next [RECORDS];
   logic [RECORDS-1:0] count_zero;
+  logic [RECORDS-1:0] zero_next;
+  logic [RECORDS-1:0] one_next;
+  logic [RECORDS-1:0] two_next;
+  logic [RECORDS-1:0] snap_qp_open;
+  logic [RECORDS-1:0] sweep_kept;
+  logic [RECORDS-1:0] sweep_added;
   logic [RECORDS-1:0] zero_kept;
   logic [RECORDS-1:0] zero_added;
   logic [RECORDS-1:0] count_added;
@@ -1059,12 +1161,6 @@ module wpe_coalescer
   logic [RECORDS-1:0] discard_close;
 
   always_comb begin
-    commit_hit = '0;
-    for (int i = 0; i < ENTRY_RECS; i++) begin
-      if (commit_in[i]) begin
-        commit_hit[commit_record[i]] = 1'b1;
-      end
-    end
     linked_busy = '0;
     for (int s = 0; s < SLOTS; s++) begin
       if (slot_busy[s] && slot_linked[s]) begin
@@ -1072,15 +1168,26 @@ module wpe_coalescer
       end
     end
     for (int r = 0; r < RECORDS; r++) begin
-      count_fresh[r] = b_write & b_new & (record_next == REC_BITS'(r));
-      count_added[r] = b_counts & (b_record == REC_BITS'(r));
+      count_fresh[r] = b_write & b_new & record_next_hit[r];
+      count_added[r] = b_counts & b_record_hit[r];
+      // Count without the row first and add the row last, since the row's
+      // own write decision comes latest.
+      count_base[r] = record_count[r] - {5'd0, commit_hit[r]} - {5'd0, snap_hit[r]};
       if (count_fresh[r]) begin
         count_next[r] = {5'd0, b_counts};
+        zero_next[r]  = ~b_counts;
+        one_next[r]   = b_counts;
+        two_next[r]   = 1'b0;
+      end else if (count_added[r]) begin
+        count_next[r] = count_base[r] + 6'd1;
+        zero_next[r]  = count_base[r] == 6'd63;
+        one_next[r]   = count_base[r] == 6'd0;
+        two_next[r]   = count_base[r] == 6'd1;
       end else begin
-        count_next[r] = record_count[r]
-                      + {5'd0, count_added[r]}
-                      - {5'd0, commit_hit[r]}
-                      - {5'd0, snap_hit[r]};
+        count_next[r] = count_base[r];
+        zero_next[r]  = count_base[r] == 6'd0;
+        one_next[r]   = count_base[r] == 6'd1;
+        two_next[r]   = count_base[r] == 6'd2;
       end
       // Decide a zero count from the registered small counts, so that the row
       // stage's own packet joins only at the end.
@@ -1099,12 +1206,13 @@ module wpe_coalescer
       empty_next[r] = record_empty[r]
                     | (snap_hit[r] & (~snap_first_hit[r] | ~snap_keeps));
       // Close every other open write of the QP that still waits on a packet,
-      // so that no later packet joins bytes that a rollback discards.
-      sweep_close[r] = snap_valid & (snap_count != '0) & ~snap_hit[r]
-                     & (record_state[r] == RECORD_OPEN)
-                     & (record_qp[r] == snap_qp)
-                     & ~count_zero[r] & ~linked_busy[r];
-      discard_close[r] = (snap_hit[r] & (record_state[r] == RECORD_OPEN)) | sweep_close[r];
+      // so that no later packet joins bytes that a rollback discards. The
+      // record that the row takes is not free, so its count decides alone.
+      snap_qp_open[r]  = snap_valid & (snap_count != '0) & snap_qp_hit[r] & record_open[r];
+      sweep_kept[r]    = snap_qp_open[r] & ~snap_hit[r] & ~linked_busy[r] & ~zero_kept[r];
+      sweep_added[r]   = snap_qp_open[r] & ~snap_hit[r] & ~linked_busy[r] & ~zero_added[r];
+      sweep_close[r]   = count_added[r] ? sweep_added[r] : sweep_kept[r];
+      discard_close[r] = (snap_hit[r] & record_open[r]) | sweep_close[r];
     end
   end
 
@@ -1221,24 +1329,30 @@ module wpe_coalescer
 
   always_comb begin
     for (int r = 0; r < RECORDS; r++) begin
-      sweep_open[r] = (record_state[r] == RECORD_OPEN) & (record_qp[r] == b_qp)
-                    & ~(b_linked & (b_old == REC_BITS'(r))) & ~linked_busy[r] & ~snap_hit[r]
-                    & ~(snap_valid & (snap_count != '0) & (record_qp[r] == snap_qp) & ~zero_kept[r]);
+      sweep_open[r] = record_open[r] & (record_qp[r] == b_qp)
+                    & ~(b_linked & b_old_hit[r]) & ~linked_busy[r] & ~snap_hit[r]
+                    & ~(snap_valid & (snap_count != '0) & snap_qp_hit[r] & ~zero_kept[r]);
     end
   end
 
+  // Pick the sweep before the row's write decision, which gates it last
+  logic               b_sweep_go;
+  logic [RECORDS-1:0] sweep_pick;
+
+  assign b_sweep_go = b_write & b_first & b_new;
+
   always_comb begin
-    b_sweep_valid = 1'b0;
-    b_sweep       = '0;
-    b_sweep_hit   = '0;
+    sweep_pick = '0;
+    b_sweep    = '0;
     for (int r = RECORDS - 1; r >= 0; r--) begin
-      if (b_write && b_first && b_new && sweep_open[r]) begin
-        b_sweep_valid  = 1'b1;
-        b_sweep        = REC_BITS'(r);
-        b_sweep_hit    = '0;
-        b_sweep_hit[r] = 1'b1;
+      if (sweep_open[r]) begin
+        sweep_pick    = '0;
+        sweep_pick[r] = 1'b1;
+        b_sweep       = REC_BITS'(r);
       end
     end
+    b_sweep_valid = b_sweep_go & (|sweep_open);
+    b_sweep_hit   = b_sweep_go ? sweep_pick : '0;
   end
 
   assign b_own_close     = b_write & b_closes;
@@ -1246,9 +1360,9 @@ module wpe_coalescer
   // does not take the row either.
   logic b_own_zero;
 
-  assign b_own_zero      = b_new ? ~b_counts : (b_counts ? zero_added[b_old] : zero_kept[b_old]);
-  assign b_own_release   = b_own_close & b_own_zero & ~snap_hit[b_record];
-  assign b_old_release   = b_old_close & zero_kept[b_old] & ~snap_hit[b_old] & ~record_empty[b_old];
+  assign b_own_zero      = b_new ? ~b_counts : (b_counts ? |(b_old_hit & zero_added) : |(b_old_hit & zero_kept));
+  assign b_own_release   = b_own_close & b_own_zero & ~|(b_record_hit & snap_hit);
+  assign b_old_release   = b_old_close & |(b_old_hit & zero_kept & ~snap_hit & ~record_empty);
   assign b_sweep_release = |(b_sweep_hit & zero_kept);
 
   // Pack the released records in order
@@ -1281,7 +1395,7 @@ module wpe_coalescer
   logic [COMMIT_BITS-1:0] commit_entry_bits;
 
   always_comb begin
-    commit_entry_valid     = commit_entry_count != '0;
+    commit_entry_valid     = |commit_released;
     commit_entry_bits      = '0;
     commit_entry_bits[2:0] = commit_entry_count;
     for (int i = 0; i < ENTRY_RECS; i++) begin
@@ -1326,17 +1440,12 @@ module wpe_coalescer
   logic [RECORDS-1:0] released;
 
   always_comb begin
-    released = '0;
-    for (int i = 0; i < ENTRY_RECS; i++) begin
-      if (commit_release[i]) begin
-        released[commit_record[i]] = 1'b1;
-      end
-    end
+    released = commit_released;
     if (b_own_release) begin
-      released[b_record] = 1'b1;
+      released = released | b_record_hit;
     end
     if (b_old_release) begin
-      released[b_old] = 1'b1;
+      released = released | b_old_hit;
     end
     if (b_sweep_release) begin
       released = released | b_sweep_hit;
@@ -1368,8 +1477,8 @@ module wpe_coalescer
 
   always_ff @(posedge clk) begin
     stage_data[0]    <= commit_entry_bits;
-    stage_stamp[0]   <= entry_stamp[commit_entry];
-    stage_stamped[0] <= entry_stamp_valid[commit_entry];
+    stage_stamp[0]   <= commit_stamp;
+    stage_stamped[0] <= commit_stamped;
     stage_data[1]    <= row_entry;
     stage_stamp[1]   <= b_stamp;
     stage_stamped[1] <= row_entry_stamped;
@@ -1768,9 +1877,9 @@ module wpe_coalescer
 
   always_comb begin
     for (int r = 0; r < RECORDS; r++) begin
-      closing[r] = (b_own_close & (b_record == REC_BITS'(r)))
+      closing[r] = (b_own_close & b_record_hit[r])
                  | b_sweep_hit[r]
-                 | (b_old_close & (b_old == REC_BITS'(r)))
+                 | (b_old_close & b_old_hit[r])
                  | discard_close[r]
                  | (close_now & close_has_record & (close_record == REC_BITS'(r)));
     end
@@ -1823,9 +1932,9 @@ module wpe_coalescer
   always_ff @(posedge clk) begin
     for (int r = 0; r < RECORDS; r++) begin
       record_count[r]  <= count_next[r];
-      count_is_zero[r] <= count_next[r] == 6'd0;
-      count_is_one[r]  <= count_next[r] == 6'd1;
-      count_is_two[r]  <= count_next[r] == 6'd2;
+      count_is_zero[r] <= zero_next[r];
+      count_is_one[r]  <= one_next[r];
+      count_is_two[r]  <= two_next[r];
       if (record_use && record_next == REC_BITS'(r)) begin
         record_start[r]  <= b_start;
         record_window[r] <= b_window_bits;
@@ -1836,13 +1945,13 @@ module wpe_coalescer
       end
       if (snap_valid && snap_count != '0 && snap_first_hit[r] && snap_keeps) begin
         record_last[r] <= snap_last;
-      end else if (b_write && b_record == REC_BITS'(r)) begin
+      end else if (b_write && b_record_hit[r]) begin
         record_last[r] <= b_end;
       end
-      if (b_write && b_need_row && b_record == REC_BITS'(r)) begin
+      if (b_write && b_need_row && b_record_hit[r]) begin
         record_rows[r][b_row_index] <= row_next;
       end
-      if (b_write && b_committed_now && b_record == REC_BITS'(r)) begin
+      if (b_write && b_committed_now && b_record_hit[r]) begin
         record_ppn[r] <= b_ppn_now;
       end else if (commit_hit[r]) begin
         record_ppn[r] <= (record_window[r][3] == commit_first_page) ? commit_ppn0 : commit_ppn1;
@@ -1852,9 +1961,18 @@ module wpe_coalescer
 
   // Link slots and fill the entry tables
 
+  // Unlink a slot whose record closes
+  // The sweeps are found for both outcomes of the row's count, which is
+  // applied last because the row's write decision comes latest.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_unlink[s] = slot_linked[s] & |(slot_record_hit[s] & (discard_close | b_sweep_hit));
+      slot_discarded[s]   = slot_linked[s] & |(slot_record_hit[s] & snap_hit & record_open);
+      slot_swept_kept[s]  = |(slot_record_hit[s] & sweep_kept);
+      slot_swept_added[s] = |(slot_record_hit[s] & ((b_record_hit & sweep_added) | (~b_record_hit & sweep_kept)));
+      slot_picked[s]      = |(slot_record_hit[s] & sweep_pick);
+      slot_unlink[s]      = slot_discarded[s]
+                          | (slot_linked[s] & ((b_counts ? slot_swept_added[s] : slot_swept_kept[s])
+                                               | (b_sweep_go & slot_picked[s])));
     end
   end
 
@@ -1884,14 +2002,17 @@ module wpe_coalescer
     for (int e = 0; e < ENTRIES; e++) begin
       if (rst) begin
         list_count[e]        <= '0;
+        list_hit[e]          <= '0;
         entry_stamp_valid[e] <= 1'b0;
       end else begin
         if (pkt_valid && pkt_accept && pkt_entry == ENTRY_BITS'(e)) begin
           list_count[e]        <= '0;
+          list_hit[e]          <= '0;
           entry_stamp_valid[e] <= 1'b0;
         end else begin
           if (b_append && b_entry == ENTRY_BITS'(e) && list_count[e] != 3'(ENTRY_RECS)) begin
-            list_count[e] <= list_count[e] + 3'd1;
+            list_count[e]          <= list_count[e] + 3'd1;
+            list_hit[e][b_record] <= 1'b1;
           end
           if (stamp_entry && st_entry == ENTRY_BITS'(e)) begin
             entry_stamp_valid[e] <= 1'b1;
@@ -1905,10 +2026,15 @@ module wpe_coalescer
     if (b_append && list_count[b_entry] != 3'(ENTRY_RECS)) begin
       list_record[b_entry][list_count[b_entry]] <= b_record;
     end
+    // Every row of a record lies in the record's window, so the row's
+    // window gives the page of the list's first record.
+    if (b_append && list_count[b_entry] == '0) begin
+      list_first_page[b_entry] <= b_window_bits[3];
+    end
     if (b_write && b_first && !b_committed_now) begin
       entry_offset[b_entry] <= b_start;
     end
-    if (stamp_entry) begin
+    if (stamp_write) begin
       entry_stamp[st_entry] <= beat_stamp;
     end
   end
@@ -1927,16 +2053,14 @@ module wpe_coalescer
         slot_valid[s]         <= 1'b0;
         slot_busy[s]          <= 1'b0;
         slot_close_request[s] <= 1'b0;
-        slot_idle[s]          <= '0;
       end else if (final_slot && st_slot_hit[s]) begin
         slot_busy[s] <= 1'b0;
-        if (st_aborted || (st_join && slot_unlink[s])) begin
+        if (st_aborted || (st_join && (cur_active ? slot_discarded[s] : slot_unlink[s]))) begin
           slot_valid[s]         <= 1'b0;
           slot_close_request[s] <= 1'b1;
         end else begin
           slot_valid[s]         <= st_final_open;
           slot_close_request[s] <= 1'b0;
-          slot_idle[s]          <= cfg_idle_timeout;
         end
       end else if (start_slot && st_slot_hit[s]) begin
         slot_busy[s] <= 1'b1;
@@ -1948,6 +2072,20 @@ module wpe_coalescer
       end else if ((close_now && close_slot == SLOT_BITS'(s)) || slot_unlink[s]) begin
         slot_valid[s]         <= 1'b0;
         slot_close_request[s] <= 1'b0;
+      end
+    end
+  end
+
+  // Count the idle time
+  // The count is reloaded at the end of every packet, also one that leaves
+  // its slot invalid, because an invalid slot's count is read only after
+  // its next packet reloads it. So no close or abort sits on this path.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (rst) begin
+        slot_idle[s] <= '0;
+      end else if (final_slot && st_slot_hit[s]) begin
+        slot_idle[s] <= cfg_idle_timeout;
       end else if (slot_idle[s] != '0 && !slot_busy[s]) begin
         slot_idle[s] <= slot_idle[s] - 16'd1;
       end
@@ -1983,6 +2121,101 @@ module wpe_coalescer
 
   assign decision_pop  = step & ~cur_active;
   assign decision_push = pkt_valid & ~(decision_pop & ~head_from_queue);
+
+  // Prefetch the next head decision
+  // Both the current and the following position are read, and the pop picks
+  // one late. A decision written this cycle is taken from the packet
+  // decision port. It is also taken when the decision goes straight to the
+  // aligner, and head_from_queue is then low.
+  logic                 head_advance;
+  logic [DECISIONS-1:0] head_following;
+  logic [DECISIONS-1:0] tail_hit;
+  logic [DECISIONS-1:0] used_next;
+
+  assign head_advance   = decision_pop & head_from_queue;
+  assign head_following = {decision_head[DECISIONS-2:0], decision_head[DECISIONS-1]};
+
+  always_comb begin
+    for (int i = 0; i < DECISIONS; i++) begin
+      tail_hit[i]  = decision_tail == DECISION_BITS'(i);
+      used_next[i] = (decision_push & tail_hit[i])
+                   | (decision_used[i] & ~(head_advance & decision_head[i]));
+    end
+  end
+
+  logic [ENTRY_BITS-1:0]   read_entry   [2];
+  logic [QP_BITS-1:0]      read_qp      [2];
+  logic [VA_BITS-1:0]      read_va      [2];
+  logic                    read_payload [2];
+  logic [11:0]             read_sum     [2];
+  logic [6:0]              read_rows    [2];
+  logic [4:0]              read_offset  [2];
+  logic                    read_msg_end [2];
+  logic                    read_accept  [2];
+  logic [PKT_TAG_BITS-1:0] read_tag     [2];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      read_entry[k]   = '0;
+      read_qp[k]      = '0;
+      read_va[k]      = '0;
+      read_payload[k] = 1'b0;
+      read_sum[k]     = '0;
+      read_rows[k]    = '0;
+      read_offset[k]  = '0;
+      read_msg_end[k] = 1'b0;
+      read_accept[k]  = 1'b0;
+      read_tag[k]     = '0;
+      for (int i = 0; i < DECISIONS; i++) begin
+        if ((k == 0) ? decision_head[i] : head_following[i]) begin
+          if (pkt_valid && tail_hit[i]) begin
+            read_entry[k]   = read_entry[k] | pkt_entry;
+            read_qp[k]      = read_qp[k] | pkt_qp;
+            read_va[k]      = read_va[k] | pkt_va;
+            read_payload[k] = read_payload[k] | (pkt_len != '0);
+            read_sum[k]     = read_sum[k] | pkt_sum;
+            read_rows[k]    = read_rows[k] | pkt_rows;
+            read_offset[k]  = read_offset[k] | pkt_offset;
+            read_msg_end[k] = read_msg_end[k] | pkt_msg_end;
+            read_accept[k]  = read_accept[k] | pkt_accept;
+            read_tag[k]     = read_tag[k] | pkt_tag;
+          end else begin
+            read_entry[k]   = read_entry[k] | decision_entry[i];
+            read_qp[k]      = read_qp[k] | decision_qp[i];
+            read_va[k]      = read_va[k] | decision_va[i];
+            read_payload[k] = read_payload[k] | decision_payload[i];
+            read_sum[k]     = read_sum[k] | decision_sum[i];
+            read_rows[k]    = read_rows[k] | decision_rows[i];
+            read_offset[k]  = read_offset[k] | decision_offset[i];
+            read_msg_end[k] = read_msg_end[k] | decision_msg_end[i];
+            read_accept[k]  = read_accept[k] | decision_accept[i];
+            read_tag[k]     = read_tag[k] | decision_tag[i];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_from_queue <= 1'b0;
+    end else begin
+      head_from_queue <= |(used_next & (head_advance ? head_following : decision_head));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    waiting_entry   <= read_entry[head_advance];
+    waiting_qp      <= read_qp[head_advance];
+    waiting_va      <= read_va[head_advance];
+    waiting_payload <= read_payload[head_advance];
+    waiting_sum     <= read_sum[head_advance];
+    waiting_rows    <= read_rows[head_advance];
+    waiting_offset  <= read_offset[head_advance];
+    waiting_msg_end <= read_msg_end[head_advance];
+    waiting_accept  <= read_accept[head_advance];
+    waiting_tag     <= read_tag[head_advance];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -2053,6 +2286,10 @@ module wpe_coalescer
 
   assert property (@(posedge clk)
     rst || !(step && !cur_active) || beat_tag == head_tag);
+
+  // Check that a joined record is in the row's window
+  assert property (@(posedge clk)
+    rst || !(b_append && !b_new) || record_window[b_old] == b_window_bits);
 
   // Check the queue bounds
   assert property (@(posedge clk)
