@@ -164,8 +164,9 @@ cell-mix:
 	  CELLS_ODB=$(FINAL_ODB) START_ODB=$(RESULTS)/2_floorplan.odb CELLS_REPORT=$(LAYOUT_OUT)/cell_mix.rpt
 	grep -q '^cell mix: 0 failed' $(LOGS)/cell_mix.log
 
-# Each layout check must fail on a damaged copy of the routed database.
-layout-bad: clock-tree-bad cell-mix-bad
+# Each layout check must fail on a damaged copy of the routed database, and each netlist
+# simulation on a broken copy of the final netlist.
+layout-bad: clock-tree-bad cell-mix-bad netlist-sims-bad
 
 # One core flop is moved onto the tree's root net, ahead of every buffer.
 clock-tree-bad:
