@@ -108,7 +108,8 @@ First review
      - Two stacks of two, one on each edge, offset by at least 10 um. Signals cross
        the macros on M6.
      - Floorplan check on the placed database (``make check-floorplan``)
-     - pass in CI; the first routed layout has no overflow and no violations
+     - pass in CI; the routed layouts of b1caee5 and c1dbae0 have no overflow and no
+       router violations, and sign-off passed placement, macros and routing on the second
    * - R11
      - An RVT gate and select (89 ps) and an LVT tree (300 ps) gave 368 ps of
        insertion.
@@ -116,7 +117,8 @@ First review
      - 20 ps pin to controller, 55 ps SLVT controller and 250 ps SLVT tree, 341 ps with
        derate. Clock pins beside the controllers.
      - ``make tree-trial`` in every mode, and the clock-tree script of ``make signoff``
-     - open: about 429 ps in ``shift`` at SS on the first routed layout
+     - open: 478.2 ps on ``core_clk`` and 477.8 ps in ``shift`` at SS on the routed
+       layout of c1dbae0 (``runs/first_signoff.rst``)
    * - R12
      - In ``shift`` the APB path from a far pin was 70 to 100 ps earlier than the path
        through the core controller.
@@ -125,8 +127,9 @@ First review
        within 30 ps of the core path, and report skew in ``shift`` over all scanned
        flops.
      - ``make tree-trial`` in ``shift``, and the clock-tree script of ``make signoff``
-     - legs balanced on the first routed layout (host 422.0 ps, APB 432.3 ps, core
-       428.9 ps mean arrival at SS); skew over all scanned flops not yet measured
+     - open: legs balanced after the tree (host 429.2 ps, APB 423.0 ps, core 421.8 ps
+       mean arrival at SS), but skew over all scanned flops was 85.3 ps at SS and
+       82.7 ps at FF on the routed layout of c1dbae0, over the 80 ps limit
    * - R13
      - A 2,048-byte packet of QP 1 missed and parked 65 rows. The next maximum packet
        of QP 2 stalled for the whole ATU round trip.
@@ -201,7 +204,7 @@ Second review
 Testbench results
 =================
 
-Results are from the bench and RTL at commit ffb7d85.
+Results are from the bench and RTL at commit 69aaf71.
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +216,7 @@ Results are from the bench and RTL at commit ffb7d85.
    * - ``workload``
      - Sustained traffic of 8 QPs with preloaded pages, MTU 2,048, over a window of
        12,000 core cycles
-     - pass, ``ingress_beat_pct`` 99.99, ``commit_latency_max_cycles`` 8
+     - pass, ``ingress_beat_pct`` 99.96, ``commit_latency_max_cycles`` 8
    * - ``icrc``
      - ICRC failures at every offset, with the next header of the QP at each distance
        behind
@@ -235,8 +238,8 @@ Results are from the bench and RTL at commit ffb7d85.
      - Interleaved messages, back-to-back maximum packets, small packets behind a
        miss, an idle close after commit, rows dropped by a rollback, and a maximum
        packet admitted while write records are short
-     - fails: with the host held, a 2,048-byte packet admitted with 2 free records
-       stops ``s_axis_tready`` for 968 cycles inside the packet
+     - pass; the 2,048-byte packet now waits at its first beat until its records are
+       spare
    * - ``apb``
      - Indirect access to all four tables, context writes against traffic, unmapped
        addresses and accesses to a domain in reset
@@ -255,5 +258,5 @@ Results are from the bench and RTL at commit ffb7d85.
      - Random traffic on 12 QPs with random ready on the AW, W, ATU and event ports
      - pass
 
-The tree trials are recorded in ``runs/tree_trial.rst`` and the first routed layout in
-``runs/first_route.rst``.
+The tree trials are recorded in ``runs/tree_trial.rst``, the first routed layout in
+``runs/first_route.rst`` and the first whole sign-off run in ``runs/first_signoff.rst``.

@@ -8,65 +8,67 @@ each queue pair. It is one flat block, `wpe`, in ASAP7, with nine SRAMs and four
 (core 1.0625 GHz, host 1.125 GHz, APB 100 MHz, scan 100 MHz), closed in the modes
 `func`, `shift` and `capture`. The chip carries two copies, one per port.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture is the placed database of the run in `runs/first_placement.rst` (cell
-density in blue, SRAMs in grey), drawn by `flow/scripts/picture.py`.
+The picture is the routed database of the run in `runs/first_signoff.rst` (cells in
+blue, SRAMs in grey, fill left out), drawn by `flow/scripts/picture.py`.
 
-**Status: not signed off.** The RTL passes its testbench except for one listed case, and
-the flow has reached GDS once, on an earlier RTL, with no sign-off run on it yet. The
-block is about three times its planned size, and setup at placement is still about
-230 ps short on the core clock. RTL freeze is not declared.
+**Status: not signed off.** The RTL at the head of `main` passes its testbench (18 of 18
+items) and coverage, and misses the mutant bar. It places with the core clock 84.8 ps
+short at SS. The previous RTL (commit c1dbae0) was routed to GDS and given a whole
+sign-off run in `func`, `shift` and `capture`, which failed on setup, hold, slew, clock
+insertion and skew, among the items below. RTL freeze is not declared. The block is one
+level, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Ingress throughput (`ingress_beat_pct`) | at least 99.9 | 99.99 | bench run `workload`, commit ffb7d85 |
-| Commit latency (`commit_latency_max_cycles`) | at most 8 | 8 | bench run `workload`, commit ffb7d85 |
-| Bench runs | 12 of 12 pass | 11 of 12: `coalesce` fails its records case (listed) | `signoff --only bench`, commit ffb7d85 |
-| RTL coverage, lines and branches | 90% | 99.0% and 98.3% | `signoff --only coverage`, bench of c0f9816 on the RTL of b1caee5; not judged while `coalesce` fails |
-| Mutants, all modules | 85% | 26 of 30 | `runs/mutants.rst`, same run; not judged while `coalesce` fails |
-| Mutants, control logic | 70% | 17 of 20 | `runs/mutants.rst`, same run |
-| Synthesized cells | 50,000 planned, size check 150,000 | 146,371 (152,288 at global placement) | clean-checkout CI, commit 2bca346 |
-| Setup WNS at global placement, SS, `func` | core -47 ps, host -44 ps | core -230.4 ps, host -23.9 ps | clean-checkout CI, commit 2bca346 (a7ee962: core -179.4, host +4.3) |
-| Starting utilization | 52% | 50.2% (52.6% at global placement) | `runs/first_route.rst`; `make ci-flow`, a7ee962 |
-| Outline | 3:2 | die 289.602 x 193.050 um, 55,907.7 um2 | `runs/first_route.rst` |
-| SLVT share | at most 25% | 4.3% at global placement | clean-checkout CI, commit 2bca346 |
-| Routing | no overflow, no DRC | no overflow, 0 violations, 0 antenna | `runs/first_route.rst`, RTL of b1caee5 |
-| Insertion delay, pin through controller | under 350 ps | about 429 ps in `shift` at SS | `runs/first_route.rst` |
-| Static IR drop | 3% per rail | 3.9% VDD, 4.3% VSS (flow's own estimate) | `runs/first_route.rst` |
-| Sign-off in all three modes | SIGNOFF PASS | not run on the routed layout | |
-| Capture pulse simulation | exact pulses, no short pulse | passes on the RTL and on the placed netlist | `runs/capture.rst`, `runs/netlist_sims.rst` |
-| Scan shift and four-state simulations | pass | pass on the placed netlist | `runs/netlist_sims.rst` |
+| Ingress throughput (`ingress_beat_pct`) | at least 99.9 | 99.96 | bench run `workload`, commit 69aaf71 |
+| Commit latency (`commit_latency_max_cycles`) | at most 8 | 8 | bench run `workload`, commit 69aaf71 |
+| Bench runs | 12 of 12 pass | 12 of 12 (18 of 18 items) | `signoff --only design,bench`, commit 69aaf71 |
+| RTL coverage, lines and branches | 90% | 99.07% and 98.45% | `signoff --only coverage`, RTL of 10880b3 (records fix alone) |
+| Mutants, all modules | 85% | 70% (21 of 30), listed | same run |
+| Mutants, control logic | 70% | 80% (16 of 20) | same run |
+| Synthesized cells | 50,000 planned, size check 150,000 | 149,064 | `make ci-flow`, commit 69aaf71 (`runs/merged_placement.rst`) |
+| Setup WNS at global placement, SS, `func` | core -47 ps, host -44 ps | core -84.8 ps (TNS -5,031.9 ps), host +10.4 ps | same run |
+| Setup WNS, routed, SS, `func` | 0 | -312.3 ps | whole sign-off run, RTL of c1dbae0 (`runs/first_signoff.rst`) |
+| Hold WNS, routed, FF | 0 | -52.2 ps (685 endpoints in `func`) | same run |
+| Starting utilization | 52% | 50.4% (54.4% at the end) | same run, `tests/layout/cell_mix.tcl` |
+| Outline | 3:2 | die 283.500 x 189.000 um, 53,581.5 um2 | same run |
+| SLVT share | at most 25% | 6.3% | same run |
+| Routing | no overflow, no violations | no overflow, 0 router violations, 0 antenna; 2 DRC markers (M8.L.1) | same run |
+| Insertion delay, pin through controller | under 350 ps | 478.2 ps on `core_clk`, 477.8 ps in `shift` at SS | same run, clock-tree script |
+| Clock skew | at most 80 ps | 85.3 ps on `core_clk`, 84.8 ps on `host_clk` at SS | same run |
+| Slew | 320 ps | 528 pins over at SS, worst 663.5 ps | same run |
+| Static IR drop | 3% per rail | see `signoff/pending` (`wpe:ir`) | same run |
+| Sign-off in all three modes | SIGNOFF PASS | SIGNOFF FAIL, every open item listed | same run |
+| Scan shift, four-state and capture simulations | pass | pass on the routed netlist | same run (`make netlist-sims`) |
 
-The RTL at the head of `main` merges timing work on every unit. Its CI placement reads
-worse on the core clock than the first half of the work alone (a7ee962), which has not
-been traced yet. The routed layout comes from the
-RTL of b1caee5, before that work, with the flow of e9dc4a9.
+Figures that touch the SRAMs rest on their typical-only models and are estimates.
 
 ## What is open
 
-- Setup at placement. The worst core paths start at the commit unit's entry register
-  and end in the coalescer's idle counts, stamps and record states (-160 to -180 ps).
-  In the header units the translation LRU write behind the page-crossing fill (-150 ps),
-  the key length check (-136 ps) and the commit PPN select (-123 ps) remain.
-- Size. 146,371 synthesized cells pass the size check of 150,000, against 50,000
-  planned. The coalescer alone is about 68,000 cells. A shared entry-list read, a decision queue of 4 and a payload queue
-  of 4 beats were measured to save about 7,500 cells on an earlier version and are not
-  applied, because each needs a proof or a hold that keeps the queue from overflowing.
-  `COALESCE_SLOTS` is 6 (`runs/sizing.rst`).
-- Write records. A 2,048-byte packet can be admitted with 2 free records while it needs
-  5, so `s_axis_tready` falls inside the packet while rows are free. The bench's
-  `coalesce` run shows it, and while it fails, coverage and mutants are not judged. A fix
-  needs the packet's record bound before it is admitted, which the coalescer alone does
-  not know.
-- Clock trees. Insertion is about 429 ps against 350 ps, and hold repair after the tree
-  stopped at its cap with a scan input at -22.3 ps.
-- Routing and sign-off. The routed layout is from the earlier RTL, and neither the whole
-  sign-off run nor the project's own layout and netlist scripts have run on it. The
-  block has one level, so flat timing across a hierarchy does not apply.
-- `signoff/pending` lists every sign-off item that is open, with its reason.
+- Setup. At placement of the head RTL the core clock misses by 84.8 ps from the
+  ingress's `beat_one` register into the key and way SRAM addresses and the `d_va`
+  registers (`runs/merged_placement.rst`). The routed layout of the previous RTL missed
+  by 312.3 ps, on the commit-entry paths that the head RTL has since cut.
+- Hold and slew on the routed layout. Hold repair stops at its buffer cap with scan
+  inputs and register-file write data short, and the scan enables of the register
+  unit have up to 663.5 ps of slew. No ECO stage exists yet.
+- Clock trees. Insertion is 478.2 ps against 350 ps and skew 85.3 ps against 80 ps.
+  The clock ports drive their controllers' registers unbuffered, and port registers sit
+  up to 63.8 ps from the mean arrival. `flow/config.mk` now builds larger clusters with
+  larger buffers and buffers every clock and scan port; after the tree step that read
+  339.0 to 406.3 ps at SS, still over the limit, and it has not been routed or signed
+  off yet.
+- Size. 149,064 synthesized cells against 50,000 planned, with `COALESCE_SLOTS` at 6
+  (`runs/sizing.rst`).
+- Mutants. 21 of 30 are caught against a bar of 85%; the survivors are listed in
+  `signoff/pending`.
+- `apb_penable` is not read, and two return-FIFO names in the crossing list match nothing
+  in the final netlist.
+- `signoff/pending` lists every sign-off item that is open, with its figure.
 
 ## Using the repository
 
