@@ -892,6 +892,101 @@ module wpe_tb;
     drain("icrc cut");
   endtask
 
+  // Fail a Middle packet behind packets that wait for a translation, so that
+  // its snapshot comes from a different table entry each time. The message is
+  // opened with a DMA length of 6 MB, and the second pass moves every PSN by 8,
+  // so each entry restores PSN bit 3 both ways. The short packets of QP 5 right
+  // behind the failure are decided before the rollback and must not change the
+  // restored message state of QP 9.
+  task automatic snapshot_case();
+    wpe_packet list[$];
+    wpe_packet held[$];
+    wpe_packet packet;
+    bit [56:0] va;
+    int unsigned message;
+
+    $display("icrc: rollback state restored from each packet table entry");
+    add_flow(20, 57'h0_0080_0000, 24, 0);
+    flows[20].cursor = flows[20].base + 57'h1800;
+    va = flows[9].base + 57'h40;
+    message = board.make_message();
+    packet = flows[9].packet(OP_FIRST, 64, va, 32'h0060_0000, message);
+    packet.build();
+    send(packet);
+    va += 57'h40;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      // move the PSN of every entry by 8
+      for (int n = 0; n < 13 * pass; n++) begin
+        packet = flows[9].packet(OP_MIDDLE, 64, va, 32'h0060_0000, message);
+        packet.build();
+        send(packet);
+        va += 57'h40;
+      end
+      wait_stream_idle();
+
+      for (int k = 0; k < 11; k++) begin
+        // hold k packets of QP 20 on a page that misses
+        atu_hold = 1;
+        held.delete();
+        for (int n = 0; n < k; n++) begin
+          held.push_back(flows[20].packet(OP_ONLY, 64, flows[20].base + 57'((11 * pass + k) * 4096 + 64 * n), 64,
+                                          board.make_message()));
+          held[n].build();
+          send(held[n]);
+        end
+
+        // fail a Middle between short packets of another QP
+        list.delete();
+        list.push_back(flows[9].packet(OP_MIDDLE, 64, va, 32'h0060_0000, message));
+        va += 57'h40;
+        flows[5].message(32, 1024, list);
+        list.push_back(flows[9].packet(OP_MIDDLE, 64, va, 32'h0060_0000, message));
+        flows[9].psn--;
+        for (int n = 0; n < 3; n++)
+          flows[5].message(32, 1024, list);
+        foreach (list[n])
+          list[n].build();
+        list[2].bad_icrc = 1;
+        list[2].build();
+        $display("icrc: %s fails behind %0d waiting packets", list[2].describe(), k);
+        send_list(list);
+        wait_stream_idle();
+        wait_cycles(60);
+        check_context(9, "icrc rollback");
+        atu_hold = 0;
+        if (k > 0)
+          wait_written(held[k - 1]);
+      end
+    end
+
+    // fail the youngest of 15 waiting packets, twice with PSNs 8 apart
+    for (int round = 0; round < 2; round++) begin
+      atu_hold = 1;
+      held.delete();
+      for (int n = 0; n < 15; n++) begin
+        held.push_back(flows[20].packet(OP_ONLY, 64, flows[20].base + 57'((22 + round) * 4096 + 64 * n), 64,
+                                        board.make_message()));
+        held[n].build();
+      end
+      held[14].bad_icrc = 1;
+      held[14].build();
+      flows[20].psn--;
+      $display("icrc: %s fails behind 14 waiting packets of its QP", held[14].describe());
+      send_list(held);
+      wait_stream_idle();
+      wait_cycles(100);
+      atu_hold = 0;
+      wait_written(held[13]);
+      wait_cycles(60);
+      check_context(20, "icrc rollback behind waiting packets");
+      for (int n = 0; n < 10; n++)
+        send_message(20, 64, 1024);
+      wait_stream_idle();
+    end
+    drain("icrc rollback");
+  endtask
+
   // icrc: failures and the packets right behind them
 
   task automatic test_icrc();
@@ -954,6 +1049,7 @@ module wpe_tb;
     end
     drain("icrc");
     cut_case();
+    snapshot_case();
     check_context(5, "icrc");
     check_context(12, "icrc");
     check_counters("icrc");
