@@ -960,30 +960,33 @@ module wpe_tb;
       end
     end
 
-    // fail the youngest of 15 waiting packets, twice with PSNs 8 apart
+    // fail the youngest of 16 waiting packets, twice with PSNs 8 apart
+    // Packets without payload take no write record, so only the table limits
+    // how many of them wait behind the one miss.
     for (int round = 0; round < 2; round++) begin
       atu_hold = 1;
       held.delete();
-      for (int n = 0; n < 15; n++) begin
-        held.push_back(flows[20].packet(OP_ONLY, 64, flows[20].base + 57'((22 + round) * 4096 + 64 * n), 64,
-                                        board.make_message()));
+      for (int n = 0; n < 16; n++) begin
+        held.push_back(flows[20].packet(OP_ONLY, n == 0 ? 64 : 0, flows[20].base + 57'((22 + round) * 4096 + 64 * n),
+                                        n == 0 ? 64 : 0, board.make_message()));
         held[n].build();
       end
-      held[14].bad_icrc = 1;
-      held[14].build();
+      held[15].bad_icrc = 1;
+      held[15].build();
       flows[20].psn--;
-      $display("icrc: %s fails behind 14 waiting packets of its QP", held[14].describe());
+      $display("icrc: %s fails behind 15 waiting packets of its QP", held[15].describe());
       send_list(held);
-      wait_stream_idle();
-      wait_cycles(100);
+      wait_cycles(400);
       atu_hold = 0;
-      wait_written(held[13]);
-      wait_cycles(60);
+      wait_stream_idle();
+      wait_written(held[0]);
+      wait_cycles(100);
       check_context(20, "icrc rollback behind waiting packets");
-      for (int n = 0; n < 10; n++)
+      for (int n = 0; n < 9; n++)
         send_message(20, 64, 1024);
       wait_stream_idle();
     end
+
     drain("icrc rollback");
   endtask
 
