@@ -27,9 +27,9 @@ level, so flat timing across a hierarchy does not apply.
 | Ingress throughput (`ingress_beat_pct`) | at least 99.9 | 99.96 | bench run `workload`, commit 69aaf71 |
 | Commit latency (`commit_latency_max_cycles`) | at most 8 | 8 | bench run `workload`, commit 69aaf71 |
 | Bench runs | 12 of 12 pass | 12 of 12 (18 of 18 items) | `signoff --only design,bench`, commit 69aaf71 |
-| RTL coverage, lines and branches | 90% | 99.07% and 98.45% | `signoff --only coverage`, RTL of 10880b3 (records fix alone) |
-| Mutants, all modules | 85% | 70% (21 of 30), listed | same run |
-| Mutants, control logic | 70% | 80% (16 of 20) | same run |
+| RTL coverage, lines and branches | 90% | 99.07% and 98.45% | `signoff --only coverage,mutants`, bench of d82859d on the RTL of 10880b3 |
+| Mutants, all modules | 85% | 73% (22 of 30), listed | same run |
+| Mutants, control logic | 70% | 85% (17 of 20) | same run |
 | Synthesized cells | 50,000 planned, size check 150,000 | 149,064 | `make ci-flow`, commit 69aaf71 (`runs/merged_placement.rst`) |
 | Setup WNS at global placement, SS, `func` | core -47 ps, host -44 ps | core -84.8 ps (TNS -5,031.9 ps), host +10.4 ps | same run |
 | Setup WNS, routed, SS, `func` | 0 | -312.3 ps | whole sign-off run, RTL of c1dbae0 (`runs/first_signoff.rst`) |
@@ -41,7 +41,7 @@ level, so flat timing across a hierarchy does not apply.
 | Insertion delay, pin through controller | under 350 ps | 478.2 ps on `core_clk`, 477.8 ps in `shift` at SS | same run, clock-tree script |
 | Clock skew | at most 80 ps | 85.3 ps on `core_clk`, 84.8 ps on `host_clk` at SS | same run |
 | Slew | 320 ps | 528 pins over at SS, worst 663.5 ps | same run |
-| Static IR drop | 3% per rail | see `signoff/pending` (`wpe:ir`) | same run |
+| Static IR drop (estimate) | 3% per rail | 3.69% VDD, 3.57% VSS | same run, with the two netlist-named cells renamed |
 | Sign-off in all three modes | SIGNOFF PASS | SIGNOFF FAIL, every open item listed | same run |
 | Scan shift, four-state and capture simulations | pass | pass on the routed netlist | same run (`make netlist-sims`) |
 
@@ -64,8 +64,9 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   off yet.
 - Size. 149,064 synthesized cells against 50,000 planned, with `COALESCE_SLOTS` at 6
   (`runs/sizing.rst`).
-- Mutants. 21 of 30 are caught against a bar of 85%; the survivors are listed in
+- Mutants. 22 of 30 are caught against a bar of 85%; the survivors are listed in
   `signoff/pending`.
+- IR drop. 3.69% on VDD and 3.57% on VSS against 3%, at the SRAMs.
 - `apb_penable` is not read, and two return-FIFO names in the crossing list match nothing
   in the final netlist.
 - `signoff/pending` lists every sign-off item that is open, with its figure.
