@@ -33,9 +33,9 @@ Sign-off
 --------
 
 The run took 85 minutes at 6 jobs. Lock, design, size and goals passed. Placement,
-macros, grid, routing, antenna, LVS, corners, sdc, constrained, exceptions and equiv
-passed apart from their stale pending rows. Power passed in a second run (below). The
-rest is open:
+macros, grid, routing, antenna, LVS, corners, sdc, constrained, exceptions, equiv, power
+and parasitics passed apart from their stale pending rows, the last four in a second run
+(below). The rest is open:
 
 ============  ==============================================================================
 Check         Figure
@@ -51,7 +51,12 @@ clocks        the ``core_clk`` and ``host_clk`` ports drive the controllers' sev
               with no buffer; port registers up to 59.7 ps from the mean arrival on
               ``core_clk`` (limit 47.05 ps, 42 of 861) and 63.8 ps on ``host_clk`` (limit
               44.4 ps, one register)
+ir            static drop 3.69% on VDD (25.8 mV at ``u_buf_sram3``) and 3.57% on VSS (25 mV
+              at ``u_buf_sram0``), fed over the 13 M9 pin shapes of each rail (limit 3%)
 drc           2 markers of M8.L.1 (minimum feature length) at (12.15, 94.84), in the grid
+gatesim       the synthesis and final netlists pass every run but ``coalesce``
+rtl           7,073 of 22,193 registers' next states and 48 of 1,151 SRAM inputs differ from
+              the RTL, with 1,015 RTL registers unpaired; not traced
 structure     ``apb_penable`` is not read
 crossings     ``u_return_fifo.w_binary`` and ``r_binary`` match no crossing in the final netlist
 bench         the ``coalesce`` records case of this RTL, fixed since
