@@ -73,15 +73,13 @@ export POST_DETAIL_PLACE_TCL = flow/scripts/detail_place_done.tcl
 # Clock tree
 # The trees start at the controllers' outputs, so the PLL legs and scan_clk get none. The root nets
 # keep the default rule, because timing repair after the tree can stop on a non-default rule (ODB-0445).
-# Clusters of up to 40 sinks within 80 um and buffers at most 100 um apart gave the core tree four
-# levels instead of seven in a tree-only trial on the placed design, and its latest sink 366 ps
-# instead of 433 ps at the slow corner, with skew at 48 ps. The root is a BUFx12f, because the
-# controller's select cell drives it over the wire from the clock pin to the tree's center.
-export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+# The builder's own cluster size is kept. Clusters of 40 sinks within 80 um with BUFx24 and BUFx16f
+# buffers read 339 to 406 ps of insertion on core_clk after the tree step, but 332 to 490 ps with
+# 158 ps of skew once routed, against 393 to 478 ps and 85 ps with these settings.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -clk_nets {core_clk_int host_clk_int apb_clk_int} \
-  -root_buf BUFx12f_ASAP7_75t_SL -buf_list {$(CTS_BUF_LIST)} \
-  -sink_clustering_size 40 -sink_clustering_max_diameter 80 -distance_between_buffers 100
+  -root_buf BUFx12_ASAP7_75t_SL -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL  = flow/scripts/tree_prepare.tcl
 export PORT_BUFFER  = BUFx4_ASAP7_75t_SL
 export POST_CTS_TCL = flow/scripts/post_cts.tcl

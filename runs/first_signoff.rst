@@ -92,13 +92,33 @@ of the final netlist (renamed as above) with no miss. The clock-tree and cell-mi
 scripts each failed on their damaged copies (an early flop, 339.8 ps of skew; a third
 of the cells swapped to SLVT, 37.5%).
 
-Next
-----
+Second tree pass
+----------------
 
-A second pass from the same placement with clusters of 40 sinks, BUFx24 and BUFx16f
-buffers, a buffer at every clock and scan port and a hold cap of 4% (the flow now in
-``flow/config.mk``) brought the core tree to 339.0 to 406.3 ps at SS after the tree
-step, with 64.3 ps of skew over the flops, but hold repair still stopped at its cap
-(6,124 buffers) with a register file write input at -27.6 ps, whose SRAM clock pin hangs
-on a leaf 50 ps later than the launching flop's. That pass had not finished routing
-when these records were written.
+A second pass from the same placement built the trees from clusters of 40 sinks within
+80 um with BUFx24 and BUFx16f buffers, put a buffer at every clock and scan port and
+capped hold repair at 4%. After the tree step the core tree read 339.0 to 406.3 ps at
+SS with 64.3 ps of skew over the flops, but hold repair again stopped at its cap (6,124
+buffers) with a register-file write input at -27.6 ps, whose SRAM clock pin hangs on a
+leaf 50 ps later than the launching flop's. Routed (0 violations after detailed route),
+the same tree read worse than the first pass:
+
+==================================  ================  ================
+Figure (SS unless named)            First pass        Second pass
+==================================  ================  ================
+``core_clk`` insertion              392.9 to 478.2    331.8 to 490.1
+``core_clk`` skew                   85.3              158.2
+``scan_clk`` skew in ``shift``      85.3              173.9
+``pclk`` skew                       33.6              97.3
+Setup in ``func``                   -312.3            -336.0
+Hold at FF in ``func``              -52.2             -113.4
+Pins over the slew limit            528               676
+==================================  ================  ================
+
+The tree-step estimate gives the clock nets M5 wire resistance. A likely cause, not
+traced, is that the larger clusters leave longer leaf wires on the lower layers, which
+the routed parasitics show far slower. The
+flow keeps the first pass's tree settings, with the port buffers and the 4% hold cap of
+the second pass. That combination has not been run to the end yet. The second pass's
+sign-off timing comes from ``signoff run --only slack,clocks,electrical`` on its routed
+database.

@@ -18,4 +18,5 @@ integ_placement,163465 cells (RTL of a7ee962),global place,-179.4,-147849.4,,,,,
 first_route,168757 cells (RTL of b1caee5),final,-519.3,,-22.3,0,0,29698,after tree; GDS from make; no sign-off run yet
 first_signoff,159324 cells (RTL of c1dbae0),final,-312.3,,-52.2,0,2,,whole sign-off run; setup at SS func; hold at FF; insertion 478.2 ps; skew 85.3 ps
 tree_pass_2,RTL of c1dbae0,cts,-258.9,,-27.6,,,,clusters of 40; core insertion 339.0-406.3 ps at SS; 6124 hold buffers at the 4% cap
+tree_pass_2_routed,RTL of c1dbae0,final,-336.0,,-113.4,0,0,,sign-off slack only; core skew 158.2 ps and insertion 490.1 ps at SS; tree settings reverted
 merged_placement,149064 cells (RTL of 69aaf71),global place,-84.8,-5031.9,,,,27420,func slow ideal clocks; host_clk +10.4

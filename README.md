@@ -58,10 +58,10 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   unit have up to 663.5 ps of slew. No ECO stage exists yet.
 - Clock trees. Insertion is 478.2 ps against 350 ps and skew 85.3 ps against 80 ps.
   The clock ports drive their controllers' registers unbuffered, and port registers sit
-  up to 63.8 ps from the mean arrival. `flow/config.mk` now builds larger clusters with
-  larger buffers and buffers every clock and scan port; after the tree step that read
-  339.0 to 406.3 ps at SS, still over the limit, and it has not been routed or signed
-  off yet.
+  up to 63.8 ps from the mean arrival. A second tree pass with larger clusters and
+  buffers read better after the tree step but worse once routed (158.2 ps of skew), so
+  its tree settings were dropped (`runs/first_signoff.rst`). The flow now buffers every
+  clock and scan port and caps hold repair at 4%, which has not been routed yet.
 - Size. 149,064 synthesized cells against 50,000 planned, with `COALESCE_SLOTS` at 6
   (`runs/sizing.rst`).
 - Mutants. 22 of 30 are caught against a bar of 85%; the survivors are listed in
