@@ -194,6 +194,10 @@ module wpe
   logic [QP_BITS-1:0]       hdr_qp;
   logic [7:0]               hdr_opcode;
   logic [PSN_BITS-1:0]      hdr_psn;
+  logic [PSN_BITS-1:0]      hdr_psn_ip4;
+  logic [PSN_BITS-1:0]      hdr_psn_ip6;
+  logic [PSN_BITS-1:0]      hdr_psn_held;
+  logic [1:0]               hdr_psn_source;
   logic                     hdr_has_reth;
   logic [63:0]              hdr_va;
   logic [31:0]              hdr_rkey;
@@ -341,6 +345,10 @@ module wpe
     .hdr_qp             (hdr_qp),
     .hdr_opcode         (hdr_opcode),
     .hdr_psn            (hdr_psn),
+    .hdr_psn_ip4        (hdr_psn_ip4),
+    .hdr_psn_ip6        (hdr_psn_ip6),
+    .hdr_psn_held       (hdr_psn_held),
+    .hdr_psn_source     (hdr_psn_source),
     .hdr_has_reth       (hdr_has_reth),
     .hdr_va             (hdr_va),
     .hdr_rkey           (hdr_rkey),
@@ -428,6 +436,10 @@ module wpe
     .hdr_qp             (hdr_qp),
     .hdr_opcode         (hdr_opcode),
     .hdr_psn            (hdr_psn),
+    .hdr_psn_ip4        (hdr_psn_ip4),
+    .hdr_psn_ip6        (hdr_psn_ip6),
+    .hdr_psn_held       (hdr_psn_held),
+    .hdr_psn_source     (hdr_psn_source),
     .hdr_has_reth       (hdr_has_reth),
     .hdr_va             (hdr_va),
     .hdr_rkey           (hdr_rkey),

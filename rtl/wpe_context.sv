@@ -19,6 +19,10 @@ module wpe_context
   input  logic [QP_BITS-1:0]      hdr_qp,
   input  logic [7:0]              hdr_opcode,
   input  logic [PSN_BITS-1:0]     hdr_psn,
+  input  logic [PSN_BITS-1:0]     hdr_psn_ip4,
+  input  logic [PSN_BITS-1:0]     hdr_psn_ip6,
+  input  logic [PSN_BITS-1:0]     hdr_psn_held,
+  input  logic [1:0]              hdr_psn_source,
   input  logic                    hdr_has_reth,
   input  logic [63:0]             hdr_va,
   input  logic [31:0]             hdr_rkey,
@@ -491,8 +495,6 @@ module wpe_context
   stored_t             h_state;
   logic                h_defer;
   logic                k_after_source;
-  logic [VA_BITS-1:0]  k_source_va;
-  logic [KEY_BITS-1:0] k_source_key;
 
   assign source_apb    = (apb_d | apb_k) & apb_write & (apb_qp == packet_qp);
   assign source_k      = k_real & k_writes & (k_qp == packet_qp);
@@ -516,19 +518,34 @@ module wpe_context
   assign h_state = h_fresh ? fresh : h_held;
 
   // Take the K header's VA and key for the lookups
-  assign k_after_source = k_accept_d & (hdr_psn != k_psn);
-  assign k_source_va    = k_after_source ? k_after.va : k_state.va;
-  assign k_source_key   = k_after_source ? k_after.key : k_state.key;
+  // Each PSN source is compared with K's PSN on its own, and the packet's
+  // format and beat select the result, so the compare starts at the registers.
+  logic psn_differs;
+
+  assign psn_differs    = hdr_psn_source[1] ? (hdr_psn_held != k_psn)
+                        : (hdr_psn_source[0] ? (hdr_psn_ip6 != k_psn) : (hdr_psn_ip4 != k_psn));
+  assign k_after_source = k_accept_d & psn_differs;
 
   // Issue the key and translation lookups
   // The PSN compare selects only between two registered values, and its
   // result comes last.
   assign lookup_issue     = hdr_beat;
   assign lookup_valid     = hdr_valid;
-  assign lookup_key       = h_starts ? hdr_rkey[7:0] : (h_defer ? k_source_key : h_state.key);
+  // The PSN compare selects last, between two candidates built from the
+  // other selects.
+  logic [KEY_BITS-1:0] key_if_after;
+  logic [KEY_BITS-1:0] key_if_state;
+  logic [VA_BITS-1:0]  va_if_after;
+  logic [VA_BITS-1:0]  va_if_state;
+
+  assign key_if_after     = h_starts ? hdr_rkey[7:0] : (h_defer ? k_after.key : h_state.key);
+  assign key_if_state     = h_starts ? hdr_rkey[7:0] : (h_defer ? k_state.key : h_state.key);
+  assign va_if_after      = h_starts ? hdr_va[VA_BITS-1:0] : (h_defer ? k_after.va : h_state.va);
+  assign va_if_state      = h_starts ? hdr_va[VA_BITS-1:0] : (h_defer ? k_state.va : h_state.va);
+  assign lookup_key       = k_after_source ? key_if_after : key_if_state;
   assign lookup_key_tag   = hdr_rkey[31:8];
   assign lookup_check_tag = h_starts;
-  assign lookup_va        = h_starts ? hdr_va[VA_BITS-1:0] : (h_defer ? k_source_va : h_state.va);
+  assign lookup_va        = k_after_source ? va_if_after : va_if_state;
   assign lookup_len       = hdr_pay_len;
 
   // Register the header into D

@@ -31,6 +31,10 @@ module wpe_ingress
   output logic [QP_BITS-1:0]      hdr_qp,
   output logic [7:0]              hdr_opcode,
   output logic [PSN_BITS-1:0]     hdr_psn,
+  output logic [PSN_BITS-1:0]     hdr_psn_ip4,
+  output logic [PSN_BITS-1:0]     hdr_psn_ip6,
+  output logic [PSN_BITS-1:0]     hdr_psn_held,
+  output logic [1:0]              hdr_psn_source,
   output logic                    hdr_has_reth,
   output logic [63:0]             hdr_va,
   output logic [31:0]             hdr_rkey,
@@ -499,6 +503,16 @@ module wpe_ingress
       hdr_dma_len = word(head_byte, 8);
     end
   end
+
+  // PSN sources apart from their select
+  // The context compares each source with a registered PSN and selects the
+  // result last, so that the beat count stays off the comparator.
+  assign hdr_psn_ip4   = {head_byte[5], head_byte[6], head_byte[7]};
+  assign hdr_psn_ip6   = {head_byte[25], head_byte[26], head_byte[27]};
+  assign hdr_psn_held  = psn_held;
+  // hdr_psn_source is 0 for IPv4, 1 for IPv6 at its second beat, and 2 or 3
+  // for IPv6 later, when the PSN is the held one.
+  assign hdr_psn_source = {is_ipv6 & ~beat_one, is_ipv6};
 
   // Count packets by tag
   always_ff @(posedge clk) begin

@@ -170,8 +170,9 @@ module wpe_regs
   logic        target_acknowledged;
   logic [31:0] target_read_value;
 
+  // An access starts in the access phase of a transfer, with PSEL and PENABLE high.
   // Hold off two cycles after reset so that a domain released with this one no longer shows its reset.
-  assign apb_start = (access_state == ACCESS_IDLE) & apb_psel & ~apb_pready & apb_settled[1];
+  assign apb_start = (access_state == ACCESS_IDLE) & apb_psel & apb_penable & ~apb_pready & apb_settled[1];
 
   assign target_in_reset     = access_host ? host_in_reset : core_in_reset;
   assign target_acknowledged = access_host ? host_acknowledged : core_acknowledged;
