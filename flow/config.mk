@@ -88,13 +88,16 @@ export POST_CTS_TCL = flow/scripts/post_cts.tcl
 export SCAN_LEG_BUFFER = BUFx2_ASAP7_75t_L
 
 # Timing repair after the tree
-# Only hold is repaired, at both corners with a margin. Setup repair is left out while the RTL misses
-# setup by more than repair can recover, because it did not stop at its -max_iterations cap.
-# At a cap of 2% of the cells, hold repair stopped at -33 ps with the register files' write data
-# still short, so the cap is 4%.
+# The flow's own repair after the tree is skipped, and post_cts.tcl repairs with the tree's latencies
+# in the port budgets: setup first, within CTS_SETUP_PASSES passes over CTS_SETUP_TNS percent of the
+# failing endpoints, then hold at both corners with a margin.
+# Hold repair stopped at its cap at 2% of the cells (-33 ps, the register files' write data) and
+# at 4% (-27.6 ps, 6,124 buffers), so the cap is 6%.
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SETUP_PASSES       = 30
+export CTS_SETUP_TNS          = 50
 export HOLD_SLACK_MARGIN      = 20
-export HOLD_BUFFER_PERCENT    = 4
+export HOLD_BUFFER_PERCENT    = 6
 
 # Report metrics only at the end
 # With the test controls free, test_mode selects the clocks ahead of the ports' reference pins, and

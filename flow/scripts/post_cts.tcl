@@ -118,9 +118,20 @@ foreach root {host_clk_int apb_clk_int} {
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports test_scan_en]
 
+# Repair setup, within a pass cap
+# The cap bounds the run time: on an RTL that missed setup by 519 ps, repair gained about 100 ps at 5
+# to 25 s a move and did not stop at -max_iterations. -repair_tns sets the share of failing endpoints
+# that repair works on beyond the worst.
+source $::env(WPE_SDC)
+estimate_parasitics -placement
+report_worst_slack -max
+if {[catch {repair_timing_helper -setup -max_passes $::env(CTS_SETUP_PASSES) -repair_tns $::env(CTS_SETUP_TNS)} message]} {
+  puts "repair: setup repair stopped: $message"
+}
+report_worst_slack -max
+
 # Repair hold
-# Setup is not repaired here. On an earlier RTL it gained about 100 ps of the 519 ps missed, at 5 to
-# 25 s a move, and -max_iterations did not stop it. Hold repair is capped by its buffer count,
+# Hold repair is capped by its buffer count,
 # because once it stalled at -22 ps on a scan input and added a buffer every move without changing
 # TNS. Reaching the cap is an error (RSZ-0060), which is reported and passed over.
 source $::env(WPE_SDC)
