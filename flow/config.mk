@@ -91,13 +91,14 @@ export SCAN_LEG_BUFFER = BUFx2_ASAP7_75t_L
 # The flow's own repair after the tree is skipped, and post_cts.tcl repairs with the tree's latencies
 # in the port budgets: setup first, within CTS_SETUP_PASSES passes over CTS_SETUP_TNS percent of the
 # failing endpoints, then hold at both corners with a margin.
-# Hold repair stopped at its cap at 2% of the cells (-33 ps, the register files' write data) and
-# at 4% (-27.6 ps, 6,124 buffers), so the cap is 6%.
+# Hold repair reaches a floor of about -3,250 ps TNS after some 3,000 buffers, and the buffers after
+# that change nothing (6,124 buffers at a cap of 4%). The cap is therefore 2.5% of the cells, and
+# the misses left go to the ECO stage on the routed layout.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SETUP_PASSES       = 30
 export CTS_SETUP_TNS          = 50
 export HOLD_SLACK_MARGIN      = 20
-export HOLD_BUFFER_PERCENT    = 6
+export HOLD_BUFFER_PERCENT    = 2.5
 
 # Report metrics only at the end
 # With the test controls free, test_mode selects the clocks ahead of the ports' reference pins, and
