@@ -1281,6 +1281,44 @@ module wpe_tb;
     check_context(33, "keys without payload");
   endtask
 
+  // The bounds check adds base, length, inverted VA and negated payload as a sum and a carry
+  // word, in groups of 8 bits. The first key passes only through a carry generated at bit 25
+  // and passed on by bits 26 to 31. The second packet ends 4,863 bytes past its key, and its
+  // carry dies in bits 8 to 15 although bits 0 to 7 give one.
+  task automatic bounds_carry_case();
+    wpe_packet packet;
+    wpe_packet bad;
+    key_entry_t key;
+    bit [56:0] va;
+
+    $display("keys: bound sums whose carries stop inside a group");
+    add_flow(34, 57'h5BD, 1, 0, 0, 0);
+    key = board.model.keys[34];
+    key.length = 32'h01FF_FEDE;
+    set_key(34, key);
+    va = 57'h33_5E6A;
+    map_page(34, va, 0);
+    map_page(34, va + 57'h1000, 0);
+    packet = flows[34].packet(OP_ONLY, 32'h70D, va, 32'h70D, board.make_message());
+    packet.build();
+    send(packet);
+    wait_stream_idle();
+
+    add_flow(35, 57'h13F5, 1, 0, 0, 0);
+    key = board.model.keys[35];
+    key.length = 32'hBB1E_386C;
+    set_key(35, key);
+    va = 57'hBB1E_59EA;
+    map_page(35, va, 0);
+    map_page(35, 57'h2000, 0);
+    bad = flows[35].packet(OP_ONLY, 32'h576, va, 32'h576, board.make_message());
+    bad.build();
+    flows[35].psn--;
+    packet = flows[35].packet(OP_ONLY, 32'h576, 57'h2000, 32'h576, board.make_message());
+    packet.build();
+    key_case("end 4863 bytes past the key", bad, packet);
+  endtask
+
   task automatic test_keys();
     wpe_packet list[$];
     wpe_packet bad;
@@ -1379,6 +1417,7 @@ module wpe_tb;
     key_case("key whose end passes 2^57", list[0], list[1]);
 
     zero_length_case();
+    bounds_carry_case();
     drain("keys");
     check_context(30, "keys");
     check_counters("keys");
@@ -1422,6 +1461,127 @@ module wpe_tb;
       fail($sformatf("xlat: %0d translation requests outstanding behind the held miss, expected 2", atu.count()));
     atu_hold = 0;
     drain("xlat late second page");
+  endtask
+
+  // With the host held, two written records wait for it, and nine packets of one QP wait
+  // behind a miss, each in a record and a packet table entry of its own. A maximum packet of
+  // another QP then takes the five records left. Five packets without payload fill all but two
+  // table entries behind the miss, and one without payload of the other QP commits while the
+  // nine records stay closed.
+  task automatic waiting_records_case();
+    wpe_packet packet;
+    wpe_packet list[$];
+    bit [56:0] base;
+    bit [56:0] other;
+
+    $display("xlat: a maximum packet and a packet without payload commit beside nine packets waiting behind a miss");
+    add_flow(84, 57'h0_2400_0000, 3, 0);
+    base = flows[84].base;
+    for (int k = 1; k < 3; k++)
+      preload(84, base + 57'(k * 4096), board.model.frames[board.model.page_key(84, base + 57'(k * 4096))]);
+    add_flow(85, 57'h0_2500_0000, 2, 1);
+    other = flows[85].base;
+    send_message(85, 64, 1024);
+    wait_stream_idle();
+    drain("xlat records warm-up");
+
+    // two records for the held host, then nine packets behind the miss
+    host_hold = 1;
+    atu_hold = 1;
+    for (int n = 0; n < 2; n++) begin
+      packet = flows[85].packet(OP_ONLY, 64, other + 57'(n * 512 + 64), 64, board.make_message());
+      packet.build();
+      send(packet);
+    end
+    wait_stream_idle();
+    wait_cycles(100);
+    for (int n = 0; n < 9; n++) begin
+      packet = flows[84].packet(OP_ONLY, 64, base + 57'((n == 0 ? 0 : 4096) + n * 512 + 64), 64, board.make_message());
+      packet.build();
+      send(packet);
+    end
+    wait_stream_idle();
+    wait_cycles(100);
+
+    // the maximum packet, in five windows
+    flows[85].cursor = other + 57'h1040;
+    list.delete();
+    flows[85].message(2048, 2048, list);
+    send_list(list);
+    wait_stream_idle();
+    wait_cycles(100);
+
+    // five packets without payload behind the miss, then one of the other QP
+    for (int n = 0; n < 5; n++) begin
+      packet = flows[84].packet(OP_ONLY, 0, base + 57'h2F00, 0, board.make_message());
+      packet.build();
+      send(packet);
+    end
+    wait_stream_idle();
+    wait_cycles(100);
+    packet = flows[85].packet(OP_ONLY, 0, other + 57'h0F00, 0, board.make_message());
+    packet.build();
+    send(packet);
+    wait_stream_idle();
+    wait_cycles(100);
+    if (atu.count() != 1)
+      fail($sformatf("xlat: %0d translation requests outstanding behind the waiting records, expected 1", atu.count()));
+    host_hold = 0;
+    atu_hold = 0;
+    drain("xlat waiting records");
+  endtask
+
+  // Five packets that cross pages wait behind a miss and commit one a cycle once it is filled.
+  // Meanwhile packets without payload of another QP, blocked behind a slow miss of their own,
+  // pass their ICRC every other cycle, so the ICRC result of a cycle never belongs to the
+  // packet that commits in it. Each round starts the chain a cycle later.
+  task automatic crossing_chain_case();
+    wpe_packet packet;
+    bit [56:0] base;
+    bit [56:0] other;
+
+    add_flow(86, 57'h0_2600_0000, 9, 0);
+    base = flows[86].base;
+    for (int k = 3; k < 9; k++)
+      preload(86, base + 57'(k * 4096), board.model.frames[board.model.page_key(86, base + 57'(k * 4096))]);
+    add_flow(87, 57'h0_2700_0000, 3, 0);
+    other = flows[87].base;
+    for (int round = 0; round < 3; round++) begin
+      $display("xlat: five packets across pages commit behind a filled miss, round %0d", round);
+      atu_hold = 1;
+      atu_delay_min = 24;
+      atu_delay_max = 24;
+      for (int k = 0; k < 6; k++) begin
+        if (k == 0)
+          packet = flows[86].packet(OP_ONLY, 64, base + 57'(round * 4096 + 64), 64, board.make_message());
+        else
+          packet = flows[86].packet(OP_ONLY, 64, base + 57'((3 + k) * 4096 - 32 - 128 * round), 64, board.make_message());
+        packet.build();
+        send(packet);
+      end
+      wait_stream_idle();
+      wait_cycles(60);
+
+      // the other QP's miss is answered long after the chain
+      atu_delay_min = 5000;
+      atu_delay_max = 5000;
+      packet = flows[87].packet(OP_ONLY, 64, other + 57'(round * 4096 + 64), 64, board.make_message());
+      packet.build();
+      send(packet);
+      wait_stream_idle();
+      wait_cycles(60);
+      atu_delay_min = 24;
+      atu_delay_max = 80;
+      for (int n = 0; n < 16; n++) begin
+        packet = flows[87].packet(OP_ONLY, 0, other + 57'h200, 0, board.make_message());
+        packet.build();
+        send(packet);
+      end
+      wait_cycles(4 + round);
+      atu_hold = 0;
+      wait_stream_idle();
+      drain("xlat crossing chain");
+    end
   endtask
 
   task automatic test_xlat();
@@ -1552,6 +1712,8 @@ module wpe_tb;
     if (board.atu_requests != requests_before + 1)
       fail("xlat: the packet after an invalidated fill did not miss");
     late_page_case();
+    waiting_records_case();
+    crossing_chain_case();
     check_counters("xlat");
   endtask
 
@@ -1724,44 +1886,52 @@ module wpe_tb;
 
   // One QP fails a packet while the next one streams, so rows of that packet are dropped at
   // the row stage. The other QPs' open writes must not be closed by it, or their windows split.
+  // The first pass fails it as the other writes have just closed at a window end, and the
+  // second in the middle of their windows.
   task automatic drop_case();
     wpe_packet sent_table[int];
     wpe_packet list[$];
     wpe_packet retry[$];
     int last;
+    int failing;
 
-    $display("coalesce: rows dropped by a rollback while other writes stay open");
     last = COALESCE_SLOTS - 1;
-    for (int n = 0; n < COALESCE_SLOTS; n++) begin
-      flows[110 + n].cursor = flows[110 + n].base + 57'h2000;
-      list.delete();
-      flows[110 + n].message(n == last ? 4096 : 2048, n == last ? 1024 : 256, list);
-      foreach (list[k])
-        sent_table[n * 64 + k] = list[k];
-    end
-    sent_table[last * 64 + 1].bad_icrc = 1;
-    sent_table[last * 64 + 1].build();
-    for (int k = 0; k < 8; k++) begin
-      for (int n = 0; n < last; n++)
-        send(sent_table[n * 64 + k]);
-      if (k == 1)
-        send(sent_table[last * 64 + 0]);
-      if (k == 3) begin
-        send(sent_table[last * 64 + 1]);
-        send(sent_table[last * 64 + 2]);
+    for (int pass = 0; pass < 2; pass++) begin
+      failing = pass == 0 ? 3 : 2;
+      $display("coalesce: rows dropped by a rollback while other writes stay open, after packet %0d of each", failing);
+      sent_table.delete();
+      for (int n = 0; n < COALESCE_SLOTS; n++) begin
+        flows[110 + n].cursor = flows[110 + n].base + 57'h2000 + 57'(pass * 4096);
+        list.delete();
+        flows[110 + n].message(n == last ? 4096 : 2048, n == last ? 1024 : 256, list);
+        foreach (list[k])
+          sent_table[n * 64 + k] = list[k];
       end
-    end
-    wait_stream_idle();
-    wait_cycles(200);
+      sent_table[last * 64 + 1].bad_icrc = 1;
+      sent_table[last * 64 + 1].build();
+      for (int k = 0; k < 8; k++) begin
+        for (int n = 0; n < last; n++)
+          send(sent_table[n * 64 + k]);
+        if (k == 1)
+          send(sent_table[last * 64 + 0]);
+        if (k == failing) begin
+          send(sent_table[last * 64 + 1]);
+          send(sent_table[last * 64 + 2]);
+        end
+      end
+      wait_stream_idle();
+      wait_cycles(200);
 
-    // The retransmission is a new write, so it is not held to the failed one's windows.
-    for (int k = 1; k < 4; k++) begin
-      retry.push_back(resend(sent_table[last * 64 + k]));
-      retry[k - 1].message = board.make_message();
+      // The retransmission is a new write, so it is not held to the failed one's windows.
+      retry.delete();
+      for (int k = 1; k < 4; k++) begin
+        retry.push_back(resend(sent_table[last * 64 + k]));
+        retry[k - 1].message = board.make_message();
+      end
+      send_list(retry);
+      wait_stream_idle();
+      drain("coalesce rows dropped");
     end
-    send_list(retry);
-    wait_stream_idle();
-    drain("coalesce rows dropped");
   endtask
 
   // With the host held, fourteen writes keep their records, so the next two writes take the
