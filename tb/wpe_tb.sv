@@ -1481,6 +1481,8 @@ module wpe_tb;
       preload(84, base + 57'(k * 4096), board.model.frames[board.model.page_key(84, base + 57'(k * 4096))]);
     add_flow(85, 57'h0_2500_0000, 2, 1);
     other = flows[85].base;
+
+    // start from a drained block
     send_message(85, 64, 1024);
     wait_stream_idle();
     drain("xlat records warm-up");
