@@ -43,6 +43,9 @@ export SYNTH_ARGS             = -noabc
 export ABC_AREA               = 0
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
+# Arrays are mapped to flops before synthesis, one word of the RTL at a time.
+export SYNTH_CANONICALIZE_TCL = flow/scripts/synth_memories.tcl
+
 # Floorplan
 # Setup repair before placement is left out, because without wires it only stalled on paths that
 # are too deep, once for over 15 minutes. ABC's buffers are taken out, and placement repairs again.
