@@ -20,3 +20,6 @@ first_signoff,159324 cells (RTL of c1dbae0),final,-312.3,,-52.2,0,2,,whole sign-
 tree_pass_2,RTL of c1dbae0,cts,-258.9,,-27.6,,,,clusters of 40; core insertion 339.0-406.3 ps at SS; 6124 hold buffers at the 4% cap
 tree_pass_2_routed,RTL of c1dbae0,final,-336.0,,-113.4,0,0,,sign-off slack only; core skew 158.2 ps and insertion 490.1 ps at SS; tree settings reverted
 merged_placement,149064 cells (RTL of 69aaf71),global place,-84.8,-5031.9,,,,27420,func slow ideal clocks; host_clk +10.4
+rtl_compare_former,148756 cells (RTL of c1ed9c8),synth,,,,,,,rtl check on 1_synth.odb: 6582 of 22630 registers and 44 SRAM inputs differ; 1625 RTL registers unpaired
+rtl_compare_arrays,149959 cells (RTL of c1ed9c8),synth,,,,,,,arrays mapped to flops first; rtl check: 6 of 23210 registers differ (u_coalescer.cur_slot one-hot)
+rtl_compare_nofsm,149800 cells (RTL of c1ed9c8),synth,,,,,,,arrays first and -nofsm; rtl check: 1 of 23211 registers differs (u_ingress.u_icrc.a_length_ok); SRAM inputs pass

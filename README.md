@@ -67,6 +67,11 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
 - Mutants. 22 of 30 are caught against a bar of 85%; the survivors are listed in
   `signoff/pending`.
 - IR drop. 3.69% on VDD and 3.57% on VSS against 3%, at the SRAMs.
+- RTL comparison. On the first routed layout 7,073 registers failed the comparison with the
+  RTL, because synthesis had widened arrays and recoded a state register, so those flops
+  lost their RTL names. The flow now does neither, and the synthesized netlist of the RTL of
+  c1ed9c8 fails one register, `u_ingress.u_icrc.a_length_ok`, through an unreset flop that
+  synthesis turns into a constant (`runs/rtl_comparison.rst`).
 - `apb_penable` is not read, and two return-FIFO names in the crossing list match nothing
   in the final netlist.
 - `signoff/pending` lists every sign-off item that is open, with its figure.
