@@ -14,13 +14,14 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/stages
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place cts route final gds
+.PHONY: all synth floorplan place cts route final gds eco
 .PHONY: ci-flow placed-timing tree-trial clean-flow
 .PHONY: clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish
 
 # Flow stages
-# The default goal builds everything up to the GDS.
+# The default goal builds everything up to the GDS, and then the ECO on the routed block.
 all: final gds
+	$(MAKE) --no-print-directory eco
 
 synth floorplan place cts route gds:
 	$(ORFS) $@
@@ -51,6 +52,43 @@ tree-trial: place
 	      TREE_MODE=$$mode TREE_CORNER=$$corner || exit 1; \
 	  done; \
 	done
+
+# ECO on the routed block
+# The ECO writes its database as the fill result of its own flow variant, whose final report and
+# GDS merge then come from the stock flow. The stage is redone when the content of an input
+# changes, because the stamp keeps its date until then. A run that stops on a pin without access
+# point (DRT-1231) has listed the net, and the second run takes that net's wires off as well.
+ECO_ORFS    := $(ORFS) FLOW_VARIANT=eco
+ECO_RESULTS := $(WORK_HOME)/results/asap7/wpe/eco
+ECO_LOGS    := $(WORK_HOME)/logs/asap7/wpe/eco
+ECO_IN_ODB  ?= $(RESULTS)/6_final.odb
+ECO_SPEF    ?= $(RESULTS)/6_final.spef
+ECO_SDC     ?= $(RESULTS)/6_final.sdc
+ECO_STAMP   := $(ECO_RESULTS)/eco_inputs.md5
+ECO_ACCESS  := $(ECO_RESULTS)/eco_access_nets.txt
+ECO_RUN     := $(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
+	ECO_IN_ODB=$(abspath $(ECO_IN_ODB)) ECO_SPEF=$(abspath $(ECO_SPEF)) \
+	ECO_OUT_ODB=$(abspath $(ECO_RESULTS))/6_1_fill.odb ECO_ACCESS_FILE=$(abspath $(ECO_ACCESS))
+
+.PHONY: eco-force
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_STAMP): eco-force
+	mkdir -p $(ECO_RESULTS)
+	md5sum $(ECO_IN_ODB) $(ECO_SPEF) $(ECO_SDC) flow/scripts/eco.tcl flow/constraints/wpe.sdc flow/config.mk > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMP)
+	rm -f $(ECO_ACCESS) $@
+	cp $(ECO_SDC) $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_RUN) || { test -s $(ECO_ACCESS) && $(ECO_RUN); }
+	grep -q '^eco: written to' $(ECO_LOGS)/eco.log
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-gds
 
 # Restart a stage
 # The flow tracks its inputs and the hook scripts, not flow/config.mk, so after a change of settings
@@ -109,7 +147,7 @@ check-floorplan-bad: ci-flow
 .PHONY: picture
 picture:
 	$(ORFS) run RUN_SCRIPT=flow/scripts/picture_dump.tcl RUN_LOG_NAME_STEM=picture \
-	  PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_DUMP=$(REPORTS)/picture.txt
+	  PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_DUMP=$(REPORTS)/picture.txt
 	python3 flow/scripts/picture.py $(REPORTS)/picture.txt runs/routed.png
 
 # Sign-off of the routed layout
@@ -119,8 +157,8 @@ picture:
 
 SIGNOFF_OUT  := build/signoff/full
 LAYOUT_OUT   := build/signoff/layout
-FINAL_ODB    := $(RESULTS)/6_final.odb
-FINAL_SPEF   := $(RESULTS)/6_final.spef
+FINAL_ODB    := $(ECO_RESULTS)/6_final.odb
+FINAL_SPEF   := $(ECO_RESULTS)/6_final.spef
 MISSES       := $(LAYOUT_OUT)/misses
 MODES        := func shift capture
 CORNERS_SEEN := slow fast
@@ -205,5 +243,5 @@ views: all
 	  $(ORFS) run RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$${view%:*}_$${view#*:} \
 	    FINAL_ODB=$(FINAL_ODB) VIEW_CORNER=$${view%:*} VIEW_MODE=$${view#*:} VIEW_DIR=$(VIEW_DIR) || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/wpe.gds
+	cp $(ECO_RESULTS)/6_final.gds $(VIEW_DIR)/wpe.gds
 	@echo "views: GDS, netlist, LEF, Liberty and SPEF at each corner, SDC of each mode and the pin list in $(VIEW_DIR)"

@@ -116,3 +116,11 @@ export DETAILED_ROUTE_END_ITERATION = 30
 
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/scripts/final_rc.tcl
+
+# ECO on the routed block
+# Slew and capacitance are repaired with 10% to spare and hold with 10 ps. The stage's timing
+# parasitics come from the flow's final extraction, which uses the platform's own rules.
+export ECO_SLEW_MARGIN         = 10
+export ECO_CAP_MARGIN          = 10
+export ECO_HOLD_MARGIN         = 10
+export ECO_HOLD_BUFFER_PERCENT = 3

@@ -1,0 +1,213 @@
+# Electrical and hold ECO on the routed block
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# Report each part's run time and the peak memory so far
+set ::part_start [clock seconds]
+proc part_done {part} {
+  set stream [open /proc/self/status]
+  regexp {VmHWM:\s+(\d+)} [read $stream] line peak
+  close $stream
+  set now [clock seconds]
+  puts [format "eco: %s took %d s, peak memory %.1f GB" $part [expr {$now - $::part_start}] [expr {$peak / 1048576.0}]]
+  set ::part_start $now
+}
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_IN_ODB)
+set block [ord::get_db_block]
+
+# Read the flow constraints with the tree built
+# The flow mode leaves test_mode and test_scan_en free, so shift and capture paths are repaired
+# together with the functional ones.
+set ::env(SIGNOFF_MODE) flow
+set ::clock_tree_built 1
+source $::env(WPE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Read the routed parasitics at both corners
+# One set of extraction rules serves both corners, so the same file is read for each.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+proc report_state {when} {
+  foreach corner $::env(CORNERS) {
+    set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
+    set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
+    puts [format "eco: %s, %s corner, worst setup %.1f ps, worst hold %.1f ps" $when $corner \
+      [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+  }
+  puts [format "eco: %s, %d setup and %d hold endpoints failing, %d slew and %d capacitance violations" \
+    $when [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+report_state "before repair"
+part_done "reading and first timing"
+
+# Record every cell and the pins of every signal net
+# A cell that keeps its master and place is locked during legalization, and a net whose pins
+# changed or moved loses its wires.
+remove_fillers
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+puts "eco: [dict size $cells_before] cells and [dict size $nets_before] signal nets recorded"
+part_done "recording"
+
+# Repair slew and capacitance
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+part_done "slew and capacitance repair"
+
+# Repair hold at both corners
+# Hold repair stops with an error at its buffer cap (RSZ-0060), which is reported and passed over.
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)} message]} {
+  puts "eco: hold repair stopped: $message"
+}
+part_done "hold repair"
+report_state "after repair, before routing"
+
+# Legalize the new and resized cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+    continue
+  }
+  if {[dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $locked] unchanged cells locked"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+part_done "legalization"
+
+# Take the wires off every changed net
+# Nets that the router found without pin access in an earlier run of this stage (DRT-1231) are
+# listed in the access file and lose their wires as well.
+set unrouted [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set unrouted $name 1
+  }
+}
+set changed [dict size $unrouted]
+set access_file $::env(ECO_ACCESS_FILE)
+if {[file exists $access_file]} {
+  set stream [open $access_file]
+  foreach name [split [string trim [read $stream]] \n] {
+    if {$name ne "" && [$block findNet $name] ne "NULL"} {
+      dict set unrouted $name 1
+    }
+  }
+  close $stream
+}
+foreach name [dict keys $unrouted] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed nets changed, [expr {[dict size $unrouted] - $changed}] more from the access file, [dict size $unrouted] unrouted"
+global_route -end_incremental
+part_done "global routing"
+
+# Route the unrouted nets
+# A pin without an access point stops the router (DRT-1231). Its net is added to the access file
+# and the stage fails, so that the next run takes that net's wires off too.
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$route_args} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  set stream [open $access_file a]
+  foreach {line pin} $pins {
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      puts $stream [[$iterm getNet] getName]
+      puts "eco: no access point on $pin, net [[$iterm getNet] getName] added to $access_file"
+    }
+  }
+  close $stream
+  error "eco: detailed routing stopped: $message"
+}
+part_done "detailed routing"
+
+# Repair antennas on the rerouted nets
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
+}
+
+# Check the routing
+set violations 0
+if {[file exists $drc_report]} {
+  set stream [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+}
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+puts "eco: $violations routing violations, $antennas antenna violations"
+part_done "antenna repair and checks"
+if {![design_is_routed]} {
+  error "eco: nets left unrouted"
+}
+if {$violations > 0 || $antennas > 0} {
+  error "eco: routing left $violations violations and $antennas antenna violations"
+}
+
+# Fill the rows again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Time the routed result on its own extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
+}
+part_done "filling and extraction"
+report_state "after routing"
+
+write_db $::env(ECO_OUT_ODB)
+puts "eco: written to $::env(ECO_OUT_ODB)"
