@@ -178,12 +178,7 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
 }
 
 # Check the routing
-set violations 0
-if {[file exists $drc_report]} {
-  set stream [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-}
+set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 puts "eco: $violations routing violations, $antennas antenna violations"
 part_done "antenna repair and checks"

@@ -80,7 +80,8 @@ the project's sign-off and is required. Debian's `rumur` is needed for `make mod
 | Command | What it does |
 |---|---|
 | `make check` | the test command run by CI: function checks, flow through global placement, early sign-off run, floorplan check |
-| `make` | the flow from synthesis to GDS |
+| `make` | the flow from synthesis to GDS, then the ECO on the routed block |
+| `make eco` | the ECO alone: slew, capacitance and hold repair on the routed database, incremental routing, and the final report and GDS of the `eco` flow variant, which sign-off reads |
 | `make signoff` | everything from a clean checkout, the whole sign-off run in all three modes, and the project's own layout and netlist checks |
 | `make views` | the hand-off views: GDS, netlist, LEF, Liberty and SPEF at each corner, the SDC of each mode and the pin list |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, each restarting from the stage before it |
