@@ -20,3 +20,4 @@ first_signoff,159324 cells (RTL of c1dbae0),final,-312.3,,-52.2,0,2,,whole sign-
 tree_pass_2,RTL of c1dbae0,cts,-258.9,,-27.6,,,,clusters of 40; core insertion 339.0-406.3 ps at SS; 6124 hold buffers at the 4% cap
 tree_pass_2_routed,RTL of c1dbae0,final,-336.0,,-113.4,0,0,,sign-off slack only; core skew 158.2 ps and insertion 490.1 ps at SS; tree settings reverted
 merged_placement,149064 cells (RTL of 69aaf71),global place,-84.8,-5031.9,,,,27420,func slow ideal clocks; host_clk +10.4
+eco_first_route,159324 cells (RTL of c1dbae0),eco before detailed route,-306.9,,8.7,,,,sign-off SPEF at both corners; 2768 hold buffers; slew violations 569 to 1 before routing; detailed route not run

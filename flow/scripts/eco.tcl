@@ -79,6 +79,70 @@ part_done "recording"
 # Repair slew and capacitance
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# Buffer what repair_design leaves
+# On nets that keep their routed parasitics, repair_design passes over some slew and capacitance
+# violations, and a second pass changes nothing. Each such net gets a buffer halfway between its
+# driver and the middle of its failing loads, and a driver over its capacitance limit gets one
+# beside it for all its loads. Until the nets are routed again, timing still reads the old wires.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set report [sta::redirect_string_end]
+set slow_loads [dict create]
+set heavy_drivers {}
+set section ""
+foreach line [split $report \n] {
+  if {[regexp {^max (slew|capacitance)} $line match section]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line match name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    puts "eco: $name not found"
+    continue
+  }
+  if {$section eq "capacitance"} {
+    lappend heavy_drivers $pin
+  } elseif {[get_property $pin direction] eq "input"} {
+    dict lappend slow_loads [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+
+proc pin_center {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set buffer $::env(ECO_BUFFER)
+dict for {net pins} $slow_loads {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [pin_center $pin] px py
+    set x [expr {$x + $px / [llength $pins]}]
+    set y [expr {$y + $py / [llength $pins]}]
+  }
+  set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+  if {[llength $driver] == 1} {
+    lassign [pin_center $driver] px py
+    set x [expr {($x + $px) / 2.0}]
+    set y [expr {($y + $py) / 2.0}]
+  }
+  set names {}
+  foreach pin $pins {
+    lappend names [get_full_name $pin]
+  }
+  insert_buffer -buffer_cell $buffer -load_pins $names -location [list $x $y] \
+    -buffer_name eco_slew_buffer -net_name eco_slew_net
+}
+foreach pin $heavy_drivers {
+  insert_buffer -buffer_cell $buffer -net [get_full_name [get_nets -of_objects $pin]] \
+    -location [pin_center $pin] -buffer_name eco_load_buffer -net_name eco_load_net
+}
+puts "eco: [dict size $slow_loads] nets buffered toward their slow loads, [llength $heavy_drivers] drivers relieved"
 part_done "slew and capacitance repair"
 
 # Repair hold at both corners
