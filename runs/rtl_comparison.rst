@@ -35,9 +35,9 @@ changed shape. A pair whose next state reads a misnamed flop could not be proved
 and every SRAM input that differed, the translation ways' addresses among them, passed once
 the arrays kept their names.
 
-The flow now maps every array to flops before synthesis starts, one RTL word at a time
-(``flow/scripts/synth_memories.tcl``, run as the synthesis canonicalize hook). Each word
-keeps its name, and each read register stays the RTL's own register.
+Mapping every array to flops before synthesis starts, one RTL word at a time, keeps each
+word's name and each read register as the RTL's own. The trial ran ``memory_collect`` and
+``memory_map`` as the synthesis canonicalize hook (``SYNTH_CANONICALIZE_TCL``).
 
 State machines
 --------------
@@ -49,7 +49,7 @@ generated name (``$fsm$oldstate\u_coalescer.cur_slot``, written as ``_275114_`` 
 ``_275116_``). The check found RTL ``cur_slot[1]`` and ``[2]`` different from the one-hot bits
 of the same names, left RTL ``cur_slot[0]`` and the three unnamed flops unpaired, and could not
 match ``b_slot``, which is loaded from ``cur_slot``. The other three recoded registers were
-proved equal. ``SYNTH_ARGS`` now holds ``-nofsm``, so every state register keeps the RTL's
+proved equal. With ``-nofsm`` in ``SYNTH_ARGS`` every state register keeps the RTL's
 encoding.
 
 Results
@@ -112,7 +112,11 @@ The ingress can hold lanes 1 to 31 of
 ``opcode_held[1:0]`` are still flops after flop mapping and are gone from the written
 netlist, and the check finds no difference other than ``a_length_ok``.
 
-No layout has been built with these settings, so no routed netlist has been compared
-again. Because the back end kept every flop's name in the first routed layout, its routed
-netlist is expected to read as its synthesized one does. The stage must be rebuilt from
-synthesis (``make clean_synth``), because the flow does not track ``flow/config.mk``.
+The two settings are not in the flow yet. With both, the flow through global placement
+(``make ci-flow`` at 4 threads, RTL of 7998425) read -80.9 ps on ``core_clk`` from
+``u_ingress.is_ipv6`` into the key SRAM address, where the flow without them had read
+-39.7 ps at 8 threads (``runs/freeze_placement.rst``). The same path read -32.0 ps there,
+through the same cells, and the difference has not been traced to the settings, the thread
+count or the placement. No layout has been built with the settings, so no routed netlist
+has been compared again. Because the back end kept every flop's name in the first routed
+layout, a routed netlist is expected to read as its synthesized one does.

@@ -25,3 +25,4 @@ rtl_compare_former,148756 cells (RTL of c1ed9c8),synth,,,,,,,rtl check on 1_synt
 rtl_compare_arrays,149959 cells (RTL of c1ed9c8),synth,,,,,,,arrays mapped to flops first; rtl check: 6 of 23210 registers differ (u_coalescer.cur_slot one-hot)
 rtl_compare_nofsm,149800 cells (RTL of c1ed9c8),synth,,,,,,,arrays first and -nofsm; rtl check: 1 of 23211 registers differs (u_ingress.u_icrc.a_length_ok); SRAM inputs pass
 eco_first_route,159324 cells (RTL of c1dbae0),eco before detailed route,-306.9,,8.7,,,,sign-off SPEF at both corners; 2768 hold buffers; slew violations 569 to 1 before routing; detailed route not run
+rtl_compare_placed,152138 cells at placement (RTL of 7998425),global place,-80.9,-4521.3,,,,,arrays first and -nofsm; make ci-flow at 4 threads; host_clk -7.6; settings not adopted
