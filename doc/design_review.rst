@@ -108,8 +108,9 @@ First review
      - Two stacks of two, one on each edge, offset by at least 10 um. Signals cross
        the macros on M6.
      - Floorplan check on the placed database (``make check-floorplan``)
-     - pass in CI; the routed layouts of b1caee5 and c1dbae0 have no overflow and no
-       router violations, and sign-off passed placement, macros and routing on the second
+     - pass in CI; the routed layouts of b1caee5, c1dbae0 and 7998425 have no overflow
+       and no router violations, and sign-off passed placement, macros and routing on the
+       last two
    * - R11
      - An RVT gate and select (89 ps) and an LVT tree (300 ps) gave 368 ps of
        insertion.
@@ -117,8 +118,9 @@ First review
      - 20 ps pin to controller, 55 ps SLVT controller and 250 ps SLVT tree, 341 ps with
        derate. Clock pins beside the controllers.
      - ``make tree-trial`` in every mode, and the clock-tree script of ``make signoff``
-     - open: 478.2 ps on ``core_clk`` and 477.8 ps in ``shift`` at SS on the routed
-       layout of c1dbae0 (``runs/first_signoff.rst``)
+     - open: 499.9 ps on ``core_clk``, 392.3 ps on ``host_clk`` and 496.9 ps in
+       ``shift`` at SS on the routed layout of 7998425 (``runs/second_signoff.rst``),
+       against 478.2 ps on ``core_clk`` for c1dbae0
    * - R12
      - In ``shift`` the APB path from a far pin was 70 to 100 ps earlier than the path
        through the core controller.
@@ -127,9 +129,9 @@ First review
        within 30 ps of the core path, and report skew in ``shift`` over all scanned
        flops.
      - ``make tree-trial`` in ``shift``, and the clock-tree script of ``make signoff``
-     - open: legs balanced after the tree (host 429.2 ps, APB 423.0 ps, core 421.8 ps
-       mean arrival at SS), but skew over all scanned flops was 85.3 ps at SS and
-       82.7 ps at FF on the routed layout of c1dbae0, over the 80 ps limit
+     - open: legs balanced after the tree (host 430.5 ps, APB 434.5 ps, core 438.0 ps
+       mean arrival at SS), but skew over all scanned flops was 132.5 ps at SS and
+       97.7 ps at FF on the routed layout of 7998425, over the 80 ps limit
    * - R13
      - A 2,048-byte packet of QP 1 missed and parked 65 rows. The next maximum packet
        of QP 2 stalled for the whole ATU round trip.
@@ -204,7 +206,8 @@ Second review
 Testbench results
 =================
 
-Results are from the bench and RTL at commit 69aaf71.
+Results are from the bench at commit 75349d0 and the RTL of 7998425, in the whole
+sign-off run of ``runs/second_signoff.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -259,4 +262,5 @@ Results are from the bench and RTL at commit 69aaf71.
      - pass
 
 The tree trials are recorded in ``runs/tree_trial.rst``, the first routed layout in
-``runs/first_route.rst`` and the first whole sign-off run in ``runs/first_signoff.rst``.
+``runs/first_route.rst``, and the whole sign-off runs in ``runs/first_signoff.rst`` and
+``runs/second_signoff.rst``.

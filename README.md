@@ -10,38 +10,48 @@ each queue pair. It is one flat block, `wpe`, in ASAP7, with nine SRAMs and four
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed database of the run in `runs/first_signoff.rst` (cells in
+The picture is the routed database of the run in `runs/second_signoff.rst` (cells in
 blue, SRAMs in grey, fill left out), drawn by `flow/scripts/picture.py`.
 
-**Status: not signed off.** The RTL at the head of `main` passes its testbench (18 of 18
-items) and coverage, and misses the mutant bar. It places with the core clock 84.8 ps
-short at SS. The previous RTL (commit c1dbae0) was routed to GDS and given a whole
-sign-off run in `func`, `shift` and `capture`, which failed on setup, hold, slew, clock
-insertion and skew, among the items below. RTL freeze is not declared. The block is one
-level, so flat timing across a hierarchy does not apply.
+**Status: not signed off.** RTL freeze is declared at commit 7998425. After it, an RTL
+change needs a reason from a report, a review or a failing test, given in its commit
+message. The frozen RTL passes its testbench (18 of 18 items), coverage and the mutant
+bars, and places within 5% of both clock periods at SS. It was routed to GDS with the flow
+of commit b300d7e and given a whole sign-off run in `func`, `shift` and `capture`. That
+run failed on setup, hold, slew, clock insertion and skew, IR drop, DRC in the power grid
+and the RTL comparison, listed below. The block is one level, so flat timing across a
+hierarchy does not apply.
+
+The outline that 52% starting utilization gives at 3:2 for the frozen RTL is a die of
+286.362 x 190.890 um (54,663.6 um2) around a core of 282.042 x 186.570 um. Starting
+utilization measured 50.3%.
 
 ## Targets and results
 
+Figures come from the runs named in the last column. Runs on commit 7998425 use the RTL
+of that commit and the flow of b300d7e.
+
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Ingress throughput (`ingress_beat_pct`) | at least 99.9 | 99.96 | bench run `workload`, commit 69aaf71 |
-| Commit latency (`commit_latency_max_cycles`) | at most 8 | 8 | bench run `workload`, commit 69aaf71 |
-| Bench runs | 12 of 12 pass | 12 of 12 (18 of 18 items) | `signoff --only design,bench`, commit 69aaf71 |
-| RTL coverage, lines and branches | 90% | 99.07% and 98.45% | `signoff --only coverage,mutants`, bench of d82859d on the RTL of 10880b3 |
-| Mutants, all modules | 85% | 73% (22 of 30), listed | same run |
+| Ingress throughput (`ingress_beat_pct`) | at least 99.9 | 99.96 | bench run `workload`, whole sign-off run on 7998425 |
+| Commit latency (`commit_latency_max_cycles`) | at most 8 | 8 | same run |
+| Bench runs | 12 of 12 pass | 12 of 12 (18 of 18 items) | same run |
+| RTL coverage, lines and branches | 90% | 98.62% and 98.05% | same run |
+| Mutants, all modules | 85% | 90% (27 of 30, 1 equivalent) | same run |
 | Mutants, control logic | 70% | 85% (17 of 20) | same run |
-| Synthesized cells | 50,000 planned, size check 150,000 | 149,064 | `make ci-flow`, commit 69aaf71 (`runs/merged_placement.rst`) |
-| Setup WNS at global placement, SS, `func` | core -47 ps, host -44 ps | core -84.8 ps (TNS -5,031.9 ps), host +10.4 ps | same run |
-| Setup WNS, routed, SS, `func` | 0 | -312.3 ps | whole sign-off run, RTL of c1dbae0 (`runs/first_signoff.rst`) |
-| Hold WNS, routed, FF | 0 | -52.2 ps (685 endpoints in `func`) | same run |
-| Starting utilization | 52% | 50.4% (54.4% at the end) | same run, `tests/layout/cell_mix.tcl` |
-| Outline | 3:2 | die 283.500 x 189.000 um, 53,581.5 um2 | same run |
-| SLVT share | at most 25% | 6.3% | same run |
-| Routing | no overflow, no violations | no overflow, 0 router violations, 0 antenna; 2 DRC markers (M8.L.1) | same run |
-| Insertion delay, pin through controller | under 350 ps | 478.2 ps on `core_clk`, 477.8 ps in `shift` at SS | same run, clock-tree script |
-| Clock skew | at most 80 ps | 85.3 ps on `core_clk`, 84.8 ps on `host_clk` at SS | same run |
-| Slew | 320 ps | 528 pins over at SS, worst 663.5 ps | same run |
-| Static IR drop (estimate) | 3% per rail | 3.69% VDD, 3.57% VSS | same run, with the two netlist-named cells renamed |
+| Synthesized cells | 50,000 planned, size check 150,000 | 148,756 | `make`, RTL of 7998425 (`runs/freeze_placement.rst`) |
+| Setup WNS at global placement, SS, `func` | core -47 ps, host -44 ps | core -39.7 ps (TNS -4,965.8 ps), host -0.1 ps | same run |
+| Setup WNS, routed, SS, `func` and `capture` | 0 | -300.9 ps (2,355 endpoints) | whole sign-off run on 7998425 (`runs/second_signoff.rst`) |
+| Hold WNS, routed, FF, `func` | 0 | -44.4 ps (276 endpoints) | same run |
+| Starting utilization | 52% | 50.3% (54.9% at the end) | same run, `tests/layout/cell_mix.tcl` |
+| Outline | 3:2 | die 286.362 x 190.890 um, 54,663.6 um2 | same run |
+| SLVT share | at most 25% | 5.9% | same run |
+| Routing | no overflow, no violations | no overflow, 0 router violations, 0 antenna; 6 DRC markers (M8.L.1) | same run |
+| Insertion delay, pin through controller | under 350 ps | 499.9 ps on `core_clk`, 392.3 ps on `host_clk`, 496.9 ps in `shift` at SS | same run, clock-tree script |
+| Clock skew | at most 80 ps | 96.5 ps on `core_clk` at SS, 132.5 ps over the scanned flops in `shift` at SS | same run |
+| Slew | 320 ps | 735 pins over at SS, worst 684.4 ps | same run |
+| Static IR drop (estimate) | 3% per rail | 3.59% VDD, 3.86% VSS | same run |
+| Power at TT (estimate) | | 140.6 mW | same run |
 | Sign-off in all three modes | SIGNOFF PASS | SIGNOFF FAIL, every open item listed | same run |
 | Scan shift, four-state and capture simulations | pass | pass on the routed netlist | same run (`make netlist-sims`) |
 
@@ -49,31 +59,32 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
 
 ## What is open
 
-- Setup. At placement of the head RTL the core clock misses by 84.8 ps from the
-  ingress's `beat_one` register into the key and way SRAM addresses and the `d_va`
-  registers (`runs/merged_placement.rst`). The routed layout of the previous RTL missed
-  by 312.3 ps, on the commit-entry paths that the head RTL has since cut.
-- Hold and slew on the routed layout. Hold repair stops at its buffer cap with scan
-  inputs and register-file write data short, and the scan enables of the register
-  unit have up to 663.5 ps of slew. No ECO stage exists yet.
-- Clock trees. Insertion is 478.2 ps against 350 ps and skew 85.3 ps against 80 ps.
-  The clock ports drive their controllers' registers unbuffered, and port registers sit
-  up to 63.8 ps from the mean arrival. A second tree pass with larger clusters and
-  buffers read better after the tree step but worse once routed (158.2 ps of skew), so
-  its tree settings were dropped (`runs/first_signoff.rst`). The flow now buffers every
-  clock and scan port and caps hold repair at 4%, which has not been routed yet.
-- Size. 149,064 synthesized cells against 50,000 planned, with `COALESCE_SLOTS` at 6
+- Setup on the routed layout. The flow's estimate after the tree read +0.6 ps, but
+  sign-off reads -300.9 ps at SS from `u_xlat.compare_vpn` through the VPN compare into
+  `u_xlat.result_ppn`. About 106 ps of it is clock skew between the two flops, and the
+  rest is routed wire load on the compare's OR chain. The flow has no setup repair on
+  routed parasitics yet.
+- Hold and slew on the routed layout. Hold repair after the tree stopped at its cap of
+  2.5% (3,891 buffers), and sign-off reads -44.4 ps at FF, mostly SRAM write data and
+  scan inputs. 735 pins are over the slew limit at SS. The ECO stage (`make eco`)
+  repaired hold and slew on a copy of the first routed layout but has not finished an
+  incremental route yet (`runs/eco_first_route.rst`), and it was not run on this
+  layout.
+- Clock trees. Insertion is 499.9 ps against 350 ps, and skew is 96.5 ps on `core_clk`
+  and 132.5 ps over the scanned flops in `shift`, against 80 ps. The clock
+  and scan ports now have buffers, and `host_clk`'s port registers pass, but registers on
+  `core_clk` port paths sit up to 59.5 ps from the mean arrival against 47.05 ps, and one
+  synchronizer clock pin has 100.6 ps of slew at TT against 60 ps.
+- IR drop. 3.59% on VDD and 3.86% on VSS against 3%, at the SRAMs.
+- DRC. 6 markers of M8.L.1 (minimum length of M8) in the power grid near the left edge.
+- RTL comparison. On this layout 6,582 registers fail the comparison with the RTL,
+  because synthesis widened arrays and recoded a state register, so those flops lost
+  their RTL names. A trial with arrays mapped first and `-nofsm` left one register
+  (`u_ingress.u_icrc.a_length_ok`, through an unreset flop that synthesis turns into a
+  constant), but its placement read -80.9 ps, so the settings are not in the flow yet
+  (`runs/rtl_comparison.rst`).
+- Size. 148,756 synthesized cells against 50,000 planned, with `COALESCE_SLOTS` at 6
   (`runs/sizing.rst`).
-- Mutants. 22 of 30 are caught against a bar of 85%; the survivors are listed in
-  `signoff/pending`.
-- IR drop. 3.69% on VDD and 3.57% on VSS against 3%, at the SRAMs.
-- RTL comparison. On the first routed layout 7,073 registers failed the comparison with the
-  RTL, because synthesis had widened arrays and recoded a state register, so those flops
-  lost their RTL names. The flow now does neither, and the synthesized netlist of the RTL of
-  c1ed9c8 fails one register, `u_ingress.u_icrc.a_length_ok`, through an unreset flop that
-  synthesis turns into a constant (`runs/rtl_comparison.rst`).
-- `apb_penable` is not read, and two return-FIFO names in the crossing list match nothing
-  in the final netlist.
 - `signoff/pending` lists every sign-off item that is open, with its figure.
 
 ## Using the repository
