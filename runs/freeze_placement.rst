@@ -30,3 +30,7 @@ state (-39.7 ps into ``slot_close_request``, 341 of the 360 failing endpoints), 
 0.1 ps from ``m_axi_wready`` into ``u_host.burst_beat``.
 
 Synthesis is 1,244 cells under the size check of 150,000.
+
+A clean-checkout CI run of commit c1124aa (``make ci-flow`` at 8 threads) read the same
+figures: -39.7 ps and TNS -4,965.8 ps on ``core_clk`` and -0.1 ps on ``host_clk``. Placed
+timing in ``capture`` was not read by the committed script, which reads ``func`` only.
