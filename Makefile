@@ -19,9 +19,9 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/stages
 .PHONY: clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish
 
 # Flow stages
-# The default goal builds everything up to the GDS. The ECO on the routed block is its own target
-# until its incremental route has been seen to finish.
-all: final gds
+# The default goal builds everything up to the GDS of the base layout, and then the ECO on it,
+# whose database and GDS are the block's final ones.
+all: final gds eco
 
 synth floorplan place cts route gds:
 	$(ORFS) $@
@@ -147,7 +147,7 @@ check-floorplan-bad: ci-flow
 .PHONY: picture
 picture:
 	$(ORFS) run RUN_SCRIPT=flow/scripts/picture_dump.tcl RUN_LOG_NAME_STEM=picture \
-	  PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_DUMP=$(REPORTS)/picture.txt
+	  PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_DUMP=$(REPORTS)/picture.txt
 	python3 flow/scripts/picture.py $(REPORTS)/picture.txt runs/routed.png
 
 # Sign-off of the routed layout
@@ -157,8 +157,8 @@ picture:
 
 SIGNOFF_OUT  := build/signoff/full
 LAYOUT_OUT   := build/signoff/layout
-FINAL_ODB    := $(RESULTS)/6_final.odb
-FINAL_SPEF   := $(RESULTS)/6_final.spef
+FINAL_ODB    := $(ECO_RESULTS)/6_final.odb
+FINAL_SPEF   := $(ECO_RESULTS)/6_final.spef
 MISSES       := $(LAYOUT_OUT)/misses
 MODES        := func shift capture
 CORNERS_SEEN := slow fast
@@ -243,5 +243,5 @@ views: all
 	  $(ORFS) run RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$${view%:*}_$${view#*:} \
 	    FINAL_ODB=$(FINAL_ODB) VIEW_CORNER=$${view%:*} VIEW_MODE=$${view#*:} VIEW_DIR=$(VIEW_DIR) || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/wpe.gds
+	cp $(ECO_RESULTS)/6_final.gds $(VIEW_DIR)/wpe.gds
 	@echo "views: GDS, netlist, LEF, Liberty and SPEF at each corner, SDC of each mode and the pin list in $(VIEW_DIR)"

@@ -119,11 +119,14 @@ export DETAILED_ROUTE_END_ITERATION = 30
 export PRE_FINAL_REPORT_TCL = flow/scripts/final_rc.tcl
 
 # ECO on the routed block
-# Slew and capacitance are repaired with 10% to spare and hold with 10 ps. The stage's timing
+# Slew and capacitance are repaired with 10% to spare, setup and hold with 10 ps. The stage's timing
 # parasitics come from the flow's final extraction, which uses the platform's own rules.
 # ECO_BUFFER serves the violations that repair_design leaves.
 export ECO_SLEW_MARGIN         = 10
 export ECO_CAP_MARGIN          = 10
+export ECO_SETUP_MARGIN        = 10
+export ECO_SETUP_PASSES        = 30
+export ECO_SETUP_TNS           = 50
 export ECO_HOLD_MARGIN         = 10
 export ECO_HOLD_BUFFER_PERCENT = 3
 export ECO_BUFFER              = BUFx4_ASAP7_75t_L

@@ -1,4 +1,4 @@
-# Electrical and hold ECO on the routed block
+# Electrical, setup and hold ECO on the routed block
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -27,7 +27,14 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Read the routed parasitics at both corners
+# read_spef leaves the resizer without a parasitics source, and every net that a repair touches
+# would then be timed on wire load models (EST-0027), which leave the wire out. Placement estimates
+# are made first, so that touched nets get them, and the SPEF then replaces them on every net.
+# The fill cells go before the estimate, since removing them later leaves the estimator with
+# invalid nets, and repair then stops (EST-0104).
 # One set of extraction rules serves both corners, so the same file is read for each.
+remove_fillers
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -49,7 +56,6 @@ part_done "reading and first timing"
 # Record every cell and the pins of every signal net
 # A cell that keeps its master and place is locked during legalization, and a net whose pins
 # changed or moved loses its wires.
-remove_fillers
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -144,6 +150,24 @@ foreach pin $heavy_drivers {
 }
 puts "eco: [dict size $slow_loads] nets buffered toward their slow loads, [llength $heavy_drivers] drivers relieved"
 part_done "slew and capacitance repair"
+
+# Repair setup on the routed parasitics, within a pass cap
+# The flow repairs setup only on placement estimates after the tree, and routed wire on long nets
+# then costs up to 300 ps. Nets that the repair changes are timed on estimates until they are
+# routed again, so a margin is kept. Buffers stay, because removing one joins two routed nets, and
+# the incremental global route then stopped the repair (GRT-0703). A repair that stops on an error
+# is started again from where it stood, up to three times.
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  if {![catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal \
+    -max_passes $::env(ECO_SETUP_PASSES) -repair_tns $::env(ECO_SETUP_TNS) -verbose} message]} {
+    break
+  }
+  puts "eco: setup repair attempt $attempt stopped: $message"
+}
+part_done "setup repair"
+report_state "after setup repair"
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -unique_paths_to_endpoint \
+  -fields {slew cap input_pin fanout} -format full_clock_expanded
 
 # Repair hold at both corners
 # Hold repair stops with an error at its buffer cap (RSZ-0060), which is reported and passed over.
