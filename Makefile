@@ -19,9 +19,9 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/stages
 .PHONY: clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish
 
 # Flow stages
-# The default goal builds everything up to the GDS of the base layout, and then the ECO on it,
-# whose database and GDS are the block's final ones.
-all: final gds eco
+# The default goal builds everything up to the GDS. The ECO on the routed block is its own target,
+# because its incremental route leaves wire ends that the kit's rule deck fails.
+all: final gds
 
 synth floorplan place cts route gds:
 	$(ORFS) $@
@@ -85,8 +85,12 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMP)
 	$(ECO_RUN) || { test -s $(ECO_ACCESS) && $(ECO_RUN); }
 	grep -q '^eco: written to' $(ECO_LOGS)/eco.log
 
+# The incremental route leaves a few wire ends with a stub that the GDS reader draws shorter than
+# the database, so the stubs are dropped from the DEF before the GDS is streamed.
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report
+	python3 flow/scripts/def_stubs.py $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def.new
+	mv $(ECO_RESULTS)/6_final.def.new $(ECO_RESULTS)/6_final.def
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-gds
 
@@ -107,8 +111,10 @@ PLACED_ODB      := $(RESULTS)/3_3_place_gp.odb
 TURNED_ODB      := build/ci/turned_macro.odb
 
 .PHONY: check check-function check-flow-logs check-flow-logs-bad check-early check-floorplan check-floorplan-bad
+.PHONY: check-def-stubs
 
-check: check-flow-logs-bad check-function ci-flow check-flow-logs check-early check-floorplan check-floorplan-bad
+check: check-flow-logs-bad check-def-stubs check-function ci-flow check-flow-logs check-early check-floorplan \
+	check-floorplan-bad
 	@echo "check: every CI check passed"
 
 check-function:
@@ -124,6 +130,18 @@ check-flow-logs-bad:
 	grep -q '^FAIL  constraints that match nothing' build/ci/flow_logs_bad.log
 	grep -q '^FAIL  unconstrained paths' build/ci/flow_logs_bad.log
 	@echo "check-flow-logs-bad: both faults were caught"
+
+# The stub filter must drop the one stub behind a default extension, keep the stub behind a zero
+# extension and the longer one, and fail on a DEF without nets.
+check-def-stubs:
+	mkdir -p build/ci
+	python3 flow/scripts/def_stubs.py tests/cases/def_stubs/stubs.def build/ci/stubs.def > build/ci/stubs.log
+	grep -q '^def_stubs: 3 nets read, 1 end stubs dropped' build/ci/stubs.log
+	grep -q 'ROUTED M1 ( 1000 1000 ) VIA12 ( 1500 \* ) ;' build/ci/stubs.def
+	grep -q '( 1400 \* 0 ) ( 1397 \* 0 ) ;' build/ci/stubs.def
+	grep -q '( 1400 \* ) ( 1380 \* 0 ) ;' build/ci/stubs.def
+	! python3 flow/scripts/def_stubs.py tests/cases/def_stubs/nonets.def build/ci/nonets.def
+	@echo "check-def-stubs: the short stub was dropped, the others kept, and the DEF without nets refused"
 
 check-early: ci-flow
 	signoff run signoff/wpe.toml --early $(PLACED_ODB) -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
@@ -147,7 +165,7 @@ check-floorplan-bad: ci-flow
 .PHONY: picture
 picture:
 	$(ORFS) run RUN_SCRIPT=flow/scripts/picture_dump.tcl RUN_LOG_NAME_STEM=picture \
-	  PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_DUMP=$(REPORTS)/picture.txt
+	  PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_DUMP=$(REPORTS)/picture.txt
 	python3 flow/scripts/picture.py $(REPORTS)/picture.txt runs/routed.png
 
 # Sign-off of the routed layout
@@ -157,8 +175,8 @@ picture:
 
 SIGNOFF_OUT  := build/signoff/full
 LAYOUT_OUT   := build/signoff/layout
-FINAL_ODB    := $(ECO_RESULTS)/6_final.odb
-FINAL_SPEF   := $(ECO_RESULTS)/6_final.spef
+FINAL_ODB    := $(RESULTS)/6_final.odb
+FINAL_SPEF   := $(RESULTS)/6_final.spef
 MISSES       := $(LAYOUT_OUT)/misses
 MODES        := func shift capture
 CORNERS_SEEN := slow fast
@@ -243,5 +261,5 @@ views: all
 	  $(ORFS) run RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$${view%:*}_$${view#*:} \
 	    FINAL_ODB=$(FINAL_ODB) VIEW_CORNER=$${view%:*} VIEW_MODE=$${view#*:} VIEW_DIR=$(VIEW_DIR) || exit 1; \
 	done
-	cp $(ECO_RESULTS)/6_final.gds $(VIEW_DIR)/wpe.gds
+	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/wpe.gds
 	@echo "views: GDS, netlist, LEF, Liberty and SPEF at each corner, SDC of each mode and the pin list in $(VIEW_DIR)"

@@ -22,6 +22,13 @@ run failed on setup, hold, slew, clock insertion and skew, IR drop, DRC in the p
 and the RTL comparison, listed below. The block is one level, so flat timing across a
 hierarchy does not apply.
 
+The ECO stage (`make eco`) was then run on that layout and given a whole sign-off run of
+its own (`runs/eco_second_route.rst`). It took routed setup from -300.9 to -193.6 ps
+(2,355 to 189 endpoints), hold at FF from -44.4 ps to -2.1 ps (4 endpoints, all in the
+test modes), and the slew misses from 735 pins to 2. Its incremental route, however,
+rewrote untouched wires so that the kit's rule deck finds 39,866 new markers, so the
+stage stays out of the default goal and sign-off still reads the base layout.
+
 The outline that 52% starting utilization gives at 3:2 for the frozen RTL is a die of
 286.362 x 190.890 um (54,663.6 um2) around a core of 282.042 x 186.570 um. Starting
 utilization measured 50.3%.
@@ -62,14 +69,21 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
 - Setup on the routed layout. The flow's estimate after the tree read +0.6 ps, but
   sign-off reads -300.9 ps at SS from `u_xlat.compare_vpn` through the VPN compare into
   `u_xlat.result_ppn`. About 106 ps of it is clock skew between the two flops, and the
-  rest is routed wire load on the compare's OR chain. The flow has no setup repair on
-  routed parasitics yet.
+  rest is routed wire load on the compare's OR chain. The ECO's setup repair on the
+  routed SPEF reached -193.6 ps after its route, against -5.4 ps in its own estimate,
+  because the nets that it touched were timed on placement estimates. The base flow
+  still has no setup repair on routed or global-route parasitics.
 - Hold and slew on the routed layout. Hold repair after the tree stopped at its cap of
   2.5% (3,891 buffers), and sign-off reads -44.4 ps at FF, mostly SRAM write data and
-  scan inputs. 735 pins are over the slew limit at SS. The ECO stage (`make eco`)
-  repaired hold and slew on a copy of the first routed layout but has not finished an
-  incremental route yet (`runs/eco_first_route.rst`), and it was not run on this
-  layout.
+  scan inputs. 735 pins are over the slew limit at SS. The ECO stage repaired both
+  (990 hold buffers), but its layout fails the rule deck and is not the sign-off layout.
+- ECO route. The incremental detailed route (24 min, 33.2 GB at 8 threads, 0 router
+  violations) wrote untouched nets as one path through their vias, and the GDS then lacks
+  the M2 end extensions at those vias: 35,051 markers of V1.M2.EN.2, 4,141 of M3.S.6 and
+  674 more. Eleven wire ends with a 3 nm stub also left the lvs item failing on the ECO
+  layout. `flow/scripts/def_stubs.py` drops those stubs before the GDS is streamed, and
+  lvs then passed when run alone. The deck markers need a route that keeps the base
+  route's wire ends, or repair ahead of one full detailed route.
 - Clock trees. Insertion is 499.9 ps against 350 ps, and skew is 96.5 ps on `core_clk`
   and 132.5 ps over the scanned flops in `shift`, against 80 ps. The clock
   and scan ports now have buffers, and `host_clk`'s port registers pass, but registers on
@@ -95,9 +109,9 @@ the project's sign-off and is required. Debian's `rumur` is needed for `make mod
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command run by CI: function checks, flow through global placement, early sign-off run, floorplan check |
+| `make check` | the test command run by CI: function checks, the DEF stub filter, flow through global placement, early sign-off run, floorplan check |
 | `make` | the flow from synthesis to GDS |
-| `make eco` | the ECO alone: slew, capacitance and hold repair on the routed database, incremental routing, and the final report and GDS of the `eco` flow variant (not yet read by sign-off) |
+| `make eco` | the ECO alone: slew, capacitance, setup and hold repair on the routed database, incremental routing, and the final report and GDS of the `eco` flow variant (not read by sign-off) |
 | `make signoff` | everything from a clean checkout, the whole sign-off run in all three modes, and the project's own layout and netlist checks |
 | `make views` | the hand-off views: GDS, netlist, LEF, Liberty and SPEF at each corner, the SDC of each mode and the pin list |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, each restarting from the stage before it |
