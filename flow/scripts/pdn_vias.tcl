@@ -59,6 +59,9 @@ foreach name {VDD VSS} {
   puts "pdn: $name joined M6 to M8 by $stacks via stacks on the block's own M7 tracks"
 }
 
+# Check the M8 edge lengths
+source flow/scripts/grid_check.tcl
+
 # Check the grid, the macros and the taps
 # Cells are not placed yet, so only fixed instances are checked here, and every cell after placement.
 foreach name {VDD VSS} {
