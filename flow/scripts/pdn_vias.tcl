@@ -12,6 +12,17 @@ set tracks [[$block findTrackGrid $m7] getGridX]
 set pad_half [expr {[$m7 getWidth] / 2}]
 set pad_length [expr {round(0.04 * [$block getDbUnitsPerMicron])}]
 
+# Find the half width of a stack
+# The vias' M6 and M8 pieces are 54 nm wide, wider than the 32 nm pad, so a stack is fitted on its
+# widest piece. A stack fitted on the pad alone can overhang a strap end by 11 nm, which leaves M8
+# edges below the minimum length.
+set stack_half $pad_half
+foreach via [list $via67 $via78] {
+  foreach box [$via getBoxes] {
+    set stack_half [expr {max($stack_half, -[$box xMin], [$box xMax])}]
+  }
+}
+
 # Put a stack on every 24th own track, about 2.3 um apart
 set stride 24
 
@@ -42,7 +53,7 @@ foreach name {VDD VSS} {
       set own 0
       for {set i 0} {$i < [llength $tracks]} {incr i} {
         set x [lindex $tracks $i]
-        if {$i % 3 == 0 || $x - $pad_half < max($lx0, $ux0) || $x + $pad_half > min($lx1, $ux1)} {
+        if {$i % 3 == 0 || $x - $stack_half < max($lx0, $ux0) || $x + $stack_half > min($lx1, $ux1)} {
           continue
         }
         if {$own % $stride == 0} {
