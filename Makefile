@@ -107,8 +107,10 @@ PLACED_ODB      := $(RESULTS)/3_3_place_gp.odb
 TURNED_ODB      := build/ci/turned_macro.odb
 
 .PHONY: check check-function check-flow-logs check-flow-logs-bad check-early check-floorplan check-floorplan-bad
+.PHONY: check-grid-bad
 
-check: check-flow-logs-bad check-function ci-flow check-flow-logs check-early check-floorplan check-floorplan-bad
+check: check-flow-logs-bad check-function ci-flow check-flow-logs check-early check-floorplan check-floorplan-bad \
+	check-grid-bad
 	@echo "check: every CI check passed"
 
 check-function:
@@ -142,6 +144,15 @@ check-floorplan-bad: ci-flow
 	grep -q '^FAIL  macro_plan/u_xlat_way0' $(LOGS)/floorplan_check_turned.log
 	grep -q '^floorplan check: [1-9][0-9]* failed' $(LOGS)/floorplan_check_turned.log
 	@echo "check-floorplan-bad: the turned macro was caught"
+
+# The grid check runs in the floorplan's grid step. It must fail on a via that overhangs a strap
+# end, and name the short edges.
+check-grid-bad: floorplan
+	! $(ORFS) run RUN_SCRIPT=tests/cases/grid/strap_end_via.tcl RUN_LOG_NAME_STEM=grid_check_strap_end \
+		GRID_ODB=$(RESULTS)/2_floorplan.odb
+	grep -q '^grid: M8 edge of 0.011 um' $(LOGS)/grid_check_strap_end.log
+	grep -q 'grid: [1-9][0-9]* M8 edges shorter' $(LOGS)/grid_check_strap_end.log
+	@echo "check-grid-bad: the overhanging via was caught"
 
 # Layout picture of the routed database, fill left out
 .PHONY: picture
