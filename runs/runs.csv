@@ -27,3 +27,4 @@ rtl_compare_nofsm,149800 cells (RTL of c1ed9c8),synth,,,,,,,arrays first and -no
 eco_first_route,159324 cells (RTL of c1dbae0),eco before detailed route,-306.9,,8.7,,,,sign-off SPEF at both corners; 2768 hold buffers; slew violations 569 to 1 before routing; detailed route not run
 rtl_compare_placed,152138 cells at placement (RTL of 7998425),global place,-80.9,-4521.3,,,,,arrays first and -nofsm; make ci-flow at 4 threads; host_clk -7.6; settings not adopted
 second_signoff,165997 cells (RTL of 7998425),final,-300.9,,-44.4,0,6,21937,whole sign-off run; flow of b300d7e; setup at SS func; hold at FF; insertion 499.9 ps; skew 96.5 ps; shift skew 132.5 ps
+grid_strap_ends,RTL of 7998425,floorplan,,,,,,,make floorplan; grid check 18 short M8 edges before the fix and 0 after; 1026 via stacks on each net before and after; drc item not run
