@@ -7,6 +7,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set layer_name M8
 set min_length [[[[ord::get_db] getTech] findLayer $layer_name] getMinStep]
+if {$min_length <= 0} {
+  error "grid: the technology gives $layer_name no minimum step"
+}
 set rects {}
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {

@@ -79,8 +79,8 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
 - DRC. 6 markers of M8.L.1 (minimum length of M8) in the power grid near the left edge.
   They came from via stacks that overhung the west ends of the VDD M8 straps. The stacks
   are now fitted on their widest via piece, and the floorplan's grid check finds no short
-  M8 edge, but no routed layout with the fix has been checked yet
-  (`runs/grid_strap_ends.rst`).
+  M8 edge, but no routed layout with the fix has been checked yet (run record *Via
+  stacks at the M8 strap ends*).
 - RTL comparison. On this layout 6,582 registers fail the comparison with the RTL,
   because synthesis widened arrays and recoded a state register, so those flops lost
   their RTL names. A trial with arrays mapped first and `-nofsm` left one register
