@@ -515,17 +515,18 @@ module wpe_xlat
   logic                    cam_hit;
   logic [ATU_TAG_BITS-1:0] cam_tag;
   logic                    cam_fill_match;
-  logic                    cam_filled;
+  logic [MISSES-1:0]       fill_select;
   logic                    bypass_hit;
 
   logic                    result_page0;
   logic                    result_page1;
   logic                    result_hit;
-  logic [PPN_BITS-1:0]     result_ppn;
+  logic [PPN_BITS-1:0]     result_hit_ppn;
+  logic                    result_fill_match;
+  logic                    result_found;
   logic                    result_wait;
   logic [ATU_TAG_BITS-1:0] result_tag;
   logic                    result_filled;
-  logic                    result_early;
   logic                    result_fault;
   logic                    result_no_fill;
   logic [KEY_BITS-1:0]     result_key;
@@ -541,16 +542,18 @@ module wpe_xlat
     end
   end
 
+  assign fill_select    = fill_valid ? MISSES'(1) << fill_tag : '0;
   assign set_stale      = apb_set_write & (ind_req_index == compare_vpn[7:0]);
   assign cam_hit        = |miss_match & ~set_stale;
-  assign cam_fill_match = fill_valid & miss_match[fill_tag];
-  assign cam_filled     = cam_fill_match & ~set_stale;
+  assign cam_fill_match = |(miss_match & fill_select);
   assign bypass_hit = result_page1 & w_accept & ~result_hit & ~result_wait & ~result_filled
                     & (result_key == compare_key) & (result_vpn == compare_vpn);
 
   // Register the lookup result for the next step
-  // result_early is the second page's early flag, result_hit or a fill
-  // without a fault, taken whole into one flop for the commit unit's select.
+  // The fill match is registered on its own and resolved one step later, so
+  // the miss-table compare ends at one flop and never drives the PPN select or
+  // the flags. fill_ppn still holds the broadcast's PPN in that step, because
+  // no fill can end in the cycle of a broadcast.
   always_ff @(posedge clk) begin
     if (rst) begin
       result_page0 <= 1'b0;
@@ -562,17 +565,23 @@ module wpe_xlat
   end
 
   always_ff @(posedge clk) begin
-    result_hit     <= lookup_hit;
-    result_ppn     <= cam_fill_match ? fill_ppn : lookup_ppn;
-    result_wait    <= ~lookup_hit & ~cam_filled & (cam_hit | bypass_hit);
-    result_tag     <= bypass_hit ? alloc_tag : cam_tag;
-    result_filled  <= ~lookup_hit & cam_filled;
-    result_early   <= lookup_hit | (cam_filled & ~fill_fault);
-    result_fault   <= fill_fault;
-    result_no_fill <= set_stale;
-    result_key     <= compare_key;
-    result_vpn     <= compare_vpn;
+    result_hit        <= lookup_hit;
+    result_hit_ppn    <= lookup_ppn;
+    result_fill_match <= cam_fill_match;
+    result_found      <= ~lookup_hit & (cam_hit | bypass_hit);
+    result_tag        <= bypass_hit ? alloc_tag : cam_tag;
+    result_fault      <= fill_fault;
+    result_no_fill    <= set_stale;
+    result_key        <= compare_key;
+    result_vpn        <= compare_vpn;
   end
+
+  // Resolve the fill match
+  logic result_fill_live;
+
+  assign result_fill_live = result_fill_match & ~result_no_fill;
+  assign result_filled    = ~result_hit & result_fill_live;
+  assign result_wait      = result_found & ~result_fill_live;
 
   // Resolve the page one step after its compare
   // The first page resolves at K against the decision made there, the second
@@ -588,7 +597,7 @@ module wpe_xlat
   assign late_filled   = result_wait & fill_valid & (result_tag == fill_tag);
   assign resolve_done  = result_hit | result_filled | late_filled;
   assign resolve_fault = (result_filled & result_fault) | (late_filled & fill_fault);
-  assign resolve_ppn   = (result_hit | result_filled) ? result_ppn : fill_ppn;
+  assign resolve_ppn   = (result_hit & ~result_fill_match) ? result_hit_ppn : fill_ppn;
   assign resolve_tag   = result_wait ? result_tag : alloc_tag;
   assign alloc_write   = (result_page0 | result_page1) & ~result_hit & ~result_wait & ~result_filled;
   assign alloc_now     = alloc_write & result_accept;
@@ -600,7 +609,7 @@ module wpe_xlat
   assign page0_tag   = resolve_tag;
 
   assign page1_valid = w_post;
-  assign page1_early = result_early;
+  assign page1_early = result_hit | (result_fill_live & ~result_fault);
   assign page1_done  = resolve_done;
   assign page1_fault = resolve_fault;
   assign page1_ppn   = resolve_ppn;
