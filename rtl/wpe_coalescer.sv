@@ -1637,8 +1637,9 @@ module wpe_coalescer
   logic                   cut_valid;
   logic [REC_BITS-1:0]    cut_record;
   logic [WINDOW_ROWS-1:0] cut_rows;
+  logic [RECORDS-1:0]     freeing;
+  logic [RECORDS-1:0]     free_first;
   logic                   free_pick_valid;
-  logic [REC_BITS-1:0]    free_pick;
   logic [RECORDS-1:0]     freed;
   logic                   drain_valid;
   logic [ROW_BITS-1:0]    drain_rows [WINDOW_ROWS];
@@ -1659,20 +1660,20 @@ module wpe_coalescer
     cut_rows   <= snap_free_rows;
   end
 
+  // Pick the lowest freeing record
+  // The pick is kept one-hot and selects the rows directly, so no priority
+  // chain or index decode sits between the record states and the row select.
   always_comb begin
-    free_pick_valid = 1'b0;
-    free_pick       = '0;
-    for (int r = RECORDS - 1; r >= 0; r--) begin
-      if (record_state[r] == RECORD_FREEING) begin
-        free_pick_valid = 1'b1;
-        free_pick       = REC_BITS'(r);
-      end
+    for (int r = 0; r < RECORDS; r++) begin
+      freeing[r] = record_state[r] == RECORD_FREEING;
     end
-    freed = '0;
-    if (!cut_valid && free_pick_valid) begin
-      freed[free_pick] = 1'b1;
+    for (int r = 0; r < RECORDS; r++) begin
+      free_first[r] = freeing[r] & ~(|(freeing & ~({RECORDS{1'b1}} << r)));
     end
   end
+
+  assign free_pick_valid = |freeing;
+  assign freed           = cut_valid ? '0 : free_first;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1682,18 +1683,43 @@ module wpe_coalescer
     end
   end
 
-  logic [REC_BITS-1:0] drain_record;
+  // Select the drained record
+  // With nothing to drain the select is zero, and so are the picked rows and
+  // bounds, which are read only under drain_valid.
+  logic [RECORDS-1:0]  drain_select;
+  logic [ROW_BITS-1:0] drain_pick [WINDOW_ROWS];
+  logic [3:0]          free_start;
+  logic [3:0]          free_last;
 
-  assign drain_record = cut_valid ? cut_record : free_pick;
+  assign drain_select = cut_valid ? RECORDS'(1) << cut_record : free_first;
+
+  always_comb begin
+    for (int i = 0; i < WINDOW_ROWS; i++) begin
+      drain_pick[i] = '0;
+      for (int r = 0; r < RECORDS; r++) begin
+        if (drain_select[r]) begin
+          drain_pick[i] = drain_pick[i] | record_rows[r][i];
+        end
+      end
+    end
+    free_start = '0;
+    free_last  = '0;
+    for (int r = 0; r < RECORDS; r++) begin
+      if (free_first[r]) begin
+        free_start = free_start | record_start[r][8:5];
+        free_last  = free_last | record_last[r][8:5];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (cut_valid) begin
       drain_mask <= cut_rows;
     end else begin
-      drain_mask <= rows_between(record_start[free_pick][8:5], record_last[free_pick][8:5]);
+      drain_mask <= rows_between(free_start, free_last);
     end
     for (int i = 0; i < WINDOW_ROWS; i++) begin
-      drain_rows[i] <= record_rows[drain_record][i];
+      drain_rows[i] <= drain_pick[i];
     end
   end
 
