@@ -527,6 +527,7 @@ module wpe_xlat
   logic                    result_wait;
   logic [ATU_TAG_BITS-1:0] result_tag;
   logic                    result_filled;
+  logic                    result_early;
   logic                    result_fault;
   logic                    result_no_fill;
   logic [KEY_BITS-1:0]     result_key;
@@ -551,9 +552,10 @@ module wpe_xlat
 
   // Register the lookup result for the next step
   // The fill match is registered on its own and resolved one step later, so
-  // the miss-table compare ends at one flop and never drives the PPN select or
-  // the flags. fill_ppn still holds the broadcast's PPN in that step, because
-  // no fill can end in the cycle of a broadcast.
+  // the miss-table compare never drives the PPN select or the flags. fill_ppn
+  // still holds the broadcast's PPN in that step, because no fill can end in
+  // the cycle of a broadcast. result_early is the second page's early flag,
+  // taken whole into one flop for the commit unit's select.
   always_ff @(posedge clk) begin
     if (rst) begin
       result_page0 <= 1'b0;
@@ -569,6 +571,7 @@ module wpe_xlat
     result_hit_ppn    <= lookup_ppn;
     result_fill_match <= cam_fill_match;
     result_found      <= ~lookup_hit & (cam_hit | bypass_hit);
+    result_early      <= lookup_hit | (cam_fill_match & ~set_stale & ~fill_fault);
     result_tag        <= bypass_hit ? alloc_tag : cam_tag;
     result_fault      <= fill_fault;
     result_no_fill    <= set_stale;
@@ -609,7 +612,7 @@ module wpe_xlat
   assign page0_tag   = resolve_tag;
 
   assign page1_valid = w_post;
-  assign page1_early = result_hit | (result_fill_live & ~result_fault);
+  assign page1_early = result_early;
   assign page1_done  = resolve_done;
   assign page1_fault = resolve_fault;
   assign page1_ppn   = resolve_ppn;
