@@ -1693,22 +1693,20 @@ module wpe_coalescer
 
   assign drain_select = cut_valid ? RECORDS'(1) << cut_record : free_first;
 
+  // Form each select as an OR of masked words, which synthesis balances,
+  // and not as a chain of conditional updates, which it maps as a chain.
   always_comb begin
     for (int i = 0; i < WINDOW_ROWS; i++) begin
       drain_pick[i] = '0;
       for (int r = 0; r < RECORDS; r++) begin
-        if (drain_select[r]) begin
-          drain_pick[i] = drain_pick[i] | record_rows[r][i];
-        end
+        drain_pick[i] = drain_pick[i] | (record_rows[r][i] & {ROW_BITS{drain_select[r]}});
       end
     end
     free_start = '0;
     free_last  = '0;
     for (int r = 0; r < RECORDS; r++) begin
-      if (free_first[r]) begin
-        free_start = free_start | record_start[r][8:5];
-        free_last  = free_last | record_last[r][8:5];
-      end
+      free_start = free_start | (record_start[r][8:5] & {4{free_first[r]}});
+      free_last  = free_last | (record_last[r][8:5] & {4{free_first[r]}});
     end
   end
 
