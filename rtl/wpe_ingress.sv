@@ -349,9 +349,6 @@ module wpe_ingress
   logic [7:0]           end_beat_base;
   logic [7:0]           end_beat_less;
 
-  // Register the packet fields
-  // Every load sets lane 0 of last_keep, so synthesis folds that lane to a
-  // constant 1. Its reset gives the RTL register the same value from the start.
   always_ff @(posedge clk) begin
     if (advance && beat_zero) begin
       is_ipv6       <= first_ipv6;
@@ -368,9 +365,6 @@ module wpe_ingress
       end_lane_base <= end_base[4:0];
       end_beat_base <= end_base[12:5];
       end_beat_less <= end_less;
-    end
-    if (rst) begin
-      last_keep[0] <= 1'b1;
     end
   end
 
