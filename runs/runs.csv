@@ -27,3 +27,5 @@ rtl_compare_nofsm,149800 cells (RTL of c1ed9c8),synth,,,,,,,arrays first and -no
 eco_first_route,159324 cells (RTL of c1dbae0),eco before detailed route,-306.9,,8.7,,,,sign-off SPEF at both corners; 2768 hold buffers; slew violations 569 to 1 before routing; detailed route not run
 rtl_compare_placed,152138 cells at placement (RTL of 7998425),global place,-80.9,-4521.3,,,,,arrays first and -nofsm; make ci-flow at 4 threads; host_clk -7.6; settings not adopted
 second_signoff,165997 cells (RTL of 7998425),final,-300.9,,-44.4,0,6,21937,whole sign-off run; flow of b300d7e; setup at SS func; hold at FF; insertion 499.9 ps; skew 96.5 ps; shift skew 132.5 ps
+compare_paths_all,146806 cells at synthesis (RTL of 3fd1058),global place,-54.0,-9300.2,,,,,fill match registered alone; one-hot drain select; last_keep lane 0 reset; make ci-flow at 4 threads; host_clk -94.4
+compare_paths,146336 cells at synthesis (RTL of d108a10),global place,-42.5,-1138.9,,,,,as compare_paths_all without the last_keep reset; make ci-flow at 3 threads; host_clk -20.3; 130 core endpoints
