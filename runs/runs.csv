@@ -29,3 +29,5 @@ rtl_compare_placed,152138 cells at placement (RTL of 7998425),global place,-80.9
 second_signoff,165997 cells (RTL of 7998425),final,-300.9,,-44.4,0,6,21937,whole sign-off run; flow of b300d7e; setup at SS func; hold at FF; insertion 499.9 ps; skew 96.5 ps; shift skew 132.5 ps
 eco_second_route,167102 cells (RTL of 7998425),eco after detailed route,-193.6,-6833,-2.1,0,39872,,whole sign-off run on the ECO layout; ECO of 2db7ca7 on the flow of b300d7e; hold +9.1 in func; 2 slew pins; drc markers from wire ends at vias; not the sign-off layout
 grid_strap_ends,RTL of 7998425,floorplan,,,,,,,make floorplan; grid check 18 short M8 edges before the fix and 0 after; 1026 via stacks on each net before and after; drc item not run
+compare_paths_all,146806 cells at synthesis (RTL of 3fd1058),global place,-54.0,-9300.2,,,,,fill match registered alone; one-hot drain select; last_keep lane 0 reset; make ci-flow at 4 threads; host_clk -94.4
+compare_paths,146336 cells at synthesis (RTL of d108a10),global place,-42.5,-1138.9,,,,,as compare_paths_all without the last_keep reset; make ci-flow at 3 threads; host_clk -20.3; 130 core endpoints
