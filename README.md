@@ -26,8 +26,17 @@ The ECO stage (`make eco`) was then run on that layout and given a whole sign-of
 its own (`runs/eco_second_route.rst`). It took routed setup from -300.9 to -193.6 ps
 (2,355 to 189 endpoints), hold at FF from -44.4 ps to -2.1 ps (4 endpoints, all in the
 test modes), and the slew misses from 735 pins to 2. Its incremental route, however,
-rewrote untouched wires so that the kit's rule deck finds 39,866 new markers, so the
-stage stays out of the default goal and sign-off still reads the base layout.
+rewrote untouched wires, and the kit's rule deck then finds 39,866 new markers. The stage
+therefore stays out of the default goal, and sign-off still reads the base layout.
+
+Two changes after those runs are in the repository but in no routed layout yet. Commit
+99e9312 registers the translation unit's fill match on its own and resolves the PPN one
+step later, and selects the coalescer's drained record one-hot, for the two worst routed
+paths (`runs/compare_paths.rst`). Both units were proved equivalent to the frozen RTL,
+and global placement read `core_clk` at -42.5 ps (TNS -1,138.9 ps) and `host_clk` at
+-20.3 ps, against -39.7 ps (TNS -4,965.8 ps) and -0.1 ps. Commit 2a6b338 fits the power
+grid's via stacks on their widest via piece, which removes the M8.L.1 markers from the
+floorplan's grid (`runs/grid_strap_ends.rst`).
 
 The outline that 52% starting utilization gives at 3:2 for the frozen RTL is a die of
 286.362 x 190.890 um (54,663.6 um2) around a core of 282.042 x 186.570 um. Starting
@@ -36,7 +45,8 @@ utilization measured 50.3%.
 ## Targets and results
 
 Figures come from the runs named in the last column. Runs on commit 7998425 use the RTL
-of that commit and the flow of b300d7e.
+of that commit and the flow of b300d7e. They are not yet repeated on the RTL and grid
+changes of 99e9312 and 2a6b338.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
