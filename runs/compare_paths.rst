@@ -98,6 +98,15 @@ On the RTL of d108a10 the bench passes (``signoff run --only bench``, 18 of 18 i
 throughput 99.96%, latency 8 cycles), and so do coverage (98.62% of lines and 98.04% of
 branches) and mutants (90%, 27 of 30, and control 85%, 17 of 20).
 
+Placement at 8 threads
+----------------------
+
+The columns above were placed at 2 to 4 threads. A clean-checkout CI run of commit 7c79ceb,
+which holds these changes and the grid fix of ``runs/grid_strap_ends.rst``, placed the
+block with the flow's own 8 threads and read ``core_clk`` at -33.5 ps (TNS -333.8 ps, 48
+endpoints, 26 in ``u_xlat`` and 22 in ``u_coalescer``) and ``host_clk`` at -34.2 ps (TNS
+-3,915.1 ps, 191 endpoints, 188 of them from ``m_axi_wready`` into ``u_host.m_axi_wdata``).
+
 What is open
 ------------
 

@@ -32,11 +32,14 @@ therefore stays out of the default goal, and sign-off still reads the base layou
 Two changes after those runs are in the repository but in no routed layout yet. Commit
 99e9312 registers the translation unit's fill match on its own and resolves the PPN one
 step later, and selects the coalescer's drained record one-hot, for the two worst routed
-paths (`runs/compare_paths.rst`). Both units were proved equivalent to the frozen RTL,
-and global placement read `core_clk` at -42.5 ps (TNS -1,138.9 ps) and `host_clk` at
--20.3 ps, against -39.7 ps (TNS -4,965.8 ps) and -0.1 ps. Commit 2a6b338 fits the power
-grid's via stacks on their widest via piece, which removes the M8.L.1 markers from the
-floorplan's grid (`runs/grid_strap_ends.rst`).
+paths (`runs/compare_paths.rst`). Both units were proved equivalent to the frozen RTL.
+With both changes, global placement in a clean-checkout CI run of 7c79ceb at 8 threads
+read `core_clk` at -33.5 ps (TNS -333.8 ps, 48 endpoints) and `host_clk` at -34.2 ps
+(TNS -3,915.1 ps, 191 endpoints), against -39.7 ps (TNS -4,965.8 ps, 360 endpoints) and
+-0.1 ps for the frozen RTL. The `host_clk` loss, from `m_axi_wready` into the write data
+of `u_host`, is in logic that neither change touches and has not been traced. Commit
+2a6b338 fits the power grid's via stacks on their widest via piece, which removes the
+M8.L.1 markers from the floorplan's grid (`runs/grid_strap_ends.rst`).
 
 The outline that 52% starting utilization gives at 3:2 for the frozen RTL is a die of
 286.362 x 190.890 um (54,663.6 um2) around a core of 282.042 x 186.570 um. Starting
