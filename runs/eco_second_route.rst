@@ -115,9 +115,11 @@ Cells, utilization, SLVT           165,997, 54.9%, 5.9%          167,102, 55.1%,
 Of the 189 setup endpoints, 142 miss by under 50 ps. The rest are the 40 bits of
 ``u_xlat.result_ppn`` and a few flags behind the same compare. The bench, coverage,
 mutants, equiv, crossings, gatesim, power, parasitics and corners items passed, as on
-the base layout. On the ECO layout the clock-tree script read 96.3 ps of skew and 498.4 ps
-of insertion on ``core_clk`` at SS, as before, and the cell-mix, scan-shift, four-state
-and capture checks passed.
+the base layout, and so did macros. The items routing, ir, clocks, sdc, constrained and
+exceptions had not finished 2 h 15 min into the run, with one constraint audit running at
+a time (the one of ``capture`` at SS took 64 min), so they are not reported here. The
+clock-tree script read 96.3 ps of skew and 498.4 ps of insertion on ``core_clk`` at SS, as
+before, and the cell-mix, scan-shift, four-state and capture checks passed.
 
 Wire ends
 ---------
