@@ -113,7 +113,8 @@ Cells, utilization, SLVT           165,997, 54.9%, 5.9%          167,102, 55.1%,
 =================================  ============================  ==============================
 
 Of the 189 setup endpoints, 142 miss by under 50 ps. The rest are the 40 bits of
-``u_xlat.result_ppn`` and a few flags behind the same compare. The bench, coverage,
+``u_xlat.result_ppn``, four flags behind the same compare and three SRAM address pins of
+the translation unit. The bench, coverage,
 mutants, equiv, crossings, gatesim, power, parasitics and corners items passed, as on
 the base layout, and so did macros. The items routing, ir, clocks, sdc, constrained and
 exceptions had not finished 2 h 15 min into the run, with one constraint audit running at
