@@ -20,7 +20,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/stages
 
 # Flow stages
 # The default goal builds everything up to the GDS. The ECO on the routed block is its own target,
-# because its incremental route leaves wire ends that the kit's rule deck fails.
+# and sign-off reads the base layout until an ECO layout has passed the rule deck.
 all: final gds
 
 synth floorplan place cts route gds:
@@ -56,8 +56,7 @@ tree-trial: place
 # ECO on the routed block
 # The ECO writes its database as the fill result of its own flow variant, and the stock flow then
 # makes the final report and the GDS. The stage is redone only when the content of an input
-# changes, because the stamp keeps its date until then. A run that stops on a pin without an access
-# point (DRT-1231) has listed the net, and the second run takes that net's wires off as well.
+# changes, because the stamp keeps its date until then.
 ECO_ORFS    := $(ORFS) FLOW_VARIANT=eco
 ECO_RESULTS := $(WORK_HOME)/results/asap7/wpe/eco
 ECO_LOGS    := $(WORK_HOME)/logs/asap7/wpe/eco
@@ -65,10 +64,9 @@ ECO_IN_ODB  ?= $(RESULTS)/6_final.odb
 ECO_SPEF    ?= $(RESULTS)/6_final.spef
 ECO_SDC     ?= $(RESULTS)/6_final.sdc
 ECO_STAMP   := $(ECO_RESULTS)/eco_inputs.md5
-ECO_ACCESS  := $(ECO_RESULTS)/eco_access_nets.txt
 ECO_RUN     := $(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
 	ECO_IN_ODB=$(abspath $(ECO_IN_ODB)) ECO_SPEF=$(abspath $(ECO_SPEF)) \
-	ECO_OUT_ODB=$(abspath $(ECO_RESULTS))/6_1_fill.odb ECO_ACCESS_FILE=$(abspath $(ECO_ACCESS))
+	ECO_OUT_ODB=$(abspath $(ECO_RESULTS))/6_1_fill.odb
 
 .PHONY: eco-force
 eco: $(ECO_RESULTS)/6_final.gds
@@ -80,13 +78,13 @@ $(ECO_STAMP): eco-force
 	rm -f $@.new
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMP)
-	rm -f $(ECO_ACCESS) $@
+	rm -f $@
 	cp $(ECO_SDC) $(ECO_RESULTS)/6_1_fill.sdc
-	$(ECO_RUN) || { test -s $(ECO_ACCESS) && $(ECO_RUN); }
+	$(ECO_RUN)
 	grep -q '^eco: written to' $(ECO_LOGS)/eco.log
 
-# The incremental route leaves a few wire ends with a stub that the GDS reader draws shorter than
-# the database, so the stubs are dropped from the DEF before the GDS is streamed.
+# An incremental route left a few wire ends with a stub that the GDS reader draws shorter than the
+# database, so any such stub is dropped from the DEF before the GDS is streamed.
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report
 	python3 flow/scripts/def_stubs.py $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def.new

@@ -200,68 +200,54 @@ foreach inst $locked {
 check_placement -verbose
 part_done "legalization"
 
-# Take the wires off every changed net
-# Nets that the router found without pin access in an earlier run of this stage (DRT-1231) are
-# listed in the access file and lose their wires as well.
-set unrouted [dict create]
+# Count the changed nets
+set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    dict set unrouted $name 1
+    incr changed
   }
 }
-set changed [dict size $unrouted]
-set access_file $::env(ECO_ACCESS_FILE)
-if {[file exists $access_file]} {
-  set stream [open $access_file]
-  foreach name [split [string trim [read $stream]] \n] {
-    if {$name ne "" && [$block findNet $name] ne "NULL"} {
-      dict set unrouted $name 1
-    }
-  }
-  close $stream
-}
-foreach name [dict keys $unrouted] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $changed nets changed, [expr {[dict size $unrouted] - $changed}] more from the access file, [dict size $unrouted] unrouted"
+puts "eco: $changed nets changed"
 global_route -end_incremental
 part_done "global routing"
 
-# Route the unrouted nets
-# A pin without an access point stops the router (DRT-1231). Its net is added to the access file
-# and the stage fails, so that the next run takes that net's wires off too.
+# Take the wires off every signal net
+# An incremental detailed route rewrote untouched nets as one path through their vias, and their
+# M2 ends then lost the end extension that the rule deck needs (35,051 V1.M2.EN.2 markers). The
+# whole block is therefore routed again on its guides, which global routing kept for the
+# unchanged nets and renewed for the changed ones.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+puts "eco: wires taken off $unrouted nets"
+
+# Route the block
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$route_args} message]
-set route_log [utl::teeStringEnd]
-if {$failed} {
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  set stream [open $access_file a]
-  foreach {line pin} $pins {
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      puts $stream [[$iterm getNet] getName]
-      puts "eco: no access point on $pin, net [[$iterm getNet] getName] added to $access_file"
-    }
-  }
-  close $stream
-  error "eco: detailed routing stopped: $message"
-}
+detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
 part_done "detailed routing"
 
-# Repair antennas on the rerouted nets
+# Repair antennas
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas
   detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
