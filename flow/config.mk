@@ -170,3 +170,9 @@ export ECO_SETUP_TNS           = 50
 export ECO_HOLD_MARGIN         = 10
 export ECO_HOLD_BUFFER_PERCENT = 3
 export ECO_BUFFER              = BUFx4_ASAP7_75t_L
+
+# A clock leaf with registers over ECO_CLOCK_SLEW ps at SS is split with ECO_CLOCK_BUFFER. The
+# limit of 60 ps applies at TT, and it is held at SS too, because a slow edge at the end of a long
+# leaf wire is set by the wire and read 156.2 ps at SS against 155.8 ps at TT on c10d0d1.
+export ECO_CLOCK_SLEW          = 60
+export ECO_CLOCK_BUFFER        = BUFx8_ASAP7_75t_SL

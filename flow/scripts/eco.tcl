@@ -83,8 +83,52 @@ foreach net [$block getNets] {
 puts "eco: [dict size $cells_before] cells and [dict size $nets_before] signal nets recorded"
 part_done "recording"
 
-# Repair slew and capacitance
+proc pin_center {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Track the changes for the incremental global route
 global_route -start_incremental
+
+# Split slow clock leaves
+# A leaf net whose routed wire reaches some of its registers with a slow edge gets a buffer at the
+# middle of those registers, which then hang on it.
+set split 0
+foreach net [get_nets -quiet *_tree_leaf_*_net] {
+  set slow {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $::env(ECO_CLOCK_SLEW)} {
+      lappend slow $pin
+    }
+  }
+  if {[llength $slow] == 0} {
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  foreach pin $slow {
+    lassign [pin_center $pin] px py
+    set x [expr {$x + $px / [llength $slow]}]
+    set y [expr {$y + $py / [llength $slow]}]
+  }
+  insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins [lmap pin $slow {get_full_name $pin}] \
+    -location [list $x $y] -buffer_name eco_clock_buffer -net_name eco_clock_net
+  puts [format "eco: %s split, %d registers over %.0f ps moved to a buffer at (%.1f, %.1f)" \
+    [get_full_name $net] [llength $slow] $::env(ECO_CLOCK_SLEW) $x $y]
+  incr split
+}
+foreach net [$block getNets] {
+  if {[string match eco_clock_net* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+puts "eco: $split clock leaves split"
+part_done "clock leaves"
+
+# Repair slew and capacitance
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
 # Buffer what repair_design leaves
@@ -117,11 +161,6 @@ foreach line [split $report \n] {
   }
 }
 
-proc pin_center {pin} {
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
 
 # Insert the buffers
 set buffer $::env(ECO_BUFFER)
