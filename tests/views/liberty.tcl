@@ -46,8 +46,8 @@ puts "views: wpe_$corner.lib linked, [llength [get_ports *]] ports, $arcs librar
 # Keep the constraints at the boundary
 # The port delays count from a register's clock pin inside the block, whose latency the model
 # already holds, so they are taken from the clock edge at the port instead. Lines that still name
-# the block's own pins, cells or nets have nothing to match outside it, and the port driver is the
-# integrator's own.
+# the block's own pins, cells, nets or SRAM models have nothing to match outside it, the port driver
+# is the integrator's own, and current_design would name the block instead of the wrapper.
 set sdc [open $out/wpe_$mode.sdc r]
 set boundary [open $check/wpe_${mode}_boundary.sdc w]
 set kept 0
@@ -61,7 +61,7 @@ while {[gets $sdc line] >= 0} {
   set line $command$line
   set command ""
   regsub {\s-reference_pin \[get_pins \{[^\}]*\}\]} $line {} line
-  if {[regexp {get_pins|get_cells|get_nets|set_driving_cell} $line]} {
+  if {[regexp {get_pins|get_cells|get_nets|get_lib_cells|set_driving_cell|^current_design} $line]} {
     incr left
     continue
   }

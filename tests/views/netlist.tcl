@@ -21,6 +21,9 @@ read_spef $out/wpe_$corner.spef
 read_sdc $out/wpe_$mode.sdc
 puts "views: wpe_$corner.spef and wpe_$mode.sdc read"
 
+# Count the nets that the parasitics cover
+report_parasitic_annotation
+
 # Time the block
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
