@@ -54,3 +54,5 @@ hold_tree_probe,RTL of 2670e16,clock tree (probe),,,0.02,,,,4_cts.odb of c10d0d1
 closure_route,RTL of 2670e16,detailed route,,,,0,0,50262.9,flow of c10d0d1 at 8 threads (final at 14); 56 min 40 s (26.2 GB); 61296 violations after the first pass and 0 after the eighth; 1143202 um of wire; 0 antenna violations; 162256 cells and 9 macros; utilization 54.1%; SLVT 5.0%; flow's own drop 2.09% VDD 2.55% VSS over every M9 pin
 closure_route_trees,RTL of 2670e16,final,,,,,,,make clock-tree on 6_final.odb with the flow's SPEF: func SS core_clk 306.5 to 367.7 ps skew 61.2; host_clk 261.0 to 354.8 skew 93.7 (pin slew 156.2); shift SS scan_clk 281.1 to 385.6 skew 104.5; shift FF skew 111.2; 11 failures
 closure_signoff,RTL of 2670e16,sign-off,-47.8,-1284.0,-41.8,,0,,make signoff-run at 12 jobs on 6_final.odb of c10d0d1: SIGNOFF FAIL; 22 passed; open slack (106 setup endpoints at SS; hold worst on SI of u_host.burst_rows) clocks (34 clock pins over 60 ps slew at TT) electrical (17 slew pins at FF); ir 1.21% VDD 1.36% VSS and drc clean (116 of 580 windows) failed only on stale pending rows; rtl passes
+views_closure,RTL of 2670e16,hand-off views,-47.8,,-41.8,,,,make views at 2 threads on 6_final.odb of c10d0d1 with sign-off's parasitics: 22 min 4 s; every view written and read back; netlist timed at SS func -47.79 ps (u_xlat_way1 wd_in[40]) and FF func hold -41.81 ps (u_host.burst_rows SI); 24 unannotated drivers all without load; SS and FF SPEF are one extraction; read-back again in 7 min 52 s (2.6 GB) without SDC warnings
+layout_bad_closure,RTL of 2670e16,final (bad inputs),,,,,,,make layout-bad on 6_final.odb of c10d0d1: 28 min 21 s; every check failed on its damaged input: clock tree skew 238.7 ps; SLVT 36.7%; scan 1 chain; four-state 9 checks; capture 26 checks; pulse at SS 955 checks in 44 windows (one SDF line refused at the tied pin)

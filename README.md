@@ -105,8 +105,9 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   balanced at FF (`runs/hold.rst`).
 - The capture pulse simulation with annotated delays passed at SS and FF on the routed
   netlist of c10d0d1 (44 windows each, `runs/closure_route.rst`). The hand-off views
-  (`make views`) and the bad-input cases of the layout checks have not run on a layout
-  of the closure flow.
+  (`make views`) were written and read back, and every bad-input case of the layout
+  checks (`make layout-bad`) failed as it should, on the routed layout of c10d0d1
+  (`runs/views.rst`).
 - Listed weaknesses of the design, each with a bench case: indirect table accesses
   against back-to-back two-beat packets (fixed in the RTL, case passes), the four-entry
   context write buffer filled (case passes), `s_axis_tready` falling with rows free when
