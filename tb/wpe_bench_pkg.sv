@@ -82,6 +82,10 @@ package wpe_bench;
     // outcome tallies for progress lines
     int unsigned  outcomes[outcome_e];
 
+    // bursts that carried each packet's bytes, kept while a case asks
+    bit           keep_bursts;
+    wpe_burst     bursts_of[int unsigned][$];
+
     function new();
       model = new();
       next_id = 1;
@@ -222,8 +226,11 @@ package wpe_bench;
       packet.bytes_left--;
       if (packet.bytes_left == 0)
         in_flight.delete(packet.id);
-      if (burst.packets.size() == 0 || burst.packets[burst.packets.size() - 1] != packet.id)
+      if (burst.packets.size() == 0 || burst.packets[burst.packets.size() - 1] != packet.id) begin
         burst.packets.push_back(packet.id);
+        if (keep_bursts)
+          bursts_of[packet.id].push_back(burst);
+      end
       if (burst.first_byte < 0)
         burst.first_byte = address;
       burst.last_byte = address;

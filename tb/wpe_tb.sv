@@ -1886,6 +1886,7 @@ module wpe_tb;
     record_stall_case();
     pressure_close_case();
     empty_packet_case();
+    idle_join_case();
     check_counters("coalesce");
   endtask
 
@@ -2345,6 +2346,118 @@ module wpe_tb;
     configure(2048, 64);
     drain("coalesce without payload");
     check_context(206, "coalesce without payload");
+  endtask
+
+  // The idle close of a write is picked in one cycle and acted on in the next. A packet that
+  // continues the message and starts in the aligner in the cycle of the pick still joins the
+  // write, and the close is dropped, so the write then closes IDLE_TIMEOUT cycles after that
+  // packet. Each pass sends a First and, after a gap, its Middle, with the gap one cycle longer
+  // than in the pass before, so one pass lands the Middle in the cycle of the pick. The
+  // Middle must join at the short gaps and open a write of its own at the long ones, and
+  // every write must raise AWVALID within IDLE_TIMEOUT and the 24 cycles that the workload
+  // allows a commit, counted from the last beat of its youngest packet.
+  localparam int JOIN_IDLE_TIMEOUT = 24;
+  localparam int JOIN_CLOSE_SLACK  = 24;
+
+  function automatic longint cycles_after(wpe_packet packet, wpe_burst burst);
+    return longint'($ceil((burst.valid_time - packet.tlast_time) / core_period_ns));
+  endfunction
+
+  task automatic expect_closed(wpe_packet packet, wpe_burst burst, string what);
+    longint cycles;
+    cycles = cycles_after(packet, burst);
+    if (cycles > JOIN_IDLE_TIMEOUT + JOIN_CLOSE_SLACK)
+      fail($sformatf("coalesce: %s reached AWVALID %0d core cycles after the last beat of %s, more than %0d",
+                     what, cycles, packet.describe(), JOIN_IDLE_TIMEOUT + JOIN_CLOSE_SLACK));
+  endtask
+
+  task automatic idle_join_case();
+    wpe_packet first;
+    wpe_packet middle;
+    wpe_packet last;
+    wpe_burst  shared;
+    bit [56:0] va;
+    int unsigned message;
+    int gap;
+    int bursts_before;
+    int bursts_expected;
+    int joined_longest;
+    int split_shortest;
+    int joined;
+    int split;
+
+    $display("coalesce: a Middle that starts as the idle close of its write is picked");
+    configure(2048, JOIN_IDLE_TIMEOUT);
+    add_flow(216, 57'h0_7E80_0000, 4, 1);
+    wait_cycles(200);
+    board.keep_bursts = 1;
+    joined_longest = -1;
+    split_shortest = -1;
+    joined = 0;
+    split = 0;
+    for (int pass = 0; pass < 17; pass++) begin
+      gap = JOIN_IDLE_TIMEOUT - 8 + pass;
+      va = flows[216].base + 57'(pass * 512 + 64);
+      message = board.make_message();
+      first = flows[216].packet(OP_FIRST, 40, va, 120, message);
+      middle = flows[216].packet(OP_MIDDLE, 40, va + 57'd40, 120, message);
+      last = flows[216].packet(OP_LAST, 40, va + 57'd80, 120, message);
+      middle.idle_before = gap;
+      first.build();
+      middle.build();
+      last.build();
+      bursts_before = host_memory.burst_count;
+      send(first);
+      send(middle);
+      wait_written(first, 2000);
+      wait_written(middle, 2000);
+
+      // judge the join by the burst that carries the Middle's first byte
+      shared = null;
+      if (board.bursts_of[first.id].size() > 0 && board.bursts_of[middle.id].size() > 0
+          && board.bursts_of[first.id][$].id == board.bursts_of[middle.id][0].id)
+        shared = board.bursts_of[middle.id][0];
+      if (shared != null) begin
+        joined++;
+        joined_longest = gap;
+        bursts_expected = 1;
+        if (split_shortest >= 0)
+          fail($sformatf("coalesce: %s joined after a gap of %0d cycles, but a gap of %0d opened a write of its own",
+                         middle.describe(), gap, split_shortest));
+        expect_closed(middle, shared, "the write that the Middle joined");
+      end else begin
+        split++;
+        if (split_shortest < 0)
+          split_shortest = gap;
+        bursts_expected = 2;
+        if (board.bursts_of[first.id].size() > 0)
+          expect_closed(first, board.bursts_of[first.id][$], "the First's write");
+        if (board.bursts_of[middle.id].size() > 0)
+          expect_closed(middle, board.bursts_of[middle.id][0], "the Middle's own write");
+      end
+      if (verbose)
+        $display("coalesce: gap %0d, %s", gap, shared != null ? "joined" : "own write");
+
+      // end the message in a write of its own, once the Middle's has closed
+      send(last);
+      wait_written(last, 2000);
+      bursts_expected++;
+      if (host_memory.burst_count - bursts_before != bursts_expected)
+        fail($sformatf("coalesce: the message of %s took %0d bursts, expected %0d", first.describe(),
+                       host_memory.burst_count - bursts_before, bursts_expected));
+    end
+    board.keep_bursts = 0;
+    board.bursts_of.delete();
+
+    // Without both outcomes the sweep missed the cycle of the pick, and the case proves nothing.
+    $display("coalesce: the Middle joined after gaps up to %0d cycles (%0d passes) and opened its own write from %0d (%0d passes)",
+             joined_longest, joined, split_shortest, split);
+    if (joined == 0 || split == 0)
+      fail("bench: the gaps did not cross the idle close, so no Middle started in the cycle of the pick");
+    else
+      $display("COVER coalesce: a join in the cycle of the idle close pick, at a gap of %0d cycles", joined_longest);
+    configure(2048, 64);
+    drain("coalesce join at the idle close");
   endtask
 
   // Time one IND_CTRL transfer in pclk cycles, keeping the longest for each table.
