@@ -98,19 +98,41 @@ You can run ``scan_clk`` at up to 100 MHz.
        and go on from step 3.
      -
 
-Keep ``test_mode`` at 1 from step 1 to the end of the test. Hold ``rst_core_n``,
-``rst_host_n`` and ``rst_apb_n`` high unless a pattern tests the resets, because in
-``test_mode`` they drive the internal resets directly.
+Static inputs
+-------------
 
-What you must hold static
--------------------------
+The inputs below must stay at the value given for the time shown.
 
-* ``test_scan_en`` changes only while ``scan_clk`` is low and the trigger is low.
-* Both pulse counts are set before ``test_scan_en`` falls in step 3 and held until it
-  rises in step 6. A controller takes its count when its synchronizer sees the
-  trigger, so a count that changes inside the window can give either value.
-* ``test_occ_trigger`` is low again before the next window. A second rising edge inside a
-  window restarts the count.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Input
+     - Value
+     - Held
+   * - ``test_mode``
+     - 1
+     - From step 1 to the end of the test
+   * - ``rst_core_n``, ``rst_host_n``, ``rst_apb_n``
+     - 1
+     - For the whole test unless a pattern tests the resets, because in ``test_mode``
+       they drive the internal resets directly
+   * - ``pclk``
+     - 0
+     - While ``test_mode`` changes
+   * - ``test_scan_en``
+     - 0 in a window, 1 in shift
+     - Changes only while ``scan_clk`` and ``test_occ_trigger`` are both low
+   * - ``test_occ_core_pulses``, ``test_occ_host_pulses``
+     - count of the pattern
+     - From before ``test_scan_en`` falls in step 3 until it rises in step 6
+   * - ``test_occ_trigger``
+     - 0
+     - For the wait of step 5 before the next rising edge
+
+A controller takes its count when its synchronizer sees the trigger, so a count that
+changes inside the window can give either value. A second rising edge of the trigger
+inside a window restarts the count.
 
 Trigger latency
 ---------------
@@ -164,14 +186,58 @@ checks both select edges.
 Pulse simulation
 ================
 
-The routed netlist is simulated with the delays of its extracted parasitics at SS and
-FF (``make pulse-sim``, part of ``make signoff``). Both PLL clocks run at their rates, and
-the edges of the trigger and of ``test_scan_en`` are placed at several phases against
-each PLL clock, including the worst. At each controller's output and at the clock pins of
-four far leaves of each tree, the run fails on a wrong count, a pulse spacing other than
-the PLL period, a phase shorter than the tree gives in ``func``, an unknown value, or an
-edge in the held domain. The simulation has not yet run on a layout of the current flow,
-so this page gives no measured pulse figures.
+The capture pulse simulation (``make pulse-sim``) runs the routed netlist with the
+delays that OpenSTA writes from the sign-off parasitics, taking the late delays at SS
+and the early ones at FF. Both PLL clocks run at their rates. The bench first lets the
+controllers pass the PLL clocks for 100 ns and takes the shortest high or low phase that
+it sees in each domain as the shortest phase allowed in capture. It then runs 44 capture
+windows, each of which contains both edges of ``test_scan_en``. The windows repeat
+eleven cases at four phases of the trigger and ``test_scan_en`` edges against a PLL
+clock. Seven cases pulse one domain alone with a count of 1, 2 or 3, or pulse neither,
+and four pulse both domains. The worst phase brings each edge to the first synchronizer
+stage or to the select cell together with the PLL edge.
+
+The probes are each controller's output and the clock pins of four far leaves of each
+tree. A window fails on a wrong count, a pulse spacing other than the PLL period, a
+phase shorter than the one measured with the PLL clocks passing, an unknown value, or
+an edge in the held domain. An SDF error or warning also fails the run.
+
+The simulation passed on the routed netlist of c10d0d1 at both corners, as recorded in
+*Routed run of the closure flow*, section Capture pulse simulation. The duty-cycle
+distortion is half the PLL period less the shortest phase.
+
+.. list-table:: Capture pulse simulation, routed netlist of c10d0d1
+   :header-rows: 1
+   :widths: 12 12 24 28 24
+
+   * - Corner
+     - Domain
+     - Duty-cycle distortion
+     - Shortest phase
+     - Windows
+   * - SS
+     - core
+     - 35.6 ps
+     - 434.9 ps of 470.5 ps
+     - 44 pass
+   * - SS
+     - host
+     - 25.9 ps
+     - 418.1 ps of 444.0 ps
+     - 44 pass
+   * - FF
+     - core
+     - 19.0 ps
+     - 451.5 ps of 470.5 ps
+     - 44 pass
+   * - FF
+     - host
+     - 13.0 ps
+     - 431.0 ps of 444.0 ps
+     - 44 pass
+
+The check that the simulation fails on a controller whose clock gate is held open
+(``make layout-bad``) did not run on this layout.
 
 Chains
 ======
