@@ -4,9 +4,8 @@ Marquetry-WPE design review
 
 The plan was reviewed before any design work, with each fault shown by a failing case
 and each accepted. A second review gave six further cases, which bind where they
-change an earlier fix. The findings
-of the two ordering models are listed in *Marquetry-WPE specification*, section
-Ordering models.
+change an earlier fix. The findings of the two ordering models are listed in
+*Marquetry-WPE specification*, section Ordering models.
 
 The bench runs named below are the ``+test=`` runs of the top-level testbench. The
 result column is filled from the run that closes each row. Bench results are from the
@@ -108,9 +107,9 @@ First review
      - Two stacks of two, one on each edge, offset by at least 10 um. Signals cross
        the macros on M6.
      - Floorplan check on the placed database (``make check-floorplan``)
-     - pass in CI; the routed layouts of b1caee5, c1dbae0 and 7998425 have no overflow
-       and no router violations, and sign-off passed placement, macros and routing on the
-       last two
+     - pass in CI. The routed layouts of b1caee5, c1dbae0 and 7998425 have no overflow
+       and no router violations, and sign-off passed placement, macros and routing on
+       the last two.
    * - R11
      - An RVT gate and select (89 ps) and an LVT tree (300 ps) gave 368 ps of
        insertion.
@@ -118,9 +117,9 @@ First review
      - 20 ps pin to controller, 55 ps SLVT controller and 250 ps SLVT tree, 341 ps with
        derate. Clock pins beside the controllers.
      - ``make tree-trial`` in every mode, and the clock-tree script of ``make signoff``
-     - open: 499.9 ps on ``core_clk``, 392.3 ps on ``host_clk`` and 496.9 ps in
-       ``shift`` at SS on the routed layout of 7998425 (``runs/second_signoff.rst``),
-       against 478.2 ps on ``core_clk`` for c1dbae0
+     - open. The routed layout of 7998425 reads 499.9 ps on ``core_clk``, 392.3 ps on
+       ``host_clk`` and 496.9 ps in ``shift`` at SS (*Second whole sign-off run*),
+       against 478.2 ps on ``core_clk`` for c1dbae0.
    * - R12
      - In ``shift`` the APB path from a far pin was 70 to 100 ps earlier than the path
        through the core controller.
@@ -129,9 +128,10 @@ First review
        within 30 ps of the core path, and report skew in ``shift`` over all scanned
        flops.
      - ``make tree-trial`` in ``shift``, and the clock-tree script of ``make signoff``
-     - open: legs balanced after the tree (host 430.5 ps, APB 434.5 ps, core 438.0 ps
-       mean arrival at SS), but skew over all scanned flops was 132.5 ps at SS and
-       97.7 ps at FF on the routed layout of 7998425, over the 80 ps limit
+     - open. The legs are balanced after the tree (mean arrival at SS of 430.5 ps for
+       the host, 434.5 ps for APB and 438.0 ps for the core), but skew over all scanned
+       flops was 132.5 ps at SS and 97.7 ps at FF on the routed layout of 7998425, over
+       the 80 ps limit.
    * - R13
      - A 2,048-byte packet of QP 1 missed and parked 65 rows. The next maximum packet
        of QP 2 stalled for the whole ATU round trip.
@@ -207,11 +207,12 @@ Review of the first full pass
 =============================
 
 These findings come from reading the flow scripts, the run records and the README after
-the second whole sign-off run (``runs/second_signoff.rst``). None of them was run when it
-was raised. Each row gives the case as read, the fix, and the run that now covers it.
-Figures are from the full flow run of 7482c29, which reached global routing in this
-session (``runs/outline.rst``, ``runs/clock_tree.rst``, ``runs/setup.rst``,
-``runs/hold.rst``). A row stays open until a routed layout shows it closed.
+the run recorded in *Second whole sign-off run*. None of them was run when it was
+raised. Each row gives the case as read, the fix, and the run that now covers it.
+Figures are from the full flow run of 7482c29, which reached global routing, as
+recorded in *Floorplan and outline*, *Clock trees of the core and host domains*,
+*Setup on the global-route estimate* and *Hold at the SRAM inputs and scan inputs*. A
+row stays open until a routed layout shows it closed.
 
 .. list-table::
    :header-rows: 1
@@ -230,14 +231,14 @@ session (``runs/outline.rst``, ``runs/clock_tree.rst``, ``runs/setup.rst``,
      - high
      - Own trunk nets estimated and routed on M6 and M7 (``set_wire_rc -clock -layers``,
        ``set_routing_layers -clock M6-M7``). Leaf nets route as signals.
-     - ``runs/estimate_correlation.rst``, ``runs/clock_tree.rst``,
-       ``runs/trunk_detour.rst``
+     - *Estimates against extraction on the routed layout*, *Clock trees of the core
+       and host domains*, *Core trunk round way0 at global route*
      - open. The range holds, and the flow's global route repeats with M6 to M7 set. The
        late trunk steps came from M6 overflow over the SRAM row, which sent a trunk net
        round way0 (161.3 um for 84.5 um). With 10% of M6 reserved instead of 25% it takes
        87.2 um and the tap spread at global route falls from 65.2 to 22.6 ps. In the
        flow's global route of 116e5aa the northern trunk nets take 89.5 and 81.5 um, as
-       their southern twin. Not yet routed with the reserve
+       their southern twin. No layout has yet been routed with the reserve.
    * - C2
      - Insertion above 350 ps in every mode, skew 96.5 ps in ``func`` and 132.5 ps in
        ``shift``, port spread 59.5 ps on ``core_clk``. ``host_clk`` read 326 to 392 ps
@@ -247,14 +248,15 @@ session (``runs/outline.rst``, ``runs/clock_tree.rst``, ``runs/setup.rst``,
        BUFx16f leaves of at most 40 registers, SRAM clocks on their own buffers above the
        leaves. Derived in the specification, section Clocking. Core clock pins moved below
        the centre of the H.
-     - ``runs/clock_tree.rst``, ``make clock-tree``
-     - open. At the tree, ``func`` 305.9 to 339.6 ps and skew 33.7 ps; ``shift`` 368.8 ps, 333.2 ps in a trial with the leg driver
+     - *Clock trees of the core and host domains*, ``make clock-tree``
+     - open. At the tree, ``func`` reads 305.9 to 339.6 ps with 33.7 ps of skew, and
+       ``shift`` reads 368.8 ps, or 333.2 ps in a trial with the leg driver.
    * - C3
      - The controllers were moved beside their pins only after detailed placement, so
        global placement and the CI floorplan check saw another block.
      - medium
      - Controllers and clock port buffers placed and fixed in the tap step.
-     - ``runs/outline.rst``, floorplan check in CI
+     - *Floorplan and outline*, floorplan check in CI
      - pass, 2.63 and 2.60 um, fixed
    * - C4
      - No repair between the tree and sign-off. The flow read +0.6 ps and sign-off
@@ -263,11 +265,13 @@ session (``runs/outline.rst``, ``runs/clock_tree.rst``, ``runs/setup.rst``,
      - Repair of slew, capacitance, setup and hold on the global-route estimate, with
        layer values fitted to the extraction and a 45 ps setup margin, before one full
        detailed route.
-     - ``runs/estimate_correlation.rst``, ``runs/setup.rst``
+     - *Estimates against extraction on the routed layout*, *Setup on the global-route
+       estimate*
      - open. On the global-route estimate the repair took c10d0d1 from -142.0 to
        -11.6 ps, and with the M6 reserve (116e5aa) from -83.0 to -1.5 ps, both with the
        45 ps margin. Sign-off of the routed c10d0d1 reads -47.8 ps (106 endpoints)
-       against -300.9 ps, and 17 slew pins against 735 (``runs/closure_route.rst``)
+       against -300.9 ps, and 17 slew pins against 735 (*Routed run of the closure
+       flow*).
    * - C5
      - Hold repair stopped at its 2.5% cap with -26 to -44 ps left, mostly into the write
        data of ``u_buf_sram1``, and -12 ps on scan inputs.
@@ -275,37 +279,38 @@ session (``runs/outline.rst``, ``runs/clock_tree.rst``, ``runs/setup.rst``,
      - SRAM clocks taken off the register leaves and driven from buffers above them, so
        each SRAM clock comes early against its launching flops. Hold repair again at
        global route on the routed estimate.
-     - ``runs/hold.rst``
+     - *Hold at the SRAM inputs and scan inputs*
      - open. After the tree the repair's first pass never ends with the 20 ps margin, and
        its cap counts only from its last undo (8,595 hold cells against 3,774 reported).
        A pass without margin first reached +0.02 ps in a trial. With the M6 reserve the
        global-route estimate ends at +5.6 ps. Sign-off of the routed c10d0d1 reads
        -41.8 ps at FF, the worst on scan inputs of ``u_host.burst_rows``, and no SRAM
-       input among the worst paths read
+       input among the worst paths read.
    * - C6
      - Gray pointers from ``host_clk`` to ``core_clk`` were bounded by 941 ps, longer than
        the source's 888 ps period.
      - medium
      - Every Gray pointer bounded by the shorter of the two periods, with the reason
        beside it.
-     - ``crossings`` check, ``runs/setup.rst``
-     - pass: ``sdc`` and ``exceptions`` on the placed database, ``crossings`` 13 of 13 on the tree database
+     - ``crossings`` check, *Setup on the global-route estimate*
+     - pass. ``sdc`` and ``exceptions`` passed on the placed database, and
+       ``crossings`` passed 13 of 13 on the tree database.
    * - C7
      - 6,582 registers failed the ``rtl`` check. With arrays mapped first and ``-nofsm``,
        one register remained, and a trial read -80.9 ps at placement.
      - medium
      - Settings in the flow, lane 0 of ``u_ingress.last_keep`` a constant. The -80.9 ps
        was traced to header paths and placement variance, not to the settings.
-     - ``runs/rtl_comparison.rst``, ``rtl`` check
+     - *RTL comparison of the netlist*, ``rtl`` check
      - pass on the routed netlist of c10d0d1, 71,041 of 71,067 compare points proved,
-       the rest on random runs
+       the rest on random runs.
    * - C8
      - ``host_clk`` fell from -0.1 to -34.2 ps at placement, ``m_axi_wready`` into
        ``u_host.m_axi_wdata``.
      - medium
      - ``m_axi_wready`` joins the port register enable in one kit cell behind a wrapper
        (``wpe_late_enable``), so synthesis cannot bury it.
-     - ``runs/host_ready.rst``
+     - *Write ready into the host port registers*
      - pass at placement, ``host_clk`` +2.3 ps
 
 Testbench results
@@ -347,13 +352,13 @@ Results are from the sign-off function checks (``design``, ``bench``, ``coverage
        miss, an idle close after commit, rows dropped by a rollback, a maximum
        packet admitted while write records are short, write records run out with rows
        free, and packets without payload
-     - pass; the 2,048-byte packet now waits at its first beat until its records are
-       spare, and a Last without payload closes its message's write
+     - pass. The 2,048-byte packet now waits at its first beat until its records are
+       spare, and a Last without payload closes its message's write.
    * - ``apb``
      - Indirect access to all four tables, context writes against traffic and against
        back-to-back two-beat packets, the context write buffer filled, unmapped
        addresses and accesses to a domain in reset
-     - pass; a context access waits at most 16 cycles for its bubble
+     - pass. A context access waits at most 16 cycles for its bubble.
    * - ``reset_core``
      - Core reset in mid-traffic with 16 misses outstanding
      - pass
@@ -368,6 +373,6 @@ Results are from the sign-off function checks (``design``, ``bench``, ``coverage
      - Random traffic on 12 QPs with random ready on the AW, W, ATU and event ports
      - pass
 
-The tree trials are recorded in ``runs/tree_trial.rst``, the first routed layout in
-``runs/first_route.rst``, and the whole sign-off runs in ``runs/first_signoff.rst`` and
-``runs/second_signoff.rst``.
+The tree trials are recorded in *Clock tree trial*, the first routed layout in *First
+routed layout*, and the whole sign-off runs in *First whole sign-off run* and *Second
+whole sign-off run*.

@@ -46,7 +46,7 @@ no clock output and no divided clock at its boundary.
 
 The specification holds the insertion delay from the clock pin through the controller
 to every register under 350 ps, to match the neighbours' trees, and the skew within a
-domain to 80 ps, in every mode. The routed layout does not meet either yet:
+domain to 80 ps, in every mode. The routed layout meets neither limit yet.
 
 .. list-table:: Insertion and skew over the registers, routed layout of c10d0d1 (*Routed run of the closure flow*)
    :header-rows: 1
@@ -198,8 +198,8 @@ Power
 
 The block's grid uses M1 and M2 rails, straps on M5 and M6, M8 straps 1.6 um wide with
 VSS and VDD in turn every 5.4 um, and M9 straps 1.6 um wide at a 21.6 um pitch per net.
-The supply pins are the M9 straps, 13 for VDD and 13 for VSS. You join your grid to them on M9, or from above. M7 carries only the block's
-single vias, on its own tracks.
+The supply pins are the M9 straps, 13 for VDD and 13 for VSS. You join your grid to
+them on M9, or from above. M7 carries only the block's single vias, on its own tracks.
 
 The static IR-drop limit is 3% per rail, with the supply applied at the M9 pins and each
 SRAM taken as 3 mW. Your drop down to those pins adds to the block's, so the chip

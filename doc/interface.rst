@@ -497,8 +497,8 @@ Tables
 QP context
 ----------
 
-256 entries of 128 bits. Bits 63:0 are held in ``u_ctx_sram0`` and bits 127:64 in
-``u_ctx_sram1``.
+The context table has 256 entries of 128 bits. Bits 63:0 are held in ``u_ctx_sram0``
+and bits 127:64 in ``u_ctx_sram1``.
 
 .. list-table::
    :header-rows: 1
@@ -528,7 +528,7 @@ QP context
 Memory key
 ----------
 
-256 entries of 128 bits, indexed by R_Key bits 7:0.
+The key table has 256 entries of 128 bits, indexed by R_Key bits 7:0.
 
 .. list-table::
    :header-rows: 1
@@ -554,9 +554,10 @@ Memory key
 Translation cache
 -----------------
 
-Two ways of 256 entries of 128 bits, indexed by VPN bits 7:0. The lookup key is the
-key index and the VPN. One LRU bit per set is held in flops, and a hit makes the other
-way least recently used. A fill replaces an invalid way, or else the LRU way.
+The cache has two ways of 256 entries of 128 bits, indexed by VPN bits 7:0. The lookup
+key is the key index and the VPN. One LRU bit per set is held in flops, and a hit
+makes the other way least recently used. A fill replaces an invalid way, or else the
+LRU way.
 
 .. list-table::
    :header-rows: 1
@@ -622,15 +623,15 @@ in XLAT_STALE. XLAT_MISS counts every request accepted on ``xlat_req_``.
 Registers
 =========
 
-APB3 without PSTRB, 16-bit byte address, 32-bit data. Registers in the APB domain
-complete with no wait state. Registers in the core or host domain are reached through
-a four-phase handshake, and ``apb_pready`` stays low until it completes. The request
-is acted on 3 to 4 cycles of the domain clock after it is raised, and the reply takes
-4 ``pclk`` cycles to return. An access to a domain in reset completes with
-``apb_pslverr`` (a write is ignored and a read returns 0). An unmapped address, or one
-with bits 1:0 not zero, completes at once with ``apb_pslverr``. A write to a read-only
-register completes without error and is ignored. ``apb_pready`` is low while
-``rst_apb_n`` is asserted.
+The register port is APB3 without PSTRB, with a 16-bit byte address and 32-bit data.
+Registers in the APB domain complete with no wait state. Registers in the core or host
+domain are reached through a four-phase handshake, and ``apb_pready`` stays low until
+it completes. The request is acted on 3 to 4 cycles of the domain clock after it is
+raised, and the reply takes 4 ``pclk`` cycles to return. An access to a domain in
+reset completes with ``apb_pslverr`` (a write is ignored and a read returns 0). An
+unmapped address, or one with bits 1:0 not zero, completes at once with
+``apb_pslverr``. A write to a read-only register completes without error and is
+ignored. ``apb_pready`` is low while ``rst_apb_n`` is asserted.
 
 .. list-table:: Register map
    :header-rows: 1

@@ -354,12 +354,13 @@ yet issued, and no older entry is needed.
 Decisions at D
 --------------
 
-The header at D is judged against the final state of the header of its QP that was
-at K in the previous cycle, if there is one, or else its registered context. The checks and their counters are listed in the
-*Marquetry-WPE interface* document under Packet checks. In short, a disabled QP drops
-the packet, a PSN equal to the expected one accepts it, a PSN ahead of it is a gap and
-a PSN behind it is a duplicate. A gap is reported once, as a sequence-error event with
-the expected PSN, until a packet is accepted or the QP is rolled back.
+The header at D is judged against the final state of the header of its QP that was at
+K in the previous cycle, if there is one, or else its registered context. The checks
+and their counters are listed in the *Marquetry-WPE interface* document under Packet
+checks. In short, a disabled QP drops the packet, a PSN equal to the expected one
+accepts it, a PSN ahead of it is a gap and a PSN behind it is a duplicate. A gap is
+reported once, as a sequence-error event with the expected PSN, until a packet is
+accepted or the QP is rolled back.
 
 The lookups leave at H, before the key result of a header of the same QP at K is
 known. For them, the header at H takes the state from before the K header when both
@@ -371,11 +372,11 @@ dropped as a sequence drop, whatever its opcode and PSN (see `Rollback`_).
 
 An accepted packet gets a packet table entry. It compares its page at D. A hit gives
 the frame. A miss merges into a pending miss of the same page or allocates a miss
-entry and an ATU request. A second page, if the payload crosses 4 KB, is compared at
-K and resolved one cycle later, and a miss there is handled alike. A packet without
-payload is not translated, but its key is checked. A packet waiting for a translation blocks its
-QP. Younger packets of that QP are accepted and written to the buffer, but commit only
-after it.
+entry and an ATU request. A second page, if the payload crosses 4 KB, is compared at K
+and resolved one cycle later, and a miss there is handled alike. A packet without
+payload is not translated, but its key is checked. A packet waiting for a translation
+blocks its QP. Younger packets of that QP are accepted and written to the buffer, but
+commit only after it.
 
 Results that join at K reach the next header of the QP by its D. A key failure drops
 the packet and leaves the context as it was before it, with the message still open
@@ -718,22 +719,22 @@ core:
    A_{core} = \frac{8{,}100 + 6{,}740}{0.52} \approx 28{,}500\ \mu m^2,
    \qquad 1.5\,h^2 = A_{core} \Rightarrow 207 \times 138\ \mu m
 
-The outline is fixed at RTL freeze (7998425): a die of 286.362 x 190.890 um
+The outline was fixed at RTL freeze (7998425). The die is 286.362 x 190.890 um
 (54,663.6 um2) around a core of 282.042 x 186.570 um, 2.16 um in from each edge. It
-was derived from 52% starting utilization at 3:2, and the flow keeps it fixed since.
+was derived from 52% starting utilization at 3:2, and the flow has kept it since.
 
 Starting utilization is counted on the synthesized netlist, before the floorplan
-removes synthesis buffers and before taps: the area of every cell, with each flop
-counted at the area of the scan flop that replaces it, plus the nine macros, over the
-core. This count read 52.0% for the freeze RTL. The floorplan step writes it for the
+removes synthesis buffers and before taps. It is the area of every cell, with each
+flop counted at the area of the scan flop that replaces it, plus the nine macros, over
+the core. This count read 52.0% for the freeze RTL. The floorplan step writes it for the
 current netlist and prints beside it the outline that 52% would give. The same
 netlist counted at the floorplan, after buffer removal and with taps, reads about two
 points lower.
 
-The plan expected the count of open slots to move the size most, at about 200 flops a slot. In
-synthesis the slots turned out to be a small part of the block, because a slot's row map
-moves to its write record when the write closes, and the records, queues and packet
-table do not depend on the slot count:
+The count of open slots was expected to move the size most, at about 200 flops a slot.
+In synthesis the slots turned out to be a small part of the block, because a slot's
+row map moves to its write record when the write closes, and the records, queues and
+packet table do not depend on the slot count:
 
 .. list-table:: Synthesized cells against ``COALESCE_SLOTS``
    :header-rows: 1
@@ -822,10 +823,11 @@ Host drain against ingest
 -------------------------
 
 The stream delivers one 32-byte beat per core cycle, 34.0 GB/s (272 Gb/s). The host
-port moves one 32-byte beat per host cycle, 36.0 GB/s, and the host unit streams the
-W beats of consecutive bursts with no idle cycle. A maximum packet of a continuing message (66 beats with headers and ICRC)
-arrives in 62.1 ns. Its 2,048 bytes leave as four full windows of 16 beats, 68 host
-cycles or 60.4 ns, so the host keeps a 2.8% margin.
+port moves one 32-byte beat per host cycle, 36.0 GB/s, and the host unit streams the W
+beats of consecutive bursts with no idle cycle. A maximum packet of a continuing
+message (66 beats with headers and ICRC) arrives in 62.1 ns. Its 2,048 bytes leave as
+four full windows of 16 beats, 68 host cycles or 60.4 ns, so the host keeps a 2.8%
+margin.
 
 The worst case is an unmerged, unaligned 2,048-byte packet, which leaves as five bursts
 of 65 beats in 65 host cycles (57.8 ns), 4.3 ns less than the packet's arrival. With
@@ -871,9 +873,9 @@ belongs to the top level.
      - 2.3
 
 An SRAM's power is its Liberty power at the workload's clocks plus the 3 mW that the
-requirements assign to it. The buffer macros are written and read on two clocks, so their
-Liberty power is twice that of the other SRAMs. The block draws 140.6 mW, 201 mA on each
-rail. These figures are sign-off's power on the routed layout of 7998425.
+IR-drop limit assigns to it. The buffer macros are written and read on two clocks, so
+their Liberty power is twice that of the other SRAMs. The block draws 140.6 mW, 201 mA
+on each rail. These figures are sign-off's power on the routed layout of 7998425.
 
 .. list-table:: Grid
    :header-rows: 1
@@ -1262,11 +1264,11 @@ packet.
 
 The pipeline model runs I, H, D and K cycle by cycle with the context SRAM port, the
 write buffer (two entries with the beat-0 hold, the scheme planned before the RTL),
-the in-flight entry, the packet table, the miss entry and the rows, and
-only the stalls and bypasses of that plan. A sequential copy of every context is kept
+the in-flight entry, the packet table, the miss entry and the rows, and only the
+stalls and bypasses planned before the RTL. A sequential copy of every context is kept
 beside it, and every header must see exactly that copy at H and D. It leaves out
-message state and opcode order beyond First and Middle, the VA itself (the expected PSN
-stands for it), the second page, slots, records and the host, event back-pressure,
+message state and opcode order beyond First and Middle, the VA itself (the expected
+PSN stands for it), the second page, slots, records and the host, event back-pressure,
 resets and the sweep, key and translation table access over APB, cache evictions and
 long runs of ICRC failures.
 
