@@ -112,9 +112,14 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   against back-to-back two-beat packets (fixed in the RTL, case passes), the four-entry
   context write buffer filled (case passes), `s_axis_tready` falling with rows free when
   write records run out (case passes), and packets without payload (fixed in the RTL,
-  case passes). Found while fixing the last: a packet of the same QP that joins a slot in
-  the cycle or two before its background close cancels the close request. Its rows then
-  stay in the same write, which closes by the other rules. No bench case covers it.
+  case passes). A further case was found while the last was being fixed. A packet of the
+  same QP that starts in the cycle in which its write's background close is picked still
+  joins the write, and the close is dropped. For the idle close the write then closes
+  `IDLE_TIMEOUT` cycles after that packet, and the bench case `idle_join_case` passes
+  (the longest close measured was 37 core cycles against its bound of 48). The close that
+  a Last without payload requests has the same one-cycle window. Back-to-back packets of
+  one QP do not reach it, so no bench case covers it, and if a join did happen there the
+  first message's bytes would share a burst with the next message's.
 - Size. About 148,000 synthesized cells against 50,000 planned, with `COALESCE_SLOTS`
   at 6 (`runs/sizing.rst`).
 
