@@ -210,11 +210,28 @@ crosses no SRAM. The horizontal wire is now direct, but the vertical wire is 26 
 too long, so the crossing is made away from the buffer's row. Before repair that run
 read -142.0 ps (TNS -65,246.9 ps) and hold -62.3 ps on the global-route estimate.
 
+Routed trees
+------------
+
+Routed with the M6 reserve of 116e5aa, the trees meet both limits in every mode
+(*Routed run with the M6 reserve*, ``make clock-tree`` with the flow's SPEF, registers):
+
+=======  ======  ========  ==============  =====  ==============  =====
+Mode     Corner  Clock     c10d0d1         Skew   M6 reserve      Skew
+=======  ======  ========  ==============  =====  ==============  =====
+func     SS      core_clk  306.5 to 367.7  61.2   306.5 to 344.9  38.4
+func     SS      host_clk  261.0 to 354.8  93.7   261.1 to 299.0  37.9
+shift    SS      scan_clk  281.1 to 385.6  104.5  279.8 to 326.6  46.8
+shift    FF      scan_clk  176.2 to 287.4  111.2  175.5 to 234.9  59.4
+=======  ======  ========  ==============  =====  ==============  =====
+
+The earliest registers did not move, and the latest now arrive within 7.4 ps of the
+placement estimate (337.5, 292.3 and 330.6 ps). One host leaf still reaches part of its registers with
+a slow edge (78.5 ps at SS). The ECO stage splits it.
+
 What was not checked
 --------------------
 
-- The routed insertion of these trees is given in the record of the routed run, once
-  it has run.
 - The cost of the early SRAM clocks on write paths and the hold left at the SRAM inputs
   are measured only on the estimates of the flow run (see the hold record).
 - The key table, the second translation way and the host read clocks of the buffer get

@@ -56,3 +56,6 @@ closure_route_trees,RTL of 2670e16,final,,,,,,,make clock-tree on 6_final.odb wi
 closure_signoff,RTL of 2670e16,sign-off,-47.8,-1284.0,-41.8,,0,,make signoff-run at 12 jobs on 6_final.odb of c10d0d1: SIGNOFF FAIL; 22 passed; open slack (106 setup endpoints at SS; hold worst on SI of u_host.burst_rows) clocks (34 clock pins over 60 ps slew at TT) electrical (17 slew pins at FF); ir 1.21% VDD 1.36% VSS and drc clean (116 of 580 windows) failed only on stale pending rows; rtl passes
 views_closure,RTL of 2670e16,hand-off views,-47.8,,-41.8,,,,make views at 2 threads on 6_final.odb of c10d0d1 with sign-off's parasitics: 22 min 4 s; every view written and read back; netlist timed at SS func -47.79 ps (u_xlat_way1 wd_in[40]) and FF func hold -41.81 ps (u_host.burst_rows SI); 24 unannotated drivers all without load; SS and FF SPEF are one extraction; read-back again in 7 min 52 s (2.6 GB) without SDC warnings
 layout_bad_closure,RTL of 2670e16,final (bad inputs),,,,,,,make layout-bad on 6_final.odb of c10d0d1: 28 min 21 s; every check failed on its damaged input: clock tree skew 238.7 ps; SLVT 36.7%; scan 1 chain; four-state 9 checks; capture 26 checks; pulse at SS 955 checks in 44 windows (one SDF line refused at the tied pin)
+reserve_route,RTL of 2670e16,detailed route,,,,0,0,,flow of 116e5aa (M6 reserve 10%) from the tree database of c10d0d1; global route and repair 1 h 43 min at 6 threads (setup -83.0 to -1.5 ps; hold -21.3 to +5.6 ps; 26.35% used); detailed route 1 h 5 min 46 s at 8 threads (25.8 GB); 60548 violations after the first pass and 0 after the seventh; 1115717 um of wire; 0 antenna violations
+reserve_trees,RTL of 2670e16,final,,,,,,,make clock-tree on 6_final.odb of the M6 reserve run with the flow's SPEF: 0 failed; func SS core_clk 306.5 to 344.9 ps skew 38.4; host_clk 261.1 to 299.0 skew 37.9 (pin slew 78.5); shift SS scan_clk 279.8 to 326.6 skew 46.8; shift FF skew 59.4
+reserve_signoff,RTL of 2670e16,sign-off,-6.7,-78.6,1.1,,0,,make signoff-run at 8 jobs on 6_final.odb of the M6 reserve run: SIGNOFF FAIL; 22 passed; open slack (25 setup endpoints at SS in func and capture; hold passes in every mode) and clocks (23 clock pins over 60 ps at TT; worst 75.8 ps on host_tree_leaf_15_net); ir 1.18% VDD 1.28% VSS; drc clean (116 of 580 windows); electrical passes; ir drc and electrical failed only on stale pending rows; power 122.8 mW at TT (estimate)

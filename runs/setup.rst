@@ -120,18 +120,19 @@ After the tree, before repair      -62.6 ps               -83.8 ps              
 After the tree's repair            +0.7 ps                +0.4 ps                 +0.05 ps               as c10d0d1
 Global route, before repair        not measured           -177.3 ps               -142.0 ps              -83.0 ps
 Repair at global route             none                   -22.2 ps                -11.6 ps               -1.5 ps
-Routed, sign-off                   -300.9 ps              not routed              see the routed record  not routed
+Routed, sign-off                   -300.9 ps              not routed              -47.8 ps               -6.7 ps
 =================================  =====================  ======================  =====================  =====================
 
 The placement of the last two columns is that of 4ee9d71, whose synthesis, floorplan
 and placement inputs equal those of c10d0d1. The last column reused the tree database of
-c10d0d1 and ran only the global route stage.
+c10d0d1 from global route on (*Routed run with the M6 reserve*). Its routed layout read
+5.2 ps worse than the repair's estimate, so the 45 ps margin held. Sign-off's two misses
+are ``u_xlat.fill_entry[0]`` into the write data of ``u_xlat_way1`` and ``m_axi_wready``
+into ``u_host.m_axi_wdata`` (25 endpoints, TNS -78.6 ps).
 
 What was not checked
 --------------------
 
-- The M6 reserve has been judged at global route only. Whether the 45 ps margin covers
-  its detailed route is not known.
 - The fitted layer values come from the layout of 7998425, whose tree differs.
 - The crossing bounds were judged only by the early sign-off run on the placed database
   of this run (``sdc``, ``constrained`` and ``exceptions`` pass). The ``crossings``
