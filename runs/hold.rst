@@ -139,25 +139,55 @@ M6 reserve (116e5aa) the same stage started at -21.3 ps and ended within its mar
   [INFO RSZ-0046] Found 741 endpoints with hold violations.
   route repair: after hold repair, setup -1.5 ps (TNS -1.5 ps), hold 5.6 ps
 
+Repair without margin in the flow
+---------------------------------
+
+The tree step now repairs the misses first, without margin, and then passes once more
+with a margin of 5 ps instead of 20 ps, still capped at 2.5% of the cells (99484e5). A run
+of that flow repeated the tree step and global route on the placement of the run of
+c10d0d1, at 6 threads::
+
+  worst slack max 0.08
+  repair: hold repair without margin added 1953 cells
+  worst slack min 0.00
+  [INFO RSZ-0046] Found 1174 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 1115 hold buffers.
+  worst slack min 3.06
+  route repair: before repair, setup -55.8 ps (TNS -21202.2 ps), hold -6.7 ps
+  route repair: after hold repair, setup -5.7 ps (TNS -7.4 ps), hold 7.3 ps
+
+The tree step took 50 min 30 s instead of 1 h 6 min, ended with hold at +3.06 ps instead
+of -10.3 ps, and left 3,068 hold cells instead of 8,595. Global route then started at
+-6.7 ps instead of -21.3 ps. Its own hold pass, however, found 2,395 endpoints within its
+10 ps margin instead of 741, visited them one by one, and added 1,735 buffers, so the
+stage took 2 h 18 min against 1 h 43 min. In all, the run holds 4,803 hold cells
+against about 9,500. Setup on the global-route estimate ended at -5.7 ps against -1.5 ps.
+This run has not been routed.
+
 Before and after
 ----------------
 
-====================================  ========================  ==============  ========================  ======================
-Figure                                Second sign-off run       Run of 7482c29  Run of c10d0d1            M6 reserve (116e5aa)
-====================================  ========================  ==============  ========================  ======================
-Hold buffers after the tree           3,891 (cap)               3,829 (cap)     3,774 (cap), 8,595 cells  as c10d0d1
-After the tree's repair, flow's mode  not recorded              -11.4 ps        -10.3 ps                  as c10d0d1
-Global route, before repair           not measured              -63.7 ps        -62.3 ps                  -21.3 ps
-Global route, after repair            none                      not reached     -51.7 ps                  +5.6 ps (10 ps margin)
-Sign-off, FF                          -44.4 ps (276 endpoints)  not routed      see the routed record     not routed
-====================================  ========================  ==============  ========================  ======================
+=====================================  ========================  ==============  ========================  ======================  =======================
+Figure                                 Second sign-off run       Run of 7482c29  Run of c10d0d1            M6 reserve (116e5aa)    Without margin (99484e5)
+=====================================  ========================  ==============  ========================  ======================  =======================
+Hold cells after the tree              3,891 (cap)               3,829 (cap)     8,595 (cap)               as c10d0d1              3,068, no cap
+After the tree's repair, flow's mode   not recorded              -11.4 ps        -10.3 ps                  as c10d0d1              +3.06 ps
+Global route, before repair            not measured              -63.7 ps        -62.3 ps                  -21.3 ps                -6.7 ps
+Global route, after repair             none                      not reached     -51.7 ps                  +5.6 ps (881 buffers)   +7.3 ps (1,735 buffers)
+Sign-off, FF                           -44.4 ps (276 endpoints)  not routed      -41.8 ps (60 endpoints)   +1.1 ps                 not routed
+Sign-off, SS                           -12.0 ps                  not routed      -10.0 ps (4 endpoints)    +13.5 ps                not routed
+=====================================  ========================  ==============  ========================  ======================  =======================
+
+The last column uses the M6 reserve as well. With the reserve, routed hold passes in every
+mode at SS, TT and FF (*Routed run with the M6 reserve*).
 
 What was not checked
 --------------------
 
-- No routed layout, so no sign-off hold figure at SS or FF in any mode.
-- The two fixes above were tried only on the tree database, not in a full run, and the
-  setup at SS of ``func`` and ``capture`` after the first was read only in the flow's
-  mode with both corners loaded.
+- The repair without margin has run to global route only. Its routed hold and setup
+  are not known, and its hold pass at global route still visits every endpoint within
+  the margin.
+- The host scan_clk leg on its own driver was tried only on the tree database and is not
+  in the flow.
 - The SRAM clock buffers of the key table and the second translation way were not moved
   nearer their macros.

@@ -59,3 +59,4 @@ layout_bad_closure,RTL of 2670e16,final (bad inputs),,,,,,,make layout-bad on 6_
 reserve_route,RTL of 2670e16,detailed route,,,,0,0,,flow of 116e5aa (M6 reserve 10%) from the tree database of c10d0d1; global route and repair 1 h 43 min at 6 threads (setup -83.0 to -1.5 ps; hold -21.3 to +5.6 ps; 26.35% used); detailed route 1 h 5 min 46 s at 8 threads (25.8 GB); 60548 violations after the first pass and 0 after the seventh; 1115717 um of wire; 0 antenna violations
 reserve_trees,RTL of 2670e16,final,,,,,,,make clock-tree on 6_final.odb of the M6 reserve run with the flow's SPEF: 0 failed; func SS core_clk 306.5 to 344.9 ps skew 38.4; host_clk 261.1 to 299.0 skew 37.9 (pin slew 78.5); shift SS scan_clk 279.8 to 326.6 skew 46.8; shift FF skew 59.4
 reserve_signoff,RTL of 2670e16,sign-off,-6.7,-78.6,1.1,,0,,make signoff-run at 8 jobs on 6_final.odb of the M6 reserve run: SIGNOFF FAIL; 22 passed; open slack (25 setup endpoints at SS in func and capture; hold passes in every mode) and clocks (23 clock pins over 60 ps at TT; worst 75.8 ps on host_tree_leaf_15_net); ir 1.18% VDD 1.28% VSS; drc clean (116 of 580 windows); electrical passes; ir drc and electrical failed only on stale pending rows; power 122.8 mW at TT (estimate)
+tree_without_margin,RTL of 2670e16,global route,-5.7,-7.4,7.3,0,,,flow of 99484e5 (hold without margin first after the tree; M6 reserve) from the placement of c10d0d1 at 6 threads; tree step 50 min 30 s (setup +0.05 ps; hold +3.06 ps; 1953 + 1115 hold cells; no cap); global route and repair 2 h 18 min (setup -55.8 to -5.7 ps; hold -6.7 to +7.3 ps; 2395 endpoints within the 10 ps margin; 1735 buffers); not routed
