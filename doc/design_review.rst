@@ -209,9 +209,7 @@ Review of the first full pass
 These findings come from reading the flow scripts, the run records and the README after
 the run recorded in *Second whole sign-off run*. None of them was run when it was
 raised. Each row gives the case as read, the fix, and the run that now covers it.
-Figures are from the full flow run of 7482c29, which reached global routing, as
-recorded in *Floorplan and outline*, *Clock trees of the core and host domains*,
-*Setup on the global-route estimate* and *Hold at the SRAM inputs and scan inputs*. A
+Figures are from the routed run with the M6 reserve unless a row names another run. A
 row stays open until a routed layout shows it closed.
 
 .. list-table::
@@ -233,12 +231,12 @@ row stays open until a routed layout shows it closed.
        ``set_routing_layers -clock M6-M7``). Leaf nets route as signals.
      - *Estimates against extraction on the routed layout*, *Clock trees of the core
        and host domains*, *Core trunk round way0 at global route*
-     - open. The range holds, and the flow's global route repeats with M6 to M7 set. The
-       late trunk steps came from M6 overflow over the SRAM row, which sent a trunk net
-       round way0 (161.3 um for 84.5 um). With 10% of M6 reserved instead of 25% it takes
-       87.2 um and the tap spread at global route falls from 65.2 to 22.6 ps. In the
-       flow's global route of 116e5aa the northern trunk nets take 89.5 and 81.5 um, as
-       their southern twin. No layout has yet been routed with the reserve.
+     - pass. The range holds, and the late trunk steps came from M6 overflow over the
+       SRAM row, which sent a trunk net round way0 (161.3 um for 84.5 um). With 10% of M6
+       reserved instead of 25% the northern trunk nets take 89.5 and 81.5 um at global
+       route, as their southern twin. Routed with the reserve, the latest registers
+       arrive within 7.4 ps of the placement estimate in every mode (*Routed run with
+       the M6 reserve*).
    * - C2
      - Insertion above 350 ps in every mode, skew 96.5 ps in ``func`` and 132.5 ps in
        ``shift``, port spread 59.5 ps on ``core_clk``. ``host_clk`` read 326 to 392 ps
@@ -249,8 +247,11 @@ row stays open until a routed layout shows it closed.
        leaves. Derived in the specification, section Clocking. Core clock pins moved below
        the centre of the H.
      - *Clock trees of the core and host domains*, ``make clock-tree``
-     - open. At the tree, ``func`` reads 305.9 to 339.6 ps with 33.7 ps of skew, and
-       ``shift`` reads 368.8 ps, or 333.2 ps in a trial with the leg driver.
+     - pass on the routed layout with the M6 reserve: ``core_clk`` 306.5 to 344.9 ps
+       (skew 38.4 ps), ``host_clk`` 261.1 to 299.0 ps (37.9 ps), ``shift`` 279.8 to
+       326.6 ps (46.8 ps, 59.4 ps at FF), port registers within the spread. Clock pin
+       slew is open on one host leaf (75.8 ps at TT on 23 pins), which the ECO stage
+       splits.
    * - C3
      - The controllers were moved beside their pins only after detailed placement, so
        global placement and the CI floorplan check saw another block.
@@ -267,11 +268,10 @@ row stays open until a routed layout shows it closed.
        detailed route.
      - *Estimates against extraction on the routed layout*, *Setup on the global-route
        estimate*
-     - open. On the global-route estimate the repair took c10d0d1 from -142.0 to
-       -11.6 ps, and with the M6 reserve (116e5aa) from -83.0 to -1.5 ps, both with the
-       45 ps margin. Sign-off of the routed c10d0d1 reads -47.8 ps (106 endpoints)
-       against -300.9 ps, and 17 slew pins against 735 (*Routed run of the closure
-       flow*).
+     - open. With the M6 reserve the repair took the global-route estimate from -83.0
+       to -1.5 ps, and sign-off of the routed layout reads -6.7 ps (25 endpoints, TNS
+       -78.6 ps) against -300.9 ps, with no slew or capacitance miss (*Routed run with
+       the M6 reserve*). The ECO stage works on the residue.
    * - C5
      - Hold repair stopped at its 2.5% cap with -26 to -44 ps left, mostly into the write
        data of ``u_buf_sram1``, and -12 ps on scan inputs.
@@ -280,12 +280,11 @@ row stays open until a routed layout shows it closed.
        each SRAM clock comes early against its launching flops. Hold repair again at
        global route on the routed estimate.
      - *Hold at the SRAM inputs and scan inputs*
-     - open. After the tree the repair's first pass never ends with the 20 ps margin, and
-       its cap counts only from its last undo (8,595 hold cells against 3,774 reported).
-       A pass without margin first reached +0.02 ps in a trial. With the M6 reserve the
-       global-route estimate ends at +5.6 ps. Sign-off of the routed c10d0d1 reads
-       -41.8 ps at FF, the worst on scan inputs of ``u_host.burst_rows``, and no SRAM
-       input among the worst paths read.
+     - pass. Sign-off of the routed layout with the M6 reserve reads +1.1 ps at FF and
+       +13.5 ps at SS in every mode, with no cap reached at global route. The tree step
+       now repairs the misses without margin first, which ends at +3.06 ps with 3,068
+       hold cells against 8,595 (*Hold at the SRAM inputs and scan inputs*), and has
+       run to global route only.
    * - C6
      - Gray pointers from ``host_clk`` to ``core_clk`` were bounded by 941 ps, longer than
        the source's 888 ps period.
@@ -311,7 +310,9 @@ row stays open until a routed layout shows it closed.
      - ``m_axi_wready`` joins the port register enable in one kit cell behind a wrapper
        (``wpe_late_enable``), so synthesis cannot bury it.
      - *Write ready into the host port registers*
-     - pass at placement, ``host_clk`` +2.3 ps
+     - open. It passed at placement (``host_clk`` +2.3 ps), but routed with the M6
+       reserve, ``m_axi_wready`` into ``u_host.m_axi_wdata`` is the worst setup miss at
+       SS (-6.7 ps)
 
 Testbench results
 =================
