@@ -8,9 +8,8 @@ two copies, one per 200G port, from the same views. The two copies share nothing
 has its own clocks, resets, APB window, translation port and event port.
 
 The block is not signed off yet. Figures marked with a run below come from the routed
-layout of the flow of c10d0d1 (*Routed run of the closure flow*) or, where sign-off has
-not judged that layout, from the layout of commit 7998425 and its whole sign-off run
-(*Second whole sign-off run*). They will be replaced by those of the final layout.
+layout with the M6 reserve (*Routed run with the M6 reserve*), the base layout on which
+the ECO stage works. They will be replaced by those of the final layout.
 
 Clocks
 ======
@@ -46,9 +45,9 @@ no clock output and no divided clock at its boundary.
 
 The specification holds the insertion delay from the clock pin through the controller
 to every register under 350 ps, to match the neighbours' trees, and the skew within a
-domain to 80 ps, in every mode. The routed layout meets neither limit yet.
+domain to 80 ps, in every mode. The routed layout meets both.
 
-.. list-table:: Insertion and skew over the registers, routed layout of c10d0d1 (*Routed run of the closure flow*)
+.. list-table:: Insertion and skew over the registers, routed layout with the M6 reserve (*Routed run with the M6 reserve*)
    :header-rows: 1
    :widths: 12 26 22 20 20
 
@@ -59,32 +58,29 @@ domain to 80 ps, in every mode. The routed layout meets neither limit yet.
      - Skew at FF (ps)
    * - ``func``
      - ``core_clk`` (21,444)
-     - 306.5 to 367.7
-     - 61.2
-     - 58.6
+     - 306.5 to 344.9
+     - 38.4
+     - 31.6
    * - ``func``
      - ``host_clk`` (1,319)
-     - 261.0 to 354.8
-     - 93.7
-     - 86.0
+     - 261.1 to 299.0
+     - 37.9
+     - 29.2
    * - ``func``
      - ``pclk`` (234)
-     - 149.1 to 156.0
-     - 6.9
-     - 5.5
+     - 149.1 to 157.9
+     - 8.9
+     - 6.7
    * - ``shift``
      - ``scan_clk`` (22,997)
-     - 281.1 to 385.6
-     - 104.5
-     - 111.2
+     - 279.8 to 326.6
+     - 46.8
+     - 59.4
 
 In ``capture`` the core and host registers sit on the same trees as in ``func``. The
-SRAM clock pins come earlier than the registers by design, down to 248.2 ps on
-``core_clk`` at SS. On the placement estimate the same trees read 307.7 to 337.5 ps on
-``core_clk`` and 266.0 to 292.3 ps on ``host_clk``. The late branches are a trunk
-detour at global route that the flow has since cured at that stage, but no routed
-layout holds the cure yet. Until one gives final figures, do not balance your trees to
-less than the routed figures above.
+SRAM clock pins come earlier than the registers by design, down to 248.3 ps on
+``core_clk`` and 248.0 ps on ``host_clk`` at SS. The routed trees arrive within 7.4 ps of
+their placement estimate. Balance your trees to the routed figures above.
 
 Ports
 =====
@@ -203,12 +199,11 @@ them on M9, or from above. M7 carries only the block's single vias, on its own t
 
 The static IR-drop limit is 3% per rail, with the supply applied at the M9 pins and each
 SRAM taken as 3 mW. Your drop down to those pins adds to the block's, so the chip
-budget must leave the block its 3%. The routed layout of 7998425 reads 3.59% on VDD and
-3.86% on VSS at the SRAMs (*Second whole sign-off run*), so until that is fixed the
-block needs 3.9% of the share.
+budget must leave the block its 3%. The routed layout reads 1.18% on VDD and 1.28% on
+VSS, an estimate on the typical-only SRAM models.
 
 Power at TT, with the activity of the testbench's sustained workload at the signed-off
-periods, is 140.6 mW for one copy (same run). It is an estimate, since it rests on the
+periods, is 122.8 mW for one copy. It is an estimate, since it rests on the
 typical-only SRAM models and the 3 mW taken for each SRAM.
 
 Resets
