@@ -10,104 +10,82 @@ each queue pair. It is one flat block, `wpe`, in ASAP7, with nine SRAMs and four
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed database of the flow of c10d0d1 (`runs/closure_route.rst`,
-RTL of 2670e16), drawn by `flow/scripts/picture.py` (`make picture`) with cells in blue,
-SRAMs in grey and fill left out.
+The picture is the routed layout with the M6 reserve (flow of 116e5aa, RTL of 2670e16),
+drawn by `make picture` with cells in blue, SRAMs in grey and fill left out.
 
-**Status: not signed off.** RTL freeze was declared at 7998425. Since then the RTL has
-changed only for a report, a review finding or a failing bench case, each named in its
-commit message. The RTL of the head (2670e16) passes its testbench (18 of 18 items),
-coverage and the mutant bars.
+**Status: not signed off.** The routed layout with the M6 reserve misses setup at SS by
+6.7 ps on 25 endpoints and clock-pin slew on one host leaf, and passes every other
+sign-off check, hold included (*Routed run with the M6 reserve*). `make signoff` has not
+run as one target from a clean checkout, because the flow, the ECO stage and sign-off
+take about 7.5 hours on this machine.
 
-The first layout of the closure flow is routed: the flow of c10d0d1 on the RTL of
-2670e16, clean after detailed route (`runs/closure_route.rst`). The head adds one change
-that no routed layout holds yet, the M6 reserve of 116e5aa, which its global route stage
-has run with. What each class has reached:
+## Status by class
 
-- Floorplan and outline: closed. The freeze outline is fixed in the flow, the
-  controllers are fixed at the floorplan, and the floorplan check reads 0 failed, 0 open
-  (`runs/outline.rst`).
-- Clock trees: own H-trees with a scan_clk leg driver. On the placement estimate every
-  mode is within 350 ps and 80 ps (`core_clk` 307.7 to 337.5 ps, `shift` 284.6 to
-  330.6 ps with 46.0 ps of skew). Routed, c10d0d1 reads up to 367.7 ps on `core_clk` and
-  385.6 ps in `shift`, with 104.5 ps of skew in `shift`, because the global router sent a
-  trunk net round the SRAM row where M6 overflowed. The M6 reserve of 116e5aa cures that
-  at global route (`runs/trunk_detour.rst`, `runs/clock_tree.rst`). Open.
-- Setup: repair on the global-route estimate with a 45 ps margin took c10d0d1 from
-  -142.0 to -11.6 ps, and with the M6 reserve from -83.0 to -1.5 ps (`runs/setup.rst`).
-  Routed, c10d0d1 reads -47.8 ps at SS (106 endpoints), against -300.9 ps on the layout
-  of 7998425.
-- Hold: the repair after the tree never finishes its first pass with its 20 ps margin
-  and its cap counts wrong, and a pass without margin first reached +0.02 ps in a trial.
-  With the M6 reserve the global-route estimate ends at +5.6 ps (`runs/hold.rst`).
-  Routed, c10d0d1 reads -41.8 ps at FF, the worst on scan inputs of `u_host.burst_rows`,
-  whose `host_clk` pins see 156 ps of clock slew. Open.
-- RTL comparison: closed. The sign-off `rtl` check passes on the routed netlist of
-  c10d0d1 (`runs/rtl_comparison.rst`, `runs/closure_route.rst`).
-- Static IR drop: closed on the layout of c10d0d1, 1.21% on VDD and 1.36% on VSS
-  against 3% (an estimate on the typical-only SRAM models).
-- Slew: 17 pins over the 320 ps limit at FF, the worst 331.6 ps. Open.
-- DRC: closed on the layout of c10d0d1 with the grid fix of 2a6b338, with no marker
-  beyond the rules that stock blocks break, on the 116 windows that the deck drew.
+| Class | State | Figure | Record |
+|---|---|---|---|
+| Floorplan and outline | closed | 286.362 x 190.890 um (54,663.6 um2, aspect 1.500), starting utilization 51.8% | *Floorplan and outline* |
+| Clock trees | closed but for one leaf's slew | insertion 306.5 to 344.9 ps, skew 38.4 ps (`core_clk`), 46.8 ps (`shift`) at SS; 23 clock pins at 75.8 ps of slew at TT | *Routed run with the M6 reserve* |
+| Setup at SS | open | -6.7 ps, 25 endpoints, TNS -78.6 ps | *Routed run with the M6 reserve* |
+| Hold at SS, TT and FF | closed | +1.1 ps at FF, +13.5 ps at SS, every mode | *Routed run with the M6 reserve* |
+| Slew, capacitance, fanout | closed | worst slew 311.2 ps at FF (limit 320 ps) | *Routed run with the M6 reserve* |
+| Static IR drop | closed | 1.18% VDD, 1.28% VSS (limit 3%, an estimate) | *Routed run with the M6 reserve* |
+| DRC | closed | no marker beyond the rules that stock blocks break (116 of 580 windows) | *Routed run with the M6 reserve* |
+| RTL comparison | closed | `rtl` passes on the routed netlist | *RTL comparison of the netlist* |
 
 ## Targets and results
 
-Each row names its run. "Run of c10d0d1" is the routed run of `runs/closure_route.rst`
-(RTL of 2670e16). "M6 reserve" is the global route stage of 116e5aa on that run's tree
-database. The second whole sign-off run (`runs/second_signoff.rst`) used the RTL of
-7998425 and gives the rows that the run of c10d0d1 has not replaced.
+Each row names its run. "M6 reserve run" is the routed run of the flow of 116e5aa from
+the tree database of c10d0d1 (RTL of 2670e16), recorded in *Routed run with the M6
+reserve*. "Run of c10d0d1" is the routed run recorded in *Routed run of the closure flow*.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Ingress throughput (`ingress_beat_pct`) | at least 99.9 | 99.96 | bench `workload`, function checks of 46fa29a (the head's RTL and bench) |
+| Ingress throughput (`ingress_beat_pct`) | at least 99.9 | 99.96 | M6 reserve run, sign-off `bench` (RTL and bench of 2670e16) |
 | Commit latency (`commit_latency_max_cycles`) | at most 8 | 8 | same run |
 | Bench | every run passes | 18 of 18 items | same run |
 | RTL coverage, lines and branches | 90% | 98.63% and 98.23% | same run |
-| Mutants, all modules and control | 85% and 70% | 28 of 30 (1 equivalent), 18 of 20 | same run |
-| Synthesized cells | size check 300,000 | 147,538 (chip area 25,450.8 um2) | run of c10d0d1, synthesis |
-| Outline | die at most 54,664 um2, aspect 1.49 to 1.51 | 286.362 x 190.890 um, 54,663.6 um2, 1.500 | run of c10d0d1 |
+| Mutants, all modules and control | 85% and 70% | 93.3% and 90.0% | same run |
+| Synthesized cells | size check 300,000 | 147,529 | same run |
+| Outline | die at most 54,664 um2, aspect 1.49 to 1.51 | 286.362 x 190.890 um, 54,663.6 um2, 1.500 | same run |
 | Starting utilization | 52% | 51.8% | run of c10d0d1, `2_start_utilization.rpt` |
 | Floorplan check | 0 failed | 0 failed, 0 open | run of 7482c29 |
-| Early sign-off (`sdc`, `constrained`, `exceptions`, taps) | pass | pass | run of 7482c29, placed database |
-| Crossings and structure | pass | pass (13 of 13, 7 of 7) | run of c10d0d1, sign-off |
-| RTL comparison (`rtl`) | every item passes | pass (71,041 of 71,067 compare points proved, the rest on random runs) | run of c10d0d1, routed netlist |
-| Insertion, pin through controller, SS | under 350 ps | estimate at the tree: `func` 337.5 ps, `shift` 330.6 ps; routed: `func` 367.7 ps, `shift` 385.6 ps | run of c10d0d1 |
-| Skew over the registers, SS | at most 80 ps | estimate at the tree: `core_clk` 29.9 ps, `shift` 46.0 ps; routed: `core_clk` 61.2 ps, `host_clk` 93.7 ps, `shift` 104.5 ps | run of c10d0d1 |
-| Setup, SS, global-route estimate | 0 | after repair -11.6 ps (TNS -231.2 ps); with the M6 reserve -1.5 ps (TNS -1.5 ps), both with a 45 ps margin | run of c10d0d1, M6 reserve |
-| Hold, global-route estimate | 0 | after repair -51.7 ps; with the M6 reserve +5.6 ps | run of c10d0d1, M6 reserve |
-| Detailed route | no violation | 0 violations, 0 antenna violations | run of c10d0d1 |
-| Setup, SS, routed | 0 | -47.8 ps (106 endpoints, TNS -1,284 ps) | run of c10d0d1, sign-off |
-| Hold, routed | 0 | -41.8 ps at FF (60 endpoints, the worst on scan inputs of `u_host.burst_rows`), -10.0 ps at SS (4) | run of c10d0d1, sign-off |
-| Slew | 320 ps | 17 pins over at FF, worst 331.6 ps; capacitance passes | run of c10d0d1, sign-off |
-| Static IR drop (estimate) | 3% per rail | 1.21% VDD, 1.36% VSS | run of c10d0d1, sign-off |
-| DRC | no marker | none beyond the rules that stock blocks break (116 of 580 windows) | run of c10d0d1, sign-off |
+| Crossings and structure | pass | pass (13 of 13, 7 of 7) | M6 reserve run |
+| RTL comparison (`rtl`) | every item passes | pass | M6 reserve run |
+| Insertion, pin through controller, SS | under 350 ps | `func` 344.9 ps, `shift` 326.6 ps | M6 reserve run, `make clock-tree` |
+| Skew over the registers | at most 80 ps | `core_clk` 38.4 ps, `host_clk` 37.9 ps, `shift` 46.8 ps at SS and 59.4 ps at FF | same |
+| Clock-pin slew at TT | at most 60 ps | 75.8 ps on 23 of 23,011 pins, one host leaf | M6 reserve run, sign-off `clocks` |
+| Detailed route | no violation | 0 violations, 0 antenna violations | M6 reserve run |
+| Setup, SS, routed | 0 | -6.7 ps (25 endpoints, TNS -78.6 ps) | M6 reserve run, sign-off |
+| Hold, routed | 0 | +1.1 ps at FF, +13.5 ps at SS, in every mode | M6 reserve run, sign-off |
+| Slew and capacitance | 320 ps, 23.04 fF | worst 311.2 ps and 15.9 fF | M6 reserve run, sign-off |
+| Static IR drop (estimate) | 3% per rail | 1.18% VDD, 1.28% VSS | M6 reserve run, sign-off |
+| DRC | no marker | none beyond the rules that stock blocks break (116 of 580 windows) | M6 reserve run, sign-off |
 | SLVT share | at most 25% | 5.0% (utilization 54.1% at the end) | run of c10d0d1, `make cell-mix` |
-| Power at TT (estimate) | | 140.6 mW | second whole sign-off run (not read on c10d0d1) |
-| Sign-off in all three modes | SIGNOFF PASS | SIGNOFF FAIL: 22 passed; open slack, clocks, electrical, record; ir and drc failed only on their stale pending rows, since removed | run of c10d0d1, `make signoff-run` |
+| Power at TT (estimate) | | 122.8 mW at the workload | M6 reserve run, sign-off `power` |
+| Capture pulse simulation with delays | every window passes | 44 of 44 at SS and at FF | run of c10d0d1, `make pulse-sim` |
+| Hand-off views | every view read back | pass | run of c10d0d1, `make views` |
+| Sign-off in all three modes | SIGNOFF PASS | SIGNOFF FAIL: 22 passed; open slack, clocks, record; ir, drc and electrical failed only on pending rows of the run before, since removed | M6 reserve run, `make signoff-run` |
 
 Figures that touch the SRAMs rest on their typical-only models and are estimates.
 
 ## What is open
 
-- Sign-off. The routed layout of c10d0d1 fails `slack`, `clocks` and `electrical`,
-  listed in `signoff/pending` with their figures. `make signoff` has not run from a
-  clean checkout on a layout of the closure flow, and the whole sign-off run of c10d0d1
-  ran as its own target beside the layout checks.
-- Clock trees, routed. The layout of c10d0d1 misses 350 ps by 17.7 ps on `core_clk` and
-  by 35.6 ps in `shift`, and 80 ps of skew on `host_clk` and in `shift`. One `host_clk`
-  register clock pin sees 156 ps of slew, from a leaf net that was not yet traced. The
-  M6 reserve of 116e5aa has run only to global route.
-- Setup and hold, routed. The repair at global route works within its margin only with
-  the M6 reserve. Its move counts do not bound its run time (50 minutes for setup on
-  c10d0d1).
-- Hold after the tree. Two fixes were tried on the tree database and are not in the flow
-  yet: a hold pass without margin ahead of the margin pass, and a host scan_clk leg
-  balanced at FF (`runs/hold.rst`).
-- The capture pulse simulation with annotated delays passed at SS and FF on the routed
-  netlist of c10d0d1 (44 windows each, `runs/closure_route.rst`). The hand-off views
-  (`make views`) were written and read back, and every bad-input case of the layout
-  checks (`make layout-bad`) failed as it should, on the routed layout of c10d0d1
-  (`runs/views.rst`).
+- Sign-off. `make signoff` has not run as one target from a clean checkout. On this
+  machine the flow takes about 5 hours to the GDS (synthesis 7 min, placement 20 min,
+  tree 50 to 66 min, global route with repair 1 h 45 min to 2 h 20 min, detailed route
+  1 h 5 min), the ECO stage about 1 h 30 min, and sign-off 80 min, so one run does not
+  fit a working session. `runs/signoff.csv` has no row yet.
+- Setup at SS, 6.7 ps on 25 endpoints: the fill path of `u_xlat.fill_entry[0]` into the
+  write data of `u_xlat_way1`, whose SRAM clock comes early for hold, and `m_axi_wready`
+  into `u_host.m_axi_wdata`.
+- Clock-pin slew on `host_tree_leaf_15_net`, whose routed wire reaches 24 of its 32
+  registers with over 60 ps of slew. The ECO stage splits such a leaf.
+- The tree step's hold repair without margin first (99484e5) has run to global route
+  only. It halves the hold cells, but the hold pass at global route then visits
+  2,395 endpoints within its margin and takes longer.
+- The host scan_clk leg balanced at FF was tried on a tree database only.
+- The capture pulse simulation, the views and the bad-input layout cases ran on the
+  routed layout of c10d0d1, not on the layout with the M6 reserve.
 - Listed weaknesses of the design, each with a bench case: indirect table accesses
   against back-to-back two-beat packets (fixed in the RTL, case passes), the four-entry
   context write buffer filled (case passes), `s_axis_tready` falling with rows free when
@@ -121,7 +99,10 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   one QP do not reach it, so no bench case covers it, and if a join did happen there the
   first message's bytes would share a burst with the next message's.
 - Size. About 148,000 synthesized cells against 50,000 planned, with `COALESCE_SLOTS`
-  at 6 (`runs/sizing.rst`).
+  at 6 (*Sizing of the coalescing slots*).
+- CI takes about 35 minutes. Synthesis (7 min), the floorplan (5 min), global placement
+  (15 min) and the early sign-off audits (7 min) run one after another, and the function
+  checks (10 min) run beside them.
 
 ## Using the repository
 
@@ -133,7 +114,7 @@ the project's sign-off and is required. Debian's `rumur` is needed for `make mod
 |---|---|
 | `make check` | the test command run by CI: function checks, the DEF stub filter, flow through global placement, early sign-off run, floorplan check |
 | `make` | the flow from synthesis to GDS |
-| `make eco` | the ECO alone: slew, capacitance, setup and hold repair on the routed database, incremental routing, and the final report and GDS of the `eco` flow variant (not read by sign-off) |
+| `make eco` | the ECO stage on the routed database: a slow clock leaf split, slew, capacitance, setup and hold repair, a full detailed route on the guides, and the final report and GDS of the `eco` flow variant |
 | `make signoff` | everything from a clean checkout, the whole sign-off run in all three modes, and the project's own layout and netlist checks |
 | `make pulse-sim` | the capture pulse simulation of the routed netlist with delays from sign-off's parasitics at SS and FF (part of `make signoff`) |
 | `make pin-order` | `doc/pin_order.rst` from the routed database |
