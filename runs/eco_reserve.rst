@@ -1,0 +1,63 @@
+ECO on the routed layout with the M6 reserve
+============================================
+
+``make eco NUM_CORES=6`` ran the ECO stage of 22569e9 on the routed layout with the M6
+reserve (*Routed run with the M6 reserve*), with the flow's final SPEF at both corners
+and the flow's constraints, in which the test controls are free. Two changes to the stage
+came before this run. A clock leaf whose routed wire reaches registers with more than
+60 ps of slew at SS is split first, and the block is routed again in full on its guides
+after the edits, because an incremental route had left wire ends that the rule deck
+failed (*ECO on the frozen RTL's layout*).
+
+Repair
+------
+
+The stage's own lines, both corners in the flow's mode::
+
+  eco: before repair, slow corner, worst setup -17.6 ps, worst hold 13.4 ps
+  eco: before repair, fast corner, worst setup 99.9 ps, worst hold 1.2 ps
+  eco: host_tree_leaf_15_net split, 24 registers over 60 ps moved to a buffer at (267.3, 72.0)
+  eco: after repair, before routing, slow corner, worst setup 4.2 ps, worst hold 13.4 ps
+  eco: after repair, before routing, fast corner, worst setup 108.6 ps, worst hold 10.0 ps
+  eco: 153166 unchanged cells locked
+  eco: 557 nets changed
+
+``repair_design`` inserted 5 buffers in 6 nets. Setup repair took 346 s and made 8
+resizes (7 of them to a faster threshold) and one pin swap. Hold repair took 246 s and
+inserted 259 buffers on the 262 endpoints within its 10 ps margin. Legalization moved no
+cell more than 1.9 um.
+
+The flow's mode reads -17.6 ps where sign-off read -6.7 ps, because it times every mode at
+once with the test controls free.
+
+Route
+-----
+
+The wires came off 154,070 signal nets, and the detailed route ran on the guides at 6
+threads. It took about 1 h 31 min of running time (the process was held for 63 min while the
+sign-off run of the base layout finished, to keep both within the machine's memory) and
+peaked at 32.1 GB. Its violations fell from 60,475 after the first pass to 0 after the
+eighth, as in the base layout's route (60,548 to 0), and no antenna violation was found.
+
+After routing, on the stage's own extraction::
+
+  eco: after routing, slow corner, worst setup -4.8 ps, worst hold 14.0 ps
+  eco: after routing, fast corner, worst setup 114.2 ps, worst hold 5.5 ps
+  eco: after routing, 1 setup and 0 hold endpoints failing, 0 slew and 0 capacitance violations
+
+==============================  ==============  ==============
+Figure, flow's mode             Base layout     ECO layout
+==============================  ==============  ==============
+Worst setup at SS               -17.6 ps        -4.8 ps
+Failing setup endpoints         30              1
+Worst hold at FF                +1.2 ps         +5.5 ps
+Worst hold at SS                +13.4 ps        +14.0 ps
+Slew and capacitance            0 and 0         0 and 0
+Routing violations              0               0
+==============================  ==============  ==============
+
+What was not checked
+--------------------
+
+The whole sign-off command has not read the ECO layout. Sign-off still reads the base
+layout, and the table above gives only the stage's own extraction in the flow's mode.
