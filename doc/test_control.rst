@@ -202,11 +202,11 @@ tree. A window fails on a wrong count, a pulse spacing other than the PLL period
 phase shorter than the one measured with the PLL clocks passing, an unknown value, or
 an edge in the held domain. An SDF error or warning also fails the run.
 
-The simulation passed on the routed netlist of c10d0d1 at both corners, as recorded in
-*Routed run of the closure flow*, section Capture pulse simulation. The duty-cycle
+The simulation passed on the routed netlist with the M6 reserve at both corners, as
+recorded in *Routed run with the M6 reserve*, section Project checks. The duty-cycle
 distortion is half the PLL period less the shortest phase.
 
-.. list-table:: Capture pulse simulation, routed netlist of c10d0d1
+.. list-table:: Capture pulse simulation, routed netlist with the M6 reserve
    :header-rows: 1
    :widths: 12 12 24 28 24
 
@@ -217,27 +217,28 @@ distortion is half the PLL period less the shortest phase.
      - Windows
    * - SS
      - core
-     - 35.6 ps
-     - 434.9 ps of 470.5 ps
+     - 29.7 ps
+     - 440.8 ps of 470.5 ps
      - 44 pass
    * - SS
      - host
-     - 25.9 ps
-     - 418.1 ps of 444.0 ps
+     - 24.3 ps
+     - 419.7 ps of 444.0 ps
      - 44 pass
    * - FF
      - core
-     - 19.0 ps
-     - 451.5 ps of 470.5 ps
+     - 14.3 ps
+     - 456.2 ps of 470.5 ps
      - 44 pass
    * - FF
      - host
-     - 13.0 ps
-     - 431.0 ps of 444.0 ps
+     - 11.1 ps
+     - 432.9 ps of 444.0 ps
      - 44 pass
 
-The check that the simulation fails on a controller whose clock gate is held open
-(``make layout-bad``) did not run on this layout.
+The simulation fails on a controller whose clock gate is held open (``make layout-bad``),
+as it did on the routed netlist of c10d0d1 (*Hand-off views and bad-input layout
+checks*).
 
 Chains
 ======

@@ -60,9 +60,10 @@ reserve*. "Run of c10d0d1" is the routed run recorded in *Routed run of the clos
 | Slew and capacitance | 320 ps, 23.04 fF | worst 311.2 ps and 15.9 fF | M6 reserve run, sign-off |
 | Static IR drop (estimate) | 3% per rail | 1.18% VDD, 1.28% VSS | M6 reserve run, sign-off |
 | DRC | no marker | none beyond the rules that stock blocks break (116 of 580 windows) | M6 reserve run, sign-off |
-| SLVT share | at most 25% | 5.0% (utilization 54.1% at the end) | run of c10d0d1, `make cell-mix` |
+| SLVT share | at most 25% | 5.1% (utilization 53.8% at the end) | M6 reserve run, `make cell-mix` |
 | Power at TT (estimate) | | 122.8 mW at the workload | M6 reserve run, sign-off `power` |
-| Capture pulse simulation with delays | every window passes | 44 of 44 at SS and at FF | run of c10d0d1, `make pulse-sim` |
+| Capture pulse simulation with delays | every window passes | 44 of 44 at SS and at FF; shortest core phase 440.8 ps of 470.5 ps at SS | M6 reserve run, `make pulse-sim` |
+| Scan shift, four-state and capture simulations of the netlist | pass | pass | M6 reserve run, `make netlist-sims` |
 | Hand-off views | every view read back | pass | run of c10d0d1, `make views` |
 | Sign-off in all three modes | SIGNOFF PASS | SIGNOFF FAIL: 22 passed; open slack, clocks, record; ir, drc and electrical failed only on pending rows of the run before, since removed | M6 reserve run, `make signoff-run` |
 
@@ -84,8 +85,8 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   only. It halves the hold cells, but the hold pass at global route then visits
   2,395 endpoints within its margin and takes longer.
 - The host scan_clk leg balanced at FF was tried on a tree database only.
-- The capture pulse simulation, the views and the bad-input layout cases ran on the
-  routed layout of c10d0d1, not on the layout with the M6 reserve.
+- The views and the bad-input layout cases ran on the routed layout of c10d0d1
+  (*Hand-off views and bad-input layout checks*).
 - Listed weaknesses of the design, each with a bench case: indirect table accesses
   against back-to-back two-beat packets (fixed in the RTL, case passes), the four-entry
   context write buffer filled (case passes), `s_axis_tready` falling with rows free when
