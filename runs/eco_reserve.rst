@@ -56,8 +56,28 @@ Slew and capacitance            0 and 0         0 and 0
 Routing violations              0               0
 ==============================  ==============  ==============
 
+Rule deck
+---------
+
+The sign-off command then read the ECO layout with ``--only slack,clocks,electrical,drc,lvs``
+(12 jobs), from a checkout whose ``signoff/wpe.toml`` named the ``eco`` variant's
+database and GDS. ``lvs`` passed (7 of 7). ``drc`` failed with the same rules as the
+incremental route of the earlier ECO, so the full route did not cure them::
+
+  fail rule/V1.M2.EN.2: 33271 of 'enclosure of V1 by M2 on one side : 5nm'
+  fail rule/M3.S.6: 3926 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+  fail rule/M2.S.6: 669 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+  fail rule/V1.S.3: 28, rule/M4.S.2: 4, rule/M2.S.2: 2
+
+The base layout, routed by the flow's own stage with the same options, has none of these
+(*Routed run with the M6 reserve*). What differs is the path from the router to the
+GDS: the ECO routes in a session that has also timed and repaired the block, and its DEF
+passes through ``flow/scripts/def_stubs.py`` before it is streamed. Which of the two
+drops the M2 end pieces was not traced.
+
 What was not checked
 --------------------
 
-The whole sign-off command has not read the ECO layout. Sign-off still reads the base
-layout, and the table above gives only the stage's own extraction in the flow's mode.
+- The cause of the deck markers, above.
+- ``slack``, ``clocks`` and ``electrical`` of the ECO layout had not finished when this
+  record was written. Sign-off therefore still reads the base layout.
