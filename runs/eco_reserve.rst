@@ -70,14 +70,17 @@ incremental route of the earlier ECO, so the full route did not cure them::
   fail rule/V1.S.3: 28, rule/M4.S.2: 4, rule/M2.S.2: 2
 
 The base layout, routed by the flow's own stage with the same options, has none of these
-(*Routed run with the M6 reserve*). What differs is the path from the router to the
-GDS: the ECO routes in a session that has also timed and repaired the block, and its DEF
-passes through ``flow/scripts/def_stubs.py`` before it is streamed. Which of the two
-drops the M2 end pieces was not traced.
+(*Routed run with the M6 reserve*). Its DEF holds 281,788 patch rectangles in its wires,
+and the ECO's DEF holds 4. The stage wrote its database after its own extraction, and
+extraction rewrites the routed wires: a session on the base layout counted 44,488 patch
+rectangles in the first 20,000 nets before ``extract_parasitics`` and none after it. The
+flow's final report writes its database before it extracts, so the base layout keeps
+them. The stage now writes its database ahead of the extraction. It has not run again.
 
 What was not checked
 --------------------
 
-- The cause of the deck markers, above.
+- The ECO stage with the database written ahead of the extraction has not run, so its
+  GDS has not met the rule deck.
 - ``slack``, ``clocks`` and ``electrical`` of the ECO layout had not finished when this
   record was written. Sign-off therefore still reads the base layout.

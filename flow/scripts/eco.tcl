@@ -309,6 +309,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Write the database ahead of the extraction
+# Extraction rewrites every routed wire in its own order and drops the router's patch shapes, and
+# a database written after it failed the rule deck with 33,271 V1.M2.EN.2 markers.
+write_db $::env(ECO_OUT_ODB)
+puts "eco: written to $::env(ECO_OUT_ODB)"
+
 # Time the routed result on its own extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -318,6 +324,3 @@ foreach corner $::env(CORNERS) {
 }
 part_done "filling and extraction"
 report_state "after routing"
-
-write_db $::env(ECO_OUT_ODB)
-puts "eco: written to $::env(ECO_OUT_ODB)"
