@@ -83,10 +83,11 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   registers with over 60 ps of slew. The ECO stage splits such a leaf.
 - The ECO stage. On the layout with the M6 reserve it split that leaf, took setup from
   -17.6 to -4.8 ps and FF hold from +1.2 to +5.5 ps on its own extraction, and routed
-  the block again to 0 violations, but the rule deck still fails its GDS (33,271
-  V1.M2.EN.2 markers and five more rules), as it failed the incremental route before.
-  Sign-off therefore reads the base layout (*ECO on the routed layout with the M6
-  reserve*).
+  the block again to 0 violations, but the rule deck failed its GDS (33,271 V1.M2.EN.2
+  markers and five more rules). The stage wrote its database after its own extraction,
+  which drops the router's patch shapes from the wires. It now writes the database
+  first and has not run again, so sign-off reads the base layout (*ECO on the routed
+  layout with the M6 reserve*).
 - The tree step's hold repair without margin first (99484e5) has run to global route
   only. It halves the hold cells, but the hold pass at global route then visits
   2,395 endpoints within its margin and takes longer.
@@ -121,7 +122,7 @@ the project's sign-off and is required. Debian's `rumur` is needed for `make mod
 |---|---|
 | `make check` | the test command run by CI: function checks, the DEF stub filter, flow through global placement, early sign-off run, floorplan check |
 | `make` | the flow from synthesis to GDS |
-| `make eco` | the ECO stage on the routed database: a slow clock leaf split, slew, capacitance, setup and hold repair, a full detailed route on the guides, and the final report and GDS of the `eco` flow variant (not read by sign-off, because its GDS fails the rule deck) |
+| `make eco` | the ECO stage on the routed database: a slow clock leaf split, slew, capacitance, setup and hold repair, a full detailed route on the guides, and the final report and GDS of the `eco` flow variant (not read by sign-off yet) |
 | `make signoff` | everything from a clean checkout, the whole sign-off run in all three modes, and the project's own layout and netlist checks |
 | `make pulse-sim` | the capture pulse simulation of the routed netlist with delays from sign-off's parasitics at SS and FF (part of `make signoff`) |
 | `make pin-order` | `doc/pin_order.rst` from the routed database |
