@@ -237,8 +237,7 @@ distortion is half the PLL period less the shortest phase.
      - 44 pass
 
 The simulation fails on a controller whose clock gate is held open (``make layout-bad``),
-as it did on the routed netlist of c10d0d1 (*Hand-off views and bad-input layout
-checks*).
+on this netlist as on that of c10d0d1.
 
 Chains
 ======

@@ -105,6 +105,14 @@ Target                        Result
                               end (51.8% at the start)
 ``make netlist-sims``         pass: scan shift, four-state and capture
 ``make pulse-sim``            pass: 44 windows at SS and 44 at FF, 0 SDF errors
+``make views``                pass in 22 min: GDS, netlist (153,211 cells linked), LEF
+                              (907 signal pins, 1,491 M7 obstructions over two tracks
+                              each), Liberty at SS and FF, SPEF and the SDC of each
+                              mode, each read back
+``make layout-bad``           pass: each check failed on its damaged input (clock
+                              tree skew 238.7 ps, SLVT 36.7%, a skipped scan flop, an
+                              unknown core reset, an open clock gate in the capture
+                              and the pulse simulations)
 ============================  ========================================================
 
 ==========  ===============  ====================  ===============  ====================

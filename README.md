@@ -64,7 +64,8 @@ reserve*. "Run of c10d0d1" is the routed run recorded in *Routed run of the clos
 | Power at TT (estimate) | | 122.8 mW at the workload | M6 reserve run, sign-off `power` |
 | Capture pulse simulation with delays | every window passes | 44 of 44 at SS and at FF; shortest core phase 440.8 ps of 470.5 ps at SS | M6 reserve run, `make pulse-sim` |
 | Scan shift, four-state and capture simulations of the netlist | pass | pass | M6 reserve run, `make netlist-sims` |
-| Hand-off views | every view read back | pass | run of c10d0d1, `make views` |
+| Bad-input cases of the layout checks | each check fails | each failed | M6 reserve run, `make layout-bad` |
+| Hand-off views | every view read back | pass | M6 reserve run, `make views` |
 | Sign-off in all three modes | SIGNOFF PASS | SIGNOFF FAIL: 22 passed; open slack, clocks, record; ir, drc and electrical failed only on pending rows of the run before, since removed | M6 reserve run, `make signoff-run` |
 
 Figures that touch the SRAMs rest on their typical-only models and are estimates.
@@ -92,8 +93,6 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   only. It halves the hold cells, but the hold pass at global route then visits
   2,395 endpoints within its margin and takes longer.
 - The host scan_clk leg balanced at FF was tried on a tree database only.
-- The views and the bad-input layout cases ran on the routed layout of c10d0d1
-  (*Hand-off views and bad-input layout checks*).
 - Listed weaknesses of the design, each with a bench case: indirect table accesses
   against back-to-back two-beat packets (fixed in the RTL, case passes), the four-entry
   context write buffer filled (case passes), `s_axis_tready` falling with rows free when
