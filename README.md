@@ -14,10 +14,11 @@ The picture is the routed layout with the M6 reserve (flow of 116e5aa, RTL of 26
 drawn by `make picture` with cells in blue, SRAMs in grey and fill left out.
 
 **Status: not signed off.** The routed layout with the M6 reserve misses setup at SS by
-6.7 ps on 25 endpoints and clock-pin slew on one host leaf, and passes every other
-sign-off check, hold included (*Routed run with the M6 reserve*). `make signoff` has not
-run as one target from a clean checkout, because the flow, the ECO stage and sign-off
-take about 7.5 hours on this machine.
+6.7 ps on 25 endpoints and clock-pin slew on one host leaf, has no recorded run yet,
+and passes every other sign-off check, hold included (*Routed run with the M6
+reserve*). `make signoff` has not run as one target from a clean checkout, because the
+flow, the ECO stage, sign-off and the project's checks take about 9 hours on this
+machine.
 
 ## Status by class
 
@@ -75,8 +76,8 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
 - Sign-off. `make signoff` has not run as one target from a clean checkout. On this
   machine the flow takes about 5 hours to the GDS (synthesis 7 min, placement 20 min,
   tree 50 to 66 min, global route with repair 1 h 45 min to 2 h 20 min, detailed route
-  1 h 5 min), the ECO stage about 1 h 30 min, and sign-off 80 min, so one run does not
-  fit a working session. `runs/signoff.csv` has no row yet.
+  1 h 5 min), the ECO stage about 1 h 30 min, sign-off 80 min and the project's checks
+  about 1 h 15 min, so one run does not fit a working session. `runs/signoff.csv` has no row yet.
 - Setup at SS, 6.7 ps on 25 endpoints: the fill path of `u_xlat.fill_entry[0]` into the
   write data of `u_xlat_way1`, whose SRAM clock comes early for hold, and `m_axi_wready`
   into `u_host.m_axi_wdata`.
