@@ -56,8 +56,8 @@ Slew and capacitance            0 and 0         0 and 0
 Routing violations              0               0
 ==============================  ==============  ==============
 
-Rule deck
----------
+Sign-off of the ECO layout
+--------------------------
 
 The sign-off command then read the ECO layout with ``--only slack,clocks,electrical,drc,lvs``
 (12 jobs), from a checkout whose ``signoff/wpe.toml`` named the ``eco`` variant's
@@ -68,6 +68,13 @@ incremental route of the earlier ECO, so the full route did not cure them::
   fail rule/M3.S.6: 3926 of 'Min. corner-to-corner spacing between two M3 : 20nm'
   fail rule/M2.S.6: 669 of 'Min. corner-to-corner spacing between two M2 : 20nm'
   fail rule/V1.S.3: 28, rule/M4.S.2: 4, rule/M2.S.2: 2
+
+``slack`` read the ECO's own figure exactly, and ``electrical`` passed (19 of 19)::
+
+  fail setup/func/SS: -0.004789 ns (at least 0), u_xlat.fill_entry[0]$_DFFE_PP_/QN to
+    u_xlat.u_xlat_way1.u_macro/wd_in[71]; 1 of 47044 endpoints miss, by 0.004789 ns in all
+
+Hold passed in every mode and corner.
 
 The base layout, routed by the flow's own stage with the same options, has none of these
 (*Routed run with the M6 reserve*). Its DEF holds 281,788 patch rectangles in its wires,
@@ -82,5 +89,5 @@ What was not checked
 
 - The ECO stage with the database written ahead of the extraction has not run, so its
   GDS has not met the rule deck.
-- ``slack``, ``clocks`` and ``electrical`` of the ECO layout had not finished when this
-  record was written. Sign-off therefore still reads the base layout.
+- ``clocks`` of the ECO layout had not finished when this record was written, so the
+  split leaf's slew at TT is not known. Sign-off still reads the base layout.

@@ -61,5 +61,5 @@ reserve_trees,RTL of 2670e16,final,,,,,,,make clock-tree on 6_final.odb of the M
 reserve_signoff,RTL of 2670e16,sign-off,-6.7,-78.6,1.1,,0,,make signoff-run at 8 jobs on 6_final.odb of the M6 reserve run: SIGNOFF FAIL; 22 passed; open slack (25 setup endpoints at SS in func and capture; hold passes in every mode) and clocks (23 clock pins over 60 ps at TT; worst 75.8 ps on host_tree_leaf_15_net); ir 1.18% VDD 1.28% VSS; drc clean (116 of 580 windows); electrical passes; ir drc and electrical failed only on stale pending rows; power 122.8 mW at TT (estimate)
 tree_without_margin,RTL of 2670e16,global route,-5.7,-7.4,7.3,0,,,flow of 99484e5 (hold without margin first after the tree; M6 reserve) from the placement of c10d0d1 at 6 threads; tree step 50 min 30 s (setup +0.05 ps; hold +3.06 ps; 1953 + 1115 hold cells; no cap); global route and repair 2 h 18 min (setup -55.8 to -5.7 ps; hold -6.7 to +7.3 ps; 2395 endpoints within the 10 ps margin; 1735 buffers); not routed
 eco_reserve,RTL of 2670e16,ECO,-4.8,,5.5,,0,,make eco at 6 threads (ECO stage of 22569e9) on the routed layout with the M6 reserve; host_tree_leaf_15_net split (24 registers); 5 repair_design buffers; 8 resizes and 1 pin swap for setup; 259 hold buffers; 557 nets changed; full detailed route on the guides in about 1 h 31 min (held 63 min; 32.1 GB) from 60475 violations to 0; 0 antenna violations; stage's own extraction in the flow's mode: setup -17.6 to -4.8 ps at SS (1 endpoint); hold at FF +1.2 to +5.5 ps
-eco_reserve_deck,RTL of 2670e16,ECO sign-off (partial),,,,,33271,,signoff run --only slack clocks electrical drc lvs at 12 jobs on the eco variant's 6_final.odb and GDS: lvs passes; drc fails V1.M2.EN.2 33271 M3.S.6 3926 M2.S.6 669 V1.S.3 28 M4.S.2 4 M2.S.2 2 (116 of 580 windows); the full route did not cure the markers of the incremental route
+eco_reserve_deck,RTL of 2670e16,ECO sign-off (partial),-4.8,-4.8,,,33271,,signoff run --only slack clocks electrical drc lvs at 12 jobs on the eco variant's 6_final.odb and GDS: setup -4.8 ps at SS on 1 endpoint; hold and electrical pass; lvs passes; drc fails V1.M2.EN.2 33271 M3.S.6 3926 M2.S.6 669 V1.S.3 28 M4.S.2 4 M2.S.2 2 (116 of 580 windows); the full route did not cure the markers of the incremental route
 reserve_checks,RTL of 2670e16,final,,,,,,,project checks on 6_final.odb of the M6 reserve run as separate targets: cell-mix pass (160692 cells; SLVT 5.1%; utilization 53.8%); netlist-sims pass; pulse-sim pass 44 windows at SS and FF (SS core 29.7 ps distortion and 440.8 of 470.5 ps; host 24.3 and 419.7 of 444.0; FF core 14.3 and 456.2; host 11.1 and 432.9); views pass in 22 min; layout-bad pass (every damaged input caught)

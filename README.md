@@ -84,7 +84,8 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
 - Clock-pin slew on `host_tree_leaf_15_net`, whose routed wire reaches 24 of its 32
   registers with over 60 ps of slew. The ECO stage splits such a leaf.
 - The ECO stage. On the layout with the M6 reserve it split that leaf, took setup from
-  -17.6 to -4.8 ps and FF hold from +1.2 to +5.5 ps on its own extraction, and routed
+  -17.6 to -4.8 ps (sign-off read the same -4.8 ps on one endpoint, with hold and
+  electrical passing) and FF hold from +1.2 to +5.5 ps on its own extraction, and routed
   the block again to 0 violations, but the rule deck failed its GDS (33,271 V1.M2.EN.2
   markers and five more rules). The stage wrote its database after its own extraction,
   which drops the router's patch shapes from the wires. It now writes the database
