@@ -945,9 +945,9 @@ the drop:
   21.6 um, since it carries the pins that the top level joins.
 
 Sign-off's ``ir`` item read 3.59% on VDD and 3.86% on VSS with the earlier grid, at the
-buffer macros, and 1.31% on VDD and 1.21% on VSS with this one (run record *Static IR
-drop at the buffer macros*). Both figures rest on the typical-only SRAM models and are
-estimates.
+buffer macros, and 1.18% on VDD and 1.28% on VSS with this one on the routed layout
+with the M6 reserve (*Routed run with the M6 reserve*). Both figures rest on the
+typical-only SRAM models and are estimates.
 
 Floorplan
 =========

@@ -87,11 +87,11 @@ You can run ``scan_clk`` at up to 100 MHz.
      - 1 ``scan_clk`` period (10 ns), for the scan enable to settle at every flop
    * - 4
      - Raise ``test_occ_trigger`` and hold it high.
-     - 10 cycles of ``core_clk`` (10 ns), in which both domains pulse
+     - 10 cycles of ``core_clk`` (9.4 ns), in which both domains pulse
    * - 5
      - Give ``scan_clk`` one pulse if the APB domain is to capture (not at speed).
        Then lower ``test_occ_trigger``.
-     - 4 cycles of ``core_clk`` and of ``host_clk`` (5 ns), for the synchronizers to
+     - 4 cycles of ``core_clk`` and of ``host_clk`` (3.8 ns and 3.6 ns), for the synchronizers to
        see the trigger low
    * - 6
      - Raise ``test_scan_en`` with ``scan_clk`` low, unload and load the next pattern,
@@ -247,8 +247,8 @@ the layout. Each chain stays within one clock domain. Each domain gets one chain
 the others go to the domains whose chains are longest, so the core domain takes most.
 Within a domain the flops are ordered by location. No chain ends on a synchronizer's
 first stage. The chain lengths are reported by the scan step of each flow run. In the
-layout of commit 7998425 the longest chain has 3,572 flops, which take 35.7 us to load
-at 100 MHz.
+routed layout with the M6 reserve the longest chain has 3,568 flops, which take 35.7 us
+to load at 100 MHz.
 
 ASAP7 scan flops have only an inverted output (QN), so every link of a chain inverts.
 The value at ``test_scan_out[n]`` is the last flop's QN, and your pattern tool must
