@@ -161,7 +161,8 @@ export PRE_FINAL_REPORT_TCL = flow/scripts/final_rc.tcl
 # ECO on the routed block
 # Slew and capacitance are repaired with 10% to spare, and setup and hold with 10 ps. The stage
 # times on the parasitics of the flow's final extraction, which uses the platform rules.
-# ECO_BUFFER is inserted on the violations that repair_design leaves.
+# ECO_BUFFER is inserted on the violations that repair_design leaves. The logic of paths within the
+# setup margin is then swapped to SLVT where the hold margin allows.
 export ECO_SLEW_MARGIN         = 10
 export ECO_CAP_MARGIN          = 10
 export ECO_SETUP_MARGIN        = 10

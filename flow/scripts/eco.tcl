@@ -207,6 +207,77 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
 }
 part_done "setup repair"
 report_state "after setup repair"
+
+# Swap the logic of the paths within the setup margin to the fastest threshold voltage
+# The repair above keeps every buffer, and it left a hold buffer on a path into an SRAM's write
+# data that missed setup by 4.8 ps once routed, while that pin held 72.9 ps of hold slack at FF.
+# The swap keeps each cell's outline and pins, so no net changes. A swap that brings the hold
+# slack through the cell under the hold margin is undone.
+proc is_register {cell} {
+  foreach arcs [$cell timing_arc_sets] {
+    if {[string match "Reg Clk to Q" [$arcs role]] || [string match "Latch*" [$arcs role]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc data_instances {path_end} {
+  set started 0
+  set instances {}
+  foreach pin [lreverse [[$path_end path] pins]] {
+    if {[$pin is_top_level_port]} {
+      set started 1
+      continue
+    }
+    set inst [$pin instance]
+    set cell [get_property $inst liberty_cell]
+    set register [is_register $cell]
+    if {$started && !$register && [get_property $pin direction] eq "output"} {
+      lappend instances $inst
+    }
+    if {$register} {
+      set started 1
+    }
+  }
+  return $instances
+}
+
+set swapped 0
+set undone 0
+for {set round 1} {$round <= 3} {incr round} {
+  set round_swaps 0
+  set near [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_MARGIN)]
+  foreach path_end $near {
+    foreach inst [data_instances $path_end] {
+      set master [get_property $inst ref_name]
+      if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $master match base]} {
+        continue
+      }
+      set faster [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+      if {[llength $faster] == 0} {
+        continue
+      }
+      set output [get_pins -of_objects $inst -filter "direction == output"]
+      replace_cell $inst [lindex $faster 0]
+      set hold [get_property [lindex $output 0] slack_min]
+      if {$hold ne "" && $hold < $::env(ECO_HOLD_MARGIN)} {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        incr undone
+      } else {
+        incr round_swaps
+      }
+    }
+  }
+  incr swapped $round_swaps
+  puts "eco: threshold voltage round $round, [llength $near] endpoints within the setup margin, $round_swaps cells swapped"
+  if {$round_swaps == 0} {
+    break
+  }
+}
+puts "eco: $swapped cells swapped to the fastest threshold voltage, $undone swaps undone for hold"
+part_done "threshold voltage swap"
+report_state "after threshold voltage swap"
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -unique_paths_to_endpoint \
   -fields {slew cap input_pin fanout} -format full_clock_expanded
 
