@@ -19,8 +19,8 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/stages
 .PHONY: clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish
 
 # Flow stages
-# The default goal builds everything up to the GDS. The ECO on the routed block is its own target,
-# and sign-off reads the base layout until an ECO layout has passed the rule deck.
+# The default goal builds the flow up to the GDS. The ECO on the routed block follows as its own
+# target, and sign-off reads the ECO's layout.
 all: final gds
 
 synth floorplan place cts route gds:
@@ -71,7 +71,7 @@ ECO_RUN     := $(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM
 .PHONY: eco-force
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_STAMP): eco-force
+$(ECO_STAMP): eco-force all
 	mkdir -p $(ECO_RESULTS)
 	md5sum $(ECO_IN_ODB) $(ECO_SPEF) $(ECO_SDC) flow/scripts/eco.tcl flow/constraints/wpe.sdc flow/config.mk > $@.new
 	cmp -s $@.new $@ || mv $@.new $@
@@ -174,7 +174,7 @@ check-grid-bad: ci-flow
 .PHONY: picture
 picture:
 	$(ORFS) run RUN_SCRIPT=flow/scripts/picture_dump.tcl RUN_LOG_NAME_STEM=picture \
-	  PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_DUMP=$(REPORTS)/picture.txt
+	  PICTURE_ODB=$(FINAL_ODB) PICTURE_DUMP=$(REPORTS)/picture.txt
 	python3 flow/scripts/picture.py $(REPORTS)/picture.txt runs/routed.png
 
 # Sign-off of the routed layout
@@ -184,15 +184,16 @@ picture:
 
 SIGNOFF_OUT  := build/signoff/full
 LAYOUT_OUT   := build/signoff/layout
-FINAL_ODB    := $(RESULTS)/6_final.odb
-FINAL_SPEF   := $(RESULTS)/6_final.spef
+FINAL_ODB    := $(ECO_RESULTS)/6_final.odb
+FINAL_SPEF   := $(ECO_RESULTS)/6_final.spef
+FINAL_GDS    := $(ECO_RESULTS)/6_final.gds
 MISSES       := $(LAYOUT_OUT)/misses
 MODES        := func shift capture
 CORNERS_SEEN := slow fast
 
 .PHONY: signoff signoff-run clock-tree cell-mix netlist-sims layout-bad clock-tree-bad cell-mix-bad
 
-signoff: all
+signoff: eco
 	mkdir -p $(LAYOUT_OUT)
 	rm -f $(MISSES)
 	$(MAKE) --no-print-directory signoff-run || echo "signoff run" >> $(MISSES)

@@ -48,7 +48,7 @@ layout-bad: pulse-sim-bad
 # make signoff. Each timing model and each mode's constraints has a session of its own.
 VIEW_DIR  ?= build/views
 VIEW_ODB  ?= $(FINAL_ODB)
-VIEW_GDS  ?= $(RESULTS)/6_final.gds
+VIEW_GDS  ?= $(FINAL_GDS)
 VIEW_RUN   = $(ORFS) run RUN_SCRIPT=flow/scripts/views.tcl VIEW_ODB=$(abspath $(VIEW_ODB)) \
 	VIEW_DIR=$(abspath $(VIEW_DIR)) NUM_CORES=$(HANDOFF_THREADS)
 

@@ -1,7 +1,7 @@
 # Netlist simulations
 
 # The netlist and the chain report must come from the same flow run.
-NETLIST ?= build/flow/results/asap7/wpe/base/6_final.v
+NETLIST ?= build/flow/results/asap7/wpe/eco/6_final.v
 CHAINS  ?= build/flow/reports/asap7/wpe/base/scan_chains.rpt
 OUT     ?= build/netlist
 
