@@ -196,7 +196,7 @@ CORNERS_SEEN := slow fast
 signoff: eco
 	mkdir -p $(LAYOUT_OUT)
 	rm -f $(MISSES)
-	$(MAKE) --no-print-directory signoff-run || echo "signoff run" >> $(MISSES)
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS=--record || echo "signoff run" >> $(MISSES)
 	$(MAKE) --no-print-directory clock-tree || echo "clock tree" >> $(MISSES)
 	$(MAKE) --no-print-directory cell-mix || echo "cell mix" >> $(MISSES)
 	$(MAKE) --no-print-directory netlist-sims || echo "netlist simulations" >> $(MISSES)
@@ -205,8 +205,9 @@ signoff: eco
 	@if [ -s $(MISSES) ]; then echo "signoff: failed:"; sed 's/^/  /' $(MISSES); exit 1; fi
 	@echo "signoff: every step passed"
 
+# Inside make signoff the run writes its figures to runs/signoff.csv.
 signoff-run:
-	signoff run signoff/wpe.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	signoff run signoff/wpe.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Skew and insertion in each mode, one corner loaded at a time
 # The flow's run target keeps no exit status, so each verdict is read from the log's last line.

@@ -124,7 +124,7 @@ the project's sign-off and is required. Debian's `rumur` is needed for `make mod
 | `make check` | the test command run by CI: function checks, the DEF stub filter, flow through global placement, early sign-off run, floorplan check |
 | `make` | the flow from synthesis to GDS |
 | `make eco` | the ECO stage on the routed database: a slow clock leaf split, slew, capacitance, setup and hold repair, a full detailed route on the guides, and the final report and GDS of the `eco` flow variant, which sign-off reads |
-| `make signoff` | everything from a clean checkout, the whole sign-off run in all three modes, and the project's own layout and netlist checks |
+| `make signoff` | everything from a clean checkout: the flow, the ECO stage, the whole sign-off run in all three modes with its figures written to `runs/signoff.csv`, and the project's own layout and netlist checks |
 | `make pulse-sim` | the capture pulse simulation of the routed netlist with delays from sign-off's parasitics at SS and FF (part of `make signoff`) |
 | `make pin-order` | `doc/pin_order.rst` from the routed database |
 | `make views` | the hand-off views: GDS, netlist, LEF, Liberty and SPEF at each corner, the SDC of each mode and the pin list |
