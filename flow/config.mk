@@ -161,13 +161,15 @@ export PRE_FINAL_REPORT_TCL = flow/scripts/final_rc.tcl
 # ECO on the routed block
 # Slew and capacitance are repaired with 10% to spare, and setup and hold with 10 ps. The stage
 # times on the parasitics of the flow's final extraction, which uses the platform rules.
-# ECO_BUFFER is inserted on the violations that repair_design leaves. The logic of paths within the
-# setup margin is then swapped to SLVT where the hold margin allows.
+# ECO_BUFFER is inserted on the violations that repair_design leaves. The logic of paths within
+# ECO_VT_MARGIN ps of setup is then swapped to SLVT where the hold margin allows: the route took up
+# to 14.8 ps from a path's slack before routing, on top of the repair's margin.
 export ECO_SLEW_MARGIN         = 10
 export ECO_CAP_MARGIN          = 10
 export ECO_SETUP_MARGIN        = 10
 export ECO_SETUP_PASSES        = 30
 export ECO_SETUP_TNS           = 50
+export ECO_VT_MARGIN           = 25
 export ECO_HOLD_MARGIN         = 10
 export ECO_HOLD_BUFFER_PERCENT = 3
 export ECO_BUFFER              = BUFx4_ASAP7_75t_L

@@ -208,11 +208,12 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
 part_done "setup repair"
 report_state "after setup repair"
 
-# Swap the logic of the paths within the setup margin to the fastest threshold voltage
+# Swap the logic of the paths within ECO_VT_MARGIN to the fastest threshold voltage
 # The repair above keeps every buffer, and it left a hold buffer on a path into an SRAM's write
 # data that missed setup by 4.8 ps once routed, while that pin held 72.9 ps of hold slack at FF.
-# The swap keeps each cell's outline and pins, so no net changes. A swap that brings the hold
-# slack through the cell under the hold margin is undone.
+# That path met the repair's 10 ps margin before the route, so the route took at least 14.8 ps
+# from it, and the swap reaches further. The swap keeps each cell's outline and pins, so no net
+# changes. A swap that brings the hold slack through the cell under the hold margin is undone.
 proc is_register {cell} {
   foreach arcs [$cell timing_arc_sets] {
     if {[string match "Reg Clk to Q" [$arcs role]] || [string match "Latch*" [$arcs role]]} {
@@ -247,7 +248,7 @@ set undone 0
 for {set round 1} {$round <= 3} {incr round} {
   set round_swaps 0
   set near [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $::env(ECO_SETUP_MARGIN)]
+    -slack_max $::env(ECO_VT_MARGIN)]
   foreach path_end $near {
     foreach inst [data_instances $path_end] {
       set master [get_property $inst ref_name]
@@ -270,7 +271,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   incr swapped $round_swaps
-  puts "eco: threshold voltage round $round, [llength $near] endpoints within the setup margin, $round_swaps cells swapped"
+  puts "eco: threshold voltage round $round, [llength $near] endpoints within $::env(ECO_VT_MARGIN) ps, $round_swaps cells swapped"
   if {$round_swaps == 0} {
     break
   }
