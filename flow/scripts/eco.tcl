@@ -244,39 +244,52 @@ proc data_instances {path_end} {
 }
 
 set swapped 0
-set undone 0
+set undone [dict create]
 for {set round 1} {$round <= 3} {incr round} {
-  set round_swaps 0
+  # Instances first: a swap rebuilds the timing graph around the cell, which the path objects
+  # point into.
   set near [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $::env(ECO_VT_MARGIN)]
+  set endpoints [llength $near]
+  set candidates [dict create]
   foreach path_end $near {
     foreach inst [data_instances $path_end] {
-      set master [get_property $inst ref_name]
-      if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $master match base]} {
-        continue
-      }
-      set faster [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
-      if {[llength $faster] == 0} {
-        continue
-      }
-      set output [get_pins -of_objects $inst -filter "direction == output"]
-      replace_cell $inst [lindex $faster 0]
-      set hold [get_property [lindex $output 0] slack_min]
-      if {$hold ne "" && $hold < $::env(ECO_HOLD_MARGIN)} {
-        replace_cell $inst [lindex [get_lib_cells */$master] 0]
-        incr undone
-      } else {
-        incr round_swaps
-      }
+      dict set candidates [get_full_name $inst] $inst
+    }
+  }
+  unset near
+  # Swap them all, then undo each swap that leaves the cell's output under the hold margin
+  set changed [dict create]
+  dict for {name inst} $candidates {
+    set master [get_property $inst ref_name]
+    if {[dict exists $undone $name] || ![regexp {^(.+)_ASAP7_75t_(R|L)$} $master match base]} {
+      continue
+    }
+    set faster [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+    if {[llength $faster] == 0} {
+      continue
+    }
+    replace_cell $inst [lindex $faster 0]
+    dict set changed $name [list $inst $master]
+  }
+  set round_swaps 0
+  dict for {name entry} $changed {
+    lassign $entry inst master
+    set hold [get_property [lindex [get_pins -of_objects $inst -filter "direction == output"] 0] slack_min]
+    if {$hold ne "" && $hold < $::env(ECO_HOLD_MARGIN)} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      dict set undone $name 1
+    } else {
+      incr round_swaps
     }
   }
   incr swapped $round_swaps
-  puts "eco: threshold voltage round $round, [llength $near] endpoints within $::env(ECO_VT_MARGIN) ps, $round_swaps cells swapped"
+  puts "eco: threshold voltage round $round, $endpoints endpoints within $::env(ECO_VT_MARGIN) ps, $round_swaps cells swapped"
   if {$round_swaps == 0} {
     break
   }
 }
-puts "eco: $swapped cells swapped to the fastest threshold voltage, $undone swaps undone for hold"
+puts "eco: $swapped cells swapped to the fastest threshold voltage, [dict size $undone] swaps undone for hold"
 part_done "threshold voltage swap"
 report_state "after threshold voltage swap"
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -unique_paths_to_endpoint \
