@@ -324,40 +324,34 @@ foreach inst $locked {
 check_placement -verbose
 part_done "legalization"
 
-# Count the changed nets
-set changed 0
+# Take the wires off the changed nets
+# Only the nets whose pins changed or moved lose their wires, so the rest keep the base route and
+# the parasitics that the repair read. A full route on the guides moved the routed delay of long
+# nets that no edit touched by about 20 ps. The deck markers that an earlier incremental route
+# was blamed for came from writing the database after the extraction.
+set unrouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    incr changed
+    lappend unrouted $net
   }
 }
-puts "eco: $changed nets changed"
-global_route -end_incremental
-part_done "global routing"
-
-# Take the wires off every signal net
-# An incremental detailed route rewrote untouched nets as one path through their vias, and their
-# M2 ends then lost the end extension that the rule deck needs (35,051 V1.M2.EN.2 markers). The
-# whole block is therefore routed again on its guides, which global routing kept for the
-# unchanged nets and renewed for the changed ones.
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
+foreach net $unrouted {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr unrouted
   }
 }
-puts "eco: wires taken off $unrouted nets"
+puts "eco: [llength $unrouted] nets changed and unrouted"
+global_route -end_incremental
+part_done "global routing"
 
-# Route the block
+# Route the changed nets
+# A pin without an access point can stop the router (DRT-1231) on a net that no edit touched. That
+# net loses its wires as well, and the route runs again, at most twice.
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -368,7 +362,31 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set nets {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  if {$attempt > 2 || [llength $nets] == 0} {
+    error "eco: detailed routing stopped: $message"
+  }
+  foreach net [lsort -unique $nets] {
+    puts "eco: no access point on a pin of [$net getName], its wires taken off"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
 part_done "detailed routing"
 
 # Repair antennas
