@@ -83,12 +83,11 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMP)
 	$(ECO_RUN)
 	grep -q '^eco: written to' $(ECO_LOGS)/eco.log
 
-# An incremental route left a few wire ends with a stub that the GDS reader draws shorter than the
-# database, so any such stub is dropped from the DEF before the GDS is streamed.
+# The GDS is streamed from the DEF as the stage wrote it. A filter that dropped short end stubs
+# from it took metal that the database holds (3 wires missing from the GDS in sign-off), once the
+# database was written ahead of the extraction.
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report
-	python3 flow/scripts/def_stubs.py $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def.new
-	mv $(ECO_RESULTS)/6_final.def.new $(ECO_RESULTS)/6_final.def
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-gds
 
@@ -109,9 +108,9 @@ PLACED_ODB      := $(RESULTS)/3_3_place_gp.odb
 TURNED_ODB      := build/ci/turned_macro.odb
 
 .PHONY: check check-function check-flow-logs check-flow-logs-bad check-early check-floorplan check-floorplan-bad
-.PHONY: check-def-stubs check-grid-bad
+.PHONY: check-grid-bad
 
-check: check-flow-logs-bad check-def-stubs check-function ci-flow check-flow-logs check-early check-floorplan \
+check: check-flow-logs-bad check-function ci-flow check-flow-logs check-early check-floorplan \
 	check-floorplan-bad check-grid-bad
 	@echo "check: every CI check passed"
 
@@ -128,18 +127,6 @@ check-flow-logs-bad:
 	grep -q '^FAIL  constraints that match nothing' build/ci/flow_logs_bad.log
 	grep -q '^FAIL  unconstrained paths' build/ci/flow_logs_bad.log
 	@echo "check-flow-logs-bad: both faults were caught"
-
-# The stub filter must drop the one stub behind a default extension, keep the stub behind a zero
-# extension and the longer one, and fail on a DEF without nets.
-check-def-stubs:
-	mkdir -p build/ci
-	python3 flow/scripts/def_stubs.py tests/cases/def_stubs/stubs.def build/ci/stubs.def > build/ci/stubs.log
-	grep -q '^def_stubs: 3 nets read, 1 end stubs dropped' build/ci/stubs.log
-	grep -q 'ROUTED M1 ( 1000 1000 ) VIA12 ( 1500 \* ) ;' build/ci/stubs.def
-	grep -q '( 1400 \* 0 ) ( 1397 \* 0 ) ;' build/ci/stubs.def
-	grep -q '( 1400 \* ) ( 1380 \* 0 ) ;' build/ci/stubs.def
-	! python3 flow/scripts/def_stubs.py tests/cases/def_stubs/nonets.def build/ci/nonets.def
-	@echo "check-def-stubs: the short stub was dropped, the others kept, and the DEF without nets refused"
 
 check-early: ci-flow
 	signoff run signoff/wpe.toml --early $(PLACED_ODB) -j $(SIGNOFF_JOBS) --out build/signoff/ci-early

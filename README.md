@@ -121,7 +121,7 @@ the project's sign-off and is required. Debian's `rumur` is needed for `make mod
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command run by CI: function checks, the DEF stub filter, flow through global placement, early sign-off run, floorplan check |
+| `make check` | the test command run by CI: function checks, flow through global placement, early sign-off run, floorplan check |
 | `make` | the flow from synthesis to GDS |
 | `make eco` | the ECO stage on the routed database: a slow clock leaf split, slew, capacitance, setup and hold repair, a full detailed route on the guides, and the final report and GDS of the `eco` flow variant, which sign-off reads |
 | `make signoff` | everything from a clean checkout: the flow, the ECO stage, the whole sign-off run in all three modes with its figures written to `runs/signoff.csv`, and the project's own layout and netlist checks |
