@@ -369,13 +369,14 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  # The router's error lines reach the stage's log but not the captured string.
+  # The router's error lines are read from the stage's log as well as from the captured string.
   set stream [open $::env(LOG_DIR)/eco.log]
   append route_log [read $stream]
   close $stream
   set nets {}
   foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    # The database keeps the escapes of the router's pin names.
+    set iterm [$block findITerm $pin]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       lappend nets [$iterm getNet]
     }
