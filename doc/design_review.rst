@@ -271,7 +271,11 @@ row stays open until a routed layout shows it closed.
      - open. With the M6 reserve the repair took the global-route estimate from -83.0
        to -1.5 ps, and sign-off of the routed layout reads -6.7 ps (25 endpoints, TNS
        -78.6 ps) against -300.9 ps, with no slew or capacitance miss (*Routed run with
-       the M6 reserve*). The ECO stage works on the residue.
+       the M6 reserve*). The ECO stage works on the residue. Its full route on the
+       guides moved the fill select's long nets, which no edit touched, by about 20 ps
+       (-4.8 ps and -26.6 ps on the same path in two ECOs), so it now routes the changed
+       nets alone; that stage has not finished a run (*ECO on the routed layout with the
+       M6 reserve*).
    * - C5
      - Hold repair stopped at its 2.5% cap with -26 to -44 ps left, mostly into the write
        data of ``u_buf_sram1``, and -12 ps on scan inputs.

@@ -84,10 +84,141 @@ rectangles in the first 20,000 nets before ``extract_parasitics`` and none after
 flow's final report writes its database before it extracts, so the base layout keeps
 them. The stage now writes its database ahead of the extraction. It has not run again.
 
+Second ECO: database ahead of extraction, threshold-voltage swap
+----------------------------------------------------------------
+
+``make -o all eco`` then ran the stage of 1cac4ff on the same base layout at the flow's 8
+threads. Two changes came before it. The stage writes its database ahead of its own
+extraction (2b31498). After setup repair it swaps the logic of every path within
+``ECO_VT_MARGIN`` (25 ps) of setup to SLVT and undoes each swap that leaves the cell's
+output under the 10 ps hold margin (79ca9e1 to 1cac4ff). The first ECO had left
+``u_xlat.u_xlat_way1`` ``wd_in[71]`` at -4.8 ps, with a hold buffer on the path
+(``hold30248``, 48 ps at SS) while that pin held 72.9 ps of hold slack at FF, read from
+sign-off's FF parasitics of the first ECO layout. That path had met the repair's 10 ps
+margin before the route, so the route took at least 14.8 ps from it, hence 25 ps.
+
+The first try of the swap aborted the session (an assertion in the timer's graph),
+because it swapped cells while it walked the path objects, which point into the graph
+that a swap rebuilds. It now collects the cells first. The stage's own lines::
+
+  eco: after setup repair, slow corner, worst setup 4.2 ps, worst hold 13.4 ps
+  eco: threshold voltage round 1, 218 endpoints within 25 ps, 585 cells swapped
+  eco: threshold voltage round 2, 34 endpoints within 25 ps, 2 cells swapped
+  eco: threshold voltage round 3, 32 endpoints within 25 ps, 0 cells swapped
+  eco: 587 cells swapped to the fastest threshold voltage, 0 swaps undone for hold
+  eco: after threshold voltage swap, slow corner, worst setup -722.4 ps, worst hold 13.4 ps
+  eco: after threshold voltage swap, 0 setup and 0 hold endpoints failing, 0 slew and 0 capacitance violations
+  eco: after repair, before routing, slow corner, worst setup 10.6 ps, worst hold 13.4 ps
+  eco: after repair, before routing, fast corner, worst setup 115.0 ps, worst hold 10.0 ps
+  eco: 2084 nets changed
+  eco: wires taken off 152546 nets
+  eco: detailed routing took 3211 s, peak memory 32.2 GB
+  eco: 0 routing violations, 0 antenna violations
+  eco: after routing, slow corner, worst setup -26.6 ps, worst hold 14.6 ps
+  eco: after routing, fast corner, worst setup 102.9 ps, worst hold 5.6 ps
+  eco: after routing, 26 setup and 0 hold endpoints failing, 31 slew and 0 capacitance violations
+
+The swap took the connected nets' routed wires with it: 1,524 fewer nets had wires to take
+off than in the first ECO, and 2,084 nets counted as changed against 557. Until hold
+repair estimated those nets again, the timer read -722.4 ps with no failing endpoint; the
+figure is not a path. The whole stage took about 88 min, 53.5 min of it in detailed
+routing at 8 threads.
+
+A session on the stage's database and its own SPEF in ``func`` at SS lists the misses: ``wd_in[71]`` at -26.6 ps and ``wd_in[46]`` at
+-15.6 ps of ``u_xlat_way1``, and ``u_host.m_axi_wdata[46]`` and five more bits from
+-3.2 to -0.6 ps. On the ``wd_in[71]`` path the loss came from the route: none of its
+cells was swapped, so the path held more than 25 ps before the route, and the delays that
+moved are those behind two long nets. Its stage delays against the first ECO's route
+(sign-off's SS report of that layout), at SS:
+
+=====================================  ==========  ==========
+Stage of the ``wd_in[71]`` path        First ECO   Second ECO
+=====================================  ==========  ==========
+``place24225`` (BUFx10, 47 loads)      127.4 ps    138.2 ps
+``place24224`` (BUFx6f, 53 loads)      81.2 ps     77.6 ps
+``_151630_`` (OA211x2, after the       136.5 ps    153.3 ps
+long wire of ``place24224``)
+Arrival at ``wd_in[71]``               1141.9 ps   1164.4 ps
+Required                               1137.1 ps   1137.7 ps
+=====================================  ==========  ==========
+
+The fill select ``u_xlat.fill_entry[0]`` reaches the 128 write-data bits of both ways
+through a chain of five buffers with 42 to 53 loads each, and the routed delay of the last
+two nets moves by about 20 ps from one route to the next. The SRAM clock comes 78 ps
+before the launching register's, by design for hold. Repair that keeps each buffer cannot
+reach that chain, and a full route moves its delay by more than the stage's margins. The
+cause is the chain: a buffer tree for the select, or a copy of the register for each way,
+removes it. Neither has run.
+
+Sign-off read the second ECO's layout with ``--only drc,lvs,clocks,slack,electrical`` (8
+jobs), from a checkout whose ``signoff/wpe.toml`` names the ``eco`` variant, as the
+project's now does. The rule deck passed: the markers of the first ECO are gone, so the
+write after the extraction was their cause. Three pieces of M2 were missing from the
+GDS::
+
+  fail gds/wires: 3 wires, vias or pins of the database are missing from the GDS: on M2 at
+    132.811 89.217 um, on M2 at 132.811 98.775 um, on M2 at 276.452 150.777 um
+  fail setup/func/SS: -0.026634 ns (at least 0), u_xlat.fill_entry[0]$_DFFE_PP_/QN to
+    u_xlat.u_xlat_way1.u_macro/wd_in[71]; 12 of 47044 endpoints miss, by 0.05379 ns in all
+  fail slew/func/FF: 31 pins over; worst _186185_/A1 0.329 ns (at most 0.32)
+
+The three pieces are end stubs that the stage's DEF filter dropped: a DEF written from
+the stage's database holds ``NEW M2 ( 132810 89217 ) ( 132813 * 0 )``, and the filter's
+output keeps only the first point. The filter was written against DEFs whose wires the
+extraction had rewritten. It is removed, and the GDS is streamed from the DEF as the
+stage writes it, as the flow's own final stage does. Hold passed in every mode and
+corner. The 31 slew pins at FF (limit 320 ps) were not traced to their driver; the base
+layout's worst was 311.2 ps.
+
+``clocks`` had not finished after 50 minutes and was stopped, so that the third ECO's
+detailed route would have the memory that it needs (below).
+
+Third ECO: changed nets routed alone
+------------------------------------
+
+The full route of the second ECO moved the fill select's long nets, which no edit had
+touched, by about 20 ps. The full route had replaced an incremental one because of the
+deck markers of *ECO on the frozen RTL's layout*: V1.M2.EN.2 all over the die, on nets
+written as one path through their vias, with 9 by 18 nm pieces of M2 missing against
+the base. Those are the marks of the extraction's rewrite, which drops the router's
+patch shapes, and the second ECO shows that the deck passes once the database is
+written first. The stage of fd91f68 therefore takes the wires off the changed nets alone
+(2,084, the 587 swapped cells' nets among them) and routes them, and a pin without an
+access point (DRT-1231) takes its net's wires off too before the route runs again.
+
+It ran four times in the ``eco3`` flow variant, so that the second ECO's layout stayed
+in place for its sign-off:
+
+- The first run was killed by the kernel's out-of-memory killer in the first iteration
+  of detailed routing (25.5 GB resident), while the second ECO's sign-off and the
+  clean-checkout run shared the machine.
+- The second run stopped on ``DRT-1231`` at ``u_commit.snapshot_psn[220]$_DFFE_PP_/SE``,
+  and the retry found no net to free. The stage then read the router's lines from its log
+  as well (884faca), on a guess that the captured string lacks them, which was not
+  checked, and the third run stopped the same way.
+- The cause was the lookup, which stripped the escapes from the pin name. A session on
+  the base database found the pin by its escaped name
+  (``u_commit.snapshot_psn\[220\]$_DFFE_PP_/SE``, on net ``net35902``) and nothing by
+  the stripped one. The stage now looks it up as the router writes it (c04e62e).
+- The fourth run, with the clean-checkout run stopped and CI beside it: the retry freed
+  ``net35902``, the next route stopped on ``DRT-1231`` at
+  ``u_ingress.hdr_psn_held[7]$_DFFE_PP_/SE`` and freed ``net26663``, and the third route
+  (the last that the stage allows) was running when this record was written. Each
+  attempt repeats the router's pin access, about 12 minutes. Both pins are scan-enable
+  inputs of flops; why they lost their access points was not traced.
+
+Its setup, hold and deck figures are therefore not known yet, and the clean-checkout run
+meets the same stage.
+
 What was not checked
 --------------------
 
-- The ECO stage with the database written ahead of the extraction has not run, so its
-  GDS has not met the rule deck.
-- ``clocks`` of the ECO layout had not finished when this record was written, so the
-  split leaf's slew at TT is not known. Sign-off still reads the base layout.
+- The layout of the first ECO was overwritten by the second, so its DRC failure was not
+  seen again after the fix.
+- The project's own layout checks (``make clock-tree``, ``cell-mix``, ``netlist-sims``,
+  ``pulse-sim``) and ``make views`` have not run on any ECO layout.
+- ``clocks`` has not read an ECO layout to its end, so the split leaf's slew at TT is not
+  known.
+- A second ``detailed_route`` in one session after a stop on ``DRT-1231`` ran in the
+  fourth run; whether it ends clean was not known when this record was written.
+- The timer figure of -722.4 ps after the swap was not traced to its nets.

@@ -13,12 +13,13 @@ each queue pair. It is one flat block, `wpe`, in ASAP7, with nine SRAMs and four
 The picture is the routed layout with the M6 reserve (flow of 116e5aa, RTL of 2670e16),
 drawn by `make picture` with cells in blue, SRAMs in grey and fill left out.
 
-**Status: not signed off.** The routed layout with the M6 reserve misses setup at SS by
-6.7 ps on 25 endpoints and clock-pin slew on one host leaf, has no recorded run yet,
-and passes every other sign-off check, hold included (*Routed run with the M6
-reserve*). `make signoff` has not run as one target from a clean checkout, because the
-flow, the ECO stage, sign-off and the project's checks take about 9 hours on this
-machine.
+**Status: not signed off.** The best routed layout is the one with the M6 reserve. It
+misses setup at SS by 6.7 ps on 25 endpoints and clock-pin slew on one host leaf, has no
+recorded run yet, and passes every other sign-off check, hold included (*Routed run with
+the M6 reserve*). Sign-off now reads the layout of the ECO stage, which has not yet given
+a better one (*ECO on the routed layout with the M6 reserve*). `make signoff` has not run
+to its end from a clean checkout, because the flow, the ECO stage, sign-off and the
+project's checks take about 9 hours on this machine.
 
 ## Status by class
 
@@ -73,23 +74,33 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
 
 ## What is open
 
-- Sign-off. `make signoff` has not run as one target from a clean checkout. On this
-  machine the flow takes about 5 hours to the GDS (synthesis 7 min, placement 20 min,
-  tree 50 to 66 min, global route with repair 1 h 45 min to 2 h 20 min, detailed route
-  1 h 5 min), the ECO stage about 1 h 30 min, sign-off 80 min and the project's checks
-  about 1 h 15 min, so one run does not fit a working session. `runs/signoff.csv` has no row yet.
+- Sign-off. `make signoff` has not run to its end from a clean checkout. On this machine
+  the flow takes about 5 hours to the GDS (synthesis 7 min, placement 20 min, tree 50 to
+  66 min, global route with repair 1 h 45 min to 2 h 20 min, detailed route 1 h 5 min),
+  the ECO stage 1 h 30 min with a full route, sign-off 80 min and the project's checks
+  about 1 h 15 min. A run from a fresh clone of 1cac4ff had passed placement when this
+  commit was made. `runs/signoff.csv` has no row yet.
 - Setup at SS, 6.7 ps on 25 endpoints: the fill path of `u_xlat.fill_entry[0]` into the
-  write data of `u_xlat_way1`, whose SRAM clock comes early for hold, and `m_axi_wready`
-  into `u_host.m_axi_wdata`.
+  write data of `u_xlat_way1`, and `m_axi_wready` into `u_host.m_axi_wdata`. The fill
+  select reaches the 128 write-data bits of both ways through a chain of five buffers
+  with 42 to 53 loads each, whose routed delay moves by about 20 ps from one route to
+  the next, and the SRAM clock comes 78 ps before the launching register's, by design
+  for hold. A buffer tree for the select or a copy of the register for each way would
+  remove the chain; neither has run.
 - Clock-pin slew on `host_tree_leaf_15_net`, whose routed wire reaches 24 of its 32
-  registers with over 60 ps of slew. The ECO stage splits such a leaf.
-- The ECO stage. On the layout with the M6 reserve it split that leaf, took setup from
-  -17.6 to -4.8 ps (sign-off read the same -4.8 ps on one endpoint, with hold and
-  electrical passing) and FF hold from +1.2 to +5.5 ps on its own extraction, and routed
-  the block again to 0 violations, but the rule deck failed its GDS (33,271 V1.M2.EN.2
-  markers and five more rules). The stage wrote its database after its own extraction,
-  which drops the router's patch shapes from the wires. It now writes the database
-  first and has not run again, so sign-off reads the base layout (*ECO on the routed
+  registers with over 60 ps of slew. The ECO stage splits such a leaf; the split has not
+  been read by `clocks`.
+- The ECO stage. Sign-off and the project's layout checks now read its layout, and
+  `make signoff` runs it after the flow. On the layout with the M6 reserve, the first
+  ECO (full route on the guides) read -4.8 ps on one endpoint, but its GDS failed the
+  rule deck (33,271 V1.M2.EN.2 markers), because the stage wrote its database after its
+  own extraction, which drops the router's patch shapes. With the database written
+  first, the second ECO's GDS passed the deck, but a filter of short wire-end stubs took
+  3 pieces of M2 from the GDS (removed), and its full route took the fill path to
+  -26.6 ps (12 endpoints), with 31 slew pins at FF up to 329 ps, by moving long nets that
+  no edit touched. The stage now routes the changed nets alone and frees a net whose pin
+  the router finds without access (DRT-1231). On that layout it met two such pins, both
+  scan enables, and had not finished when this commit was made (*ECO on the routed
   layout with the M6 reserve*).
 - The tree step's hold repair without margin first (99484e5) has run to global route
   only. It halves the hold cells, but the hold pass at global route then visits
@@ -109,9 +120,9 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   first message's bytes would share a burst with the next message's.
 - Size. About 148,000 synthesized cells against 50,000 planned, with `COALESCE_SLOTS`
   at 6 (*Sizing of the coalescing slots*).
-- CI takes about 35 minutes. Synthesis (7 min), the floorplan (5 min), global placement
-  (15 min) and the early sign-off audits (7 min) run one after another, and the function
-  checks (10 min) run beside them.
+- CI took 33 minutes on c04e62e from a fresh clone with an empty HOME. Synthesis (7 min),
+  the floorplan (5 min), global placement (15 min) and the early sign-off audits (7 min)
+  run one after another, and the function checks (10 min) run beside them.
 
 ## Using the repository
 
