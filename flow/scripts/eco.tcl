@@ -324,34 +324,41 @@ foreach inst $locked {
 check_placement -verbose
 part_done "legalization"
 
-# Take the wires off the changed nets
-# Only the nets whose pins changed or moved lose their wires, so the rest keep the base route and
-# the parasitics that the repair read. A full route on the guides moved the routed delay of long
-# nets that no edit touched by about 20 ps. The deck markers that an earlier incremental route
-# was blamed for came from writing the database after the extraction.
-set unrouted {}
+# Count the changed nets
+set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    lappend unrouted $net
+    incr changed
   }
 }
-foreach net $unrouted {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [llength $unrouted] nets changed and unrouted"
+puts "eco: $changed nets changed"
 global_route -end_incremental
 part_done "global routing"
 
-# Route the changed nets
-# A pin without an access point can stop the router (DRT-1231) on a net that no edit touched. That
-# net loses its wires as well, and the route runs again, at most twice.
+# Take the wires off every signal net
+# The whole block is routed again on its guides, which global routing kept for the unchanged nets
+# and renewed for the changed ones. A route of the changed nets alone kept the base route and its
+# parasitics, but on the layout with the M6 reserve it met pins without access points (DRT-1231)
+# on scan enables, and after freeing two of them it stopped at 3,068 violations after 30 rounds.
+# The full route moved long nets that no edit touched by about 20 ps.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+puts "eco: wires taken off $unrouted nets"
+
+# Route the block
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -362,36 +369,7 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$route_args} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  # The router's error lines are read from the stage's log as well as from the captured string.
-  set stream [open $::env(LOG_DIR)/eco.log]
-  append route_log [read $stream]
-  close $stream
-  set nets {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
-    # The database keeps the escapes of the router's pin names.
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  if {$attempt > 2 || [llength $nets] == 0} {
-    error "eco: detailed routing stopped: $message"
-  }
-  foreach net [lsort -unique $nets] {
-    puts "eco: no access point on a pin of [$net getName], its wires taken off"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
+detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
 part_done "detailed routing"
 
 # Repair antennas
