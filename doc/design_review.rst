@@ -273,9 +273,9 @@ row stays open until a routed layout shows it closed.
        -78.6 ps) against -300.9 ps, with no slew or capacitance miss (*Routed run with
        the M6 reserve*). The ECO stage works on the residue. Its full route on the
        guides moved the fill select's long nets, which no edit touched, by about 20 ps
-       (-4.8 ps and -26.6 ps on the same path in two ECOs), so it now routes the changed
-       nets alone; that stage has not finished a run (*ECO on the routed layout with the
-       M6 reserve*).
+       (-4.8 ps and -26.6 ps on the same path in two ECOs). A route of the changed nets
+       alone stopped at 3,068 violations, so the full route stays (*ECO on the routed
+       layout with the M6 reserve*).
    * - C5
      - Hold repair stopped at its 2.5% cap with -26 to -44 ps left, mostly into the write
        data of ``u_buf_sram1``, and -12 ps on scan inputs.

@@ -182,9 +182,9 @@ deck markers of *ECO on the frozen RTL's layout*: V1.M2.EN.2 all over the die, o
 written as one path through their vias, with 9 by 18 nm pieces of M2 missing against
 the base. Those are the marks of the extraction's rewrite, which drops the router's
 patch shapes, and the second ECO shows that the deck passes once the database is
-written first. The stage of fd91f68 therefore takes the wires off the changed nets alone
-(2,084, the 587 swapped cells' nets among them) and routes them, and a pin without an
-access point (DRT-1231) takes its net's wires off too before the route runs again.
+written first. The stage of fd91f68 therefore took the wires off the changed nets alone
+(2,084, the 587 swapped cells' nets among them) and routed them, and a pin without an
+access point (DRT-1231) took its net's wires off too before the route ran again.
 
 It ran four times in the ``eco3`` flow variant, so that the second ECO's layout stayed
 in place for its sign-off:
@@ -203,12 +203,20 @@ in place for its sign-off:
 - The fourth run, with the clean-checkout run stopped and CI beside it: the retry freed
   ``net35902``, the next route stopped on ``DRT-1231`` at
   ``u_ingress.hdr_psn_held[7]$_DFFE_PP_/SE`` and freed ``net26663``, and the third route
-  (the last that the stage allows) was running when this record was written. Each
-  attempt repeats the router's pin access, about 12 minutes. Both pins are scan-enable
-  inputs of flops; why they lost their access points was not traced.
+  (the last that the stage allows) stopped after 30 rounds with 3,068 violations, the
+  same count from round 1 to round 30::
 
-Its setup, hold and deck figures are therefore not known yet, and the clean-checkout run
-meets the same stage.
+    eco: detailed routing took 2924 s, peak memory 32.9 GB
+    eco: 3068 routing violations, 0 antenna violations
+    Error: eco.tcl, 413 eco: routing left 3068 violations and 0 antenna violations
+
+  Each attempt repeats the router's pin access, about 12 minutes. Both pins are
+  scan-enable inputs of flops; why they lost their access points, and where the 3,068
+  violations lie, was not traced.
+
+The route of the changed nets alone therefore gave no layout, and the stage routes the
+whole block again on its guides (as in the second ECO), which completes (45cfb85). Its
+margins do not cover the 20 ps that the full route moves the fill select's nets.
 
 What was not checked
 --------------------
@@ -219,6 +227,5 @@ What was not checked
   ``pulse-sim``) and ``make views`` have not run on any ECO layout.
 - ``clocks`` has not read an ECO layout to its end, so the split leaf's slew at TT is not
   known.
-- A second ``detailed_route`` in one session after a stop on ``DRT-1231`` ran in the
-  fourth run; whether it ends clean was not known when this record was written.
+- The violations of the route of the changed nets alone were not read from its report.
 - The timer figure of -722.4 ps after the swap was not traced to its nets.

@@ -98,10 +98,10 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   first, the second ECO's GDS passed the deck, but a filter of short wire-end stubs took
   3 pieces of M2 from the GDS (removed), and its full route took the fill path to
   -26.6 ps (12 endpoints), with 31 slew pins at FF up to 329 ps, by moving long nets that
-  no edit touched. The stage now routes the changed nets alone and frees a net whose pin
-  the router finds without access (DRT-1231). On that layout it met two such pins, both
-  scan enables, and had not finished when this commit was made (*ECO on the routed
-  layout with the M6 reserve*).
+  no edit touched. A route of the changed nets alone, which keeps the base route, met two
+  scan-enable pins without access (DRT-1231), freed their nets, and stopped at 3,068
+  violations after 30 rounds, so the stage routes the whole block again (*ECO on the
+  routed layout with the M6 reserve*).
 - The tree step's hold repair without margin first (99484e5) has run to global route
   only. It halves the hold cells, but the hold pass at global route then visits
   2,395 endpoints within its margin and takes longer.
