@@ -78,7 +78,7 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   the flow takes about 5 hours to the GDS (synthesis 7 min, placement 20 min, tree 50 to
   66 min, global route with repair 1 h 45 min to 2 h 20 min, detailed route 1 h 5 min),
   the ECO stage 1 h 30 min with a full route, sign-off 80 min and the project's checks
-  about 1 h 15 min. A run from a fresh clone of 1cac4ff had passed placement when this
+  about 1 h 15 min. A run from a fresh clone of 1cac4ff had passed the tree step when this
   commit was made. `runs/signoff.csv` has no row yet.
 - Setup at SS, 6.7 ps on 25 endpoints: the fill path of `u_xlat.fill_entry[0]` into the
   write data of `u_xlat_way1`, and `m_axi_wready` into `u_host.m_axi_wdata`. The fill
