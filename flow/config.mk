@@ -110,14 +110,14 @@ export SCAN_LEG_BUFFER = BUFx2_ASAP7_75t_L
 # Timing repair after the tree
 # The stock repair after the tree is skipped. The hook repairs instead with the tree latencies in the
 # port budgets, setup first within CTS_SETUP_PASSES passes over CTS_SETUP_TNS percent of the failing
-# endpoints, and then hold at both corners, first without margin and then with HOLD_SLACK_MARGIN.
-# The misses are repaired first, because a pass with a 20 ps margin ended at its cap after 7,160 of
-# its 18,624 endpoints and left -10.3 ps. The small margin is enough, because global routing has
-# its own hold repair with a 10 ps margin. The second pass is capped at 2.5% of the cells.
+# endpoints, and then hold at both corners with a margin.
+# Hold repair reaches a floor of about -3,250 ps TNS after some 3,000 buffers, and later buffers
+# change nothing (6,124 buffers at a cap of 4%). The cap is therefore 2.5% of the cells, and the
+# misses left go to the ECO stage on the routed layout.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SETUP_PASSES       = 30
 export CTS_SETUP_TNS          = 50
-export HOLD_SLACK_MARGIN      = 5
+export HOLD_SLACK_MARGIN      = 20
 export HOLD_BUFFER_PERCENT    = 2.5
 
 # Report metrics only at the end

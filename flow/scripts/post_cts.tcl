@@ -23,28 +23,15 @@ if {[catch {repair_timing_helper -setup -max_passes $::env(CTS_SETUP_PASSES) -re
 }
 report_worst_slack -max
 
-# Repair the hold misses
-# A pass sorts its endpoints once and visits them in turn. With the margin, the first pass held
-# 18,624 endpoints, mostly between 0 and the margin, and ended at the cap before it reached the
-# worst misses. A pass without margin visits only the misses.
+# Repair hold
+# Cap hold repair by its buffer count, because it once stalled at -22 ps on a scan input and added a
+# buffer every move without changing TNS. Reaching the cap is an error (RSZ-0060), which is
+# reported and passed over.
 source $::env(WPE_SDC)
 estimate_parasitics -placement
-set cells_before [llength [$block getInsts]]
-if {[catch {repair_timing -hold -hold_margin 0 -setup_margin 0 -verbose} message]} {
-  puts "repair: hold repair without margin stopped: $message"
-}
-puts "repair: hold repair without margin added [expr {[llength [$block getInsts]] - $cells_before}] cells"
-report_worst_slack -min
-
-# Repair hold with the margin
-# Cap this pass by its buffer count, because it once stalled at -22 ps on a scan input and added a
-# buffer every move without changing TNS. Reaching the cap is an error (RSZ-0060), which is
-# reported and passed over. Note that the count starts again after each undone move.
-set cells_before [llength [$block getInsts]]
 if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
   puts "repair: hold repair stopped: $message"
 }
-puts "repair: hold repair with margin added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
