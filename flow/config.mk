@@ -159,20 +159,15 @@ export DETAILED_ROUTE_END_ITERATION = 30
 export PRE_FINAL_REPORT_TCL = flow/scripts/final_rc.tcl
 
 # ECO on the routed block
-# Slew and capacitance are repaired with 10% to spare, and setup and hold with 10 ps. The stage
-# times on the parasitics of the flow's final extraction, which uses the platform rules.
-# ECO_BUFFER is inserted on the violations that repair_design leaves. The logic of paths within
-# ECO_VT_MARGIN ps of setup is then swapped to SLVT where the hold margin allows: the route took up
-# to 14.8 ps from a path's slack before routing, on top of the repair's margin.
-export ECO_SLEW_MARGIN         = 10
-export ECO_CAP_MARGIN          = 10
-export ECO_SETUP_MARGIN        = 10
-export ECO_SETUP_PASSES        = 30
-export ECO_SETUP_TNS           = 50
+# The stage times on the parasitics of the flow's final extraction, which uses the platform rules.
+# The logic of paths within ECO_VT_MARGIN ps of setup is swapped from LVT to SLVT where the hold
+# slack through the cell stays at ECO_HOLD_MARGIN ps. The margin is for the nets that the stage
+# changes, which are timed on placement estimates until they are routed. Paths under ECO_HOLD_REPAIR_MARGIN ps of hold are swapped back to LVT where setup
+# keeps ECO_VT_MARGIN, and hold repair buffers the rest, up to ECO_HOLD_BUFFER_PERCENT of the cells.
 export ECO_VT_MARGIN           = 25
 export ECO_HOLD_MARGIN         = 10
-export ECO_HOLD_BUFFER_PERCENT = 3
-export ECO_BUFFER              = BUFx4_ASAP7_75t_L
+export ECO_HOLD_REPAIR_MARGIN  = 2
+export ECO_HOLD_BUFFER_PERCENT = 1
 
 # A clock leaf with registers over ECO_CLOCK_SLEW ps at SS is split with ECO_CLOCK_BUFFER. The
 # limit of 60 ps applies at TT, and it is held at SS too, because a slow edge at the end of a long

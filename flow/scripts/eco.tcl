@@ -1,4 +1,6 @@
-# Electrical, setup and hold ECO on the routed block
+# Clock, setup and hold ECO on the routed block
+# The stage splits slow clock leaves, swaps threshold voltages on the paths near setup and hold,
+# buffers the hold misses left, and routes the changed nets alone.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -56,18 +58,23 @@ part_done "reading and first timing"
 # Record every cell and the pins of every signal net
 # A cell that keeps its master and place is locked during legalization, and a net whose pins
 # changed or moved loses its wires.
+# A cell's threshold voltage is left out of its master's name here, since the flavors of a cell
+# share its outline and pins, so a swap changes neither the cell's place nor its nets' wires.
+proc footprint {inst} {
+  set master [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} master
+  return [list $master [$inst getLocation] [$inst getOrient]]
+}
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set cells_before [$inst getName] [footprint $inst]
 }
-
 
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[footprint $inst]]
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -128,92 +135,12 @@ foreach net [$block getNets] {
 puts "eco: $split clock leaves split"
 part_done "clock leaves"
 
-# Repair slew and capacitance
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-
-# Buffer what repair_design leaves
-# On nets that keep their routed parasitics, repair_design passes over some slew and capacitance
-# violations, and a second pass changes nothing. Such a net gets a buffer halfway between its driver
-# and the middle of its failing loads, and a driver over its capacitance limit gets one beside it
-# for all its loads. Note that timing reads the old wires until the nets are routed again.
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set report [sta::redirect_string_end]
-set slow_loads [dict create]
-set heavy_drivers {}
-set section ""
-foreach line [split $report \n] {
-  if {[regexp {^max (slew|capacitance)} $line match section]} {
-    continue
-  }
-  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line match name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1} {
-    puts "eco: $name not found"
-    continue
-  }
-  if {$section eq "capacitance"} {
-    lappend heavy_drivers $pin
-  } elseif {[get_property $pin direction] eq "input"} {
-    dict lappend slow_loads [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-}
-
-
-# Insert the buffers
-set buffer $::env(ECO_BUFFER)
-dict for {net pins} $slow_loads {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [pin_center $pin] px py
-    set x [expr {$x + $px / [llength $pins]}]
-    set y [expr {$y + $py / [llength $pins]}]
-  }
-  set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
-  if {[llength $driver] == 1} {
-    lassign [pin_center $driver] px py
-    set x [expr {($x + $px) / 2.0}]
-    set y [expr {($y + $py) / 2.0}]
-  }
-  set names {}
-  foreach pin $pins {
-    lappend names [get_full_name $pin]
-  }
-  insert_buffer -buffer_cell $buffer -load_pins $names -location [list $x $y] \
-    -buffer_name eco_slew_buffer -net_name eco_slew_net
-}
-foreach pin $heavy_drivers {
-  insert_buffer -buffer_cell $buffer -net [get_full_name [get_nets -of_objects $pin]] \
-    -location [pin_center $pin] -buffer_name eco_load_buffer -net_name eco_load_net
-}
-puts "eco: [dict size $slow_loads] nets buffered toward their slow loads, [llength $heavy_drivers] drivers relieved"
-part_done "slew and capacitance repair"
-
-# Repair setup on the routed parasitics, within a pass cap
-# The flow repairs setup only on placement estimates after the tree, and routed wire on long nets
-# then costs up to 300 ps. Keep a margin, because changed nets are timed on estimates until they
-# are routed again. Keep every buffer, because removing one joins two routed nets and the
-# incremental global route then stopped the repair (GRT-0703). A repair that stops on an error is
-# restarted from where it stood, up to three times.
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-  if {![catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal \
-    -max_passes $::env(ECO_SETUP_PASSES) -repair_tns $::env(ECO_SETUP_TNS) -verbose} message]} {
-    break
-  }
-  puts "eco: setup repair attempt $attempt stopped: $message"
-}
-part_done "setup repair"
-report_state "after setup repair"
-
-# Swap the logic of the paths within ECO_VT_MARGIN to the fastest threshold voltage
-# The repair above keeps every buffer, and it left a hold buffer on a path into an SRAM's write
-# data that missed setup by 4.8 ps once routed, while that pin held 72.9 ps of hold slack at FF.
-# That path met the repair's 10 ps margin before the route, so the route took at least 14.8 ps
-# from it, and the swap reaches further. The swap keeps each cell's outline and pins, so no net
-# changes. A swap that brings the hold slack through the cell under the hold margin is undone.
+# Keep the routed nets
+# Past the split clock leaves, the stage changes no net but for the few hold buffers below, so the
+# rest of the block keeps its route and its parasitics. On the layout with the M6 reserve, a full
+# route on the guides moved the routed delay of long nets that no edit touched by about 20 ps, and
+# a setup and slew repair on the routed block changed 2,084 nets, whose route alone stopped at 3,068
+# violations after 30 rounds. Threshold-voltage swaps keep each cell's outline and pins.
 proc is_register {cell} {
   foreach arcs [$cell timing_arc_sets] {
     if {[string match "Reg Clk to Q" [$arcs role]] || [string match "Latch*" [$arcs role]]} {
@@ -222,6 +149,8 @@ proc is_register {cell} {
   }
   return 0
 }
+
+# The cells that drive the data of a path, from its start point to its end point
 proc data_instances {path_end} {
   set started 0
   set instances {}
@@ -243,75 +172,97 @@ proc data_instances {path_end} {
   return $instances
 }
 
-set swapped 0
-set undone [dict create]
-for {set round 1} {$round <= 3} {incr round} {
-  # Instances first: a swap rebuilds the timing graph around the cell, which the path objects
-  # point into.
-  set near [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $::env(ECO_VT_MARGIN)]
-  set endpoints [llength $near]
-  set candidates [dict create]
-  foreach path_end $near {
-    foreach inst [data_instances $path_end] {
-      dict set candidates [get_full_name $inst] $inst
+# Swap the logic of the paths under a slack to another threshold voltage
+# Each round finds the paths first, because a swap rebuilds the timing graph around the cell, which
+# the path objects point into. All candidates are swapped, and then each swap that leaves the
+# worst slack of the other kind through the cell under its limit is undone and not tried again.
+# Check is the other kind's slack property and limit in ps.
+proc swap_paths {delay limit from to check check_limit label} {
+  set swapped 0
+  set undone [dict create]
+  for {set round 1} {$round <= 3} {incr round} {
+    set near [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 2000 \
+      -endpoint_path_count 1 -slack_max $limit]
+    set endpoints [llength $near]
+    set candidates [dict create]
+    foreach path_end $near {
+      foreach inst [data_instances $path_end] {
+        dict set candidates [get_full_name $inst] $inst
+      }
+    }
+    unset near
+    set changed [dict create]
+    dict for {name inst} $candidates {
+      set master [get_property $inst ref_name]
+      if {[dict exists $undone $name] || ![regexp "^(.+)_ASAP7_75t_($from)\$" $master match base]} {
+        continue
+      }
+      set other [get_lib_cells -quiet */${base}_ASAP7_75t_$to]
+      if {[llength $other] == 0} {
+        continue
+      }
+      replace_cell $inst [lindex $other 0]
+      dict set changed $name [list $inst $master]
+    }
+    set round_swaps 0
+    dict for {name entry} $changed {
+      lassign $entry inst master
+      set slack [get_property [lindex [get_pins -of_objects $inst -filter "direction == output"] 0] $check]
+      if {$slack ne "" && $slack < $check_limit} {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        dict set undone $name 1
+      } else {
+        incr round_swaps
+      }
+    }
+    incr swapped $round_swaps
+    puts "eco: $label round $round, $endpoints endpoints under $limit ps, $round_swaps cells swapped"
+    if {$round_swaps == 0} {
+      break
     }
   }
-  unset near
-  # Swap them all, then undo each swap that leaves the cell's output under the hold margin
-  set changed [dict create]
-  dict for {name inst} $candidates {
-    set master [get_property $inst ref_name]
-    if {[dict exists $undone $name] || ![regexp {^(.+)_ASAP7_75t_(R|L)$} $master match base]} {
-      continue
-    }
-    set faster [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
-    if {[llength $faster] == 0} {
-      continue
-    }
-    replace_cell $inst [lindex $faster 0]
-    dict set changed $name [list $inst $master]
-  }
-  set round_swaps 0
-  dict for {name entry} $changed {
-    lassign $entry inst master
-    set hold [get_property [lindex [get_pins -of_objects $inst -filter "direction == output"] 0] slack_min]
-    if {$hold ne "" && $hold < $::env(ECO_HOLD_MARGIN)} {
-      replace_cell $inst [lindex [get_lib_cells */$master] 0]
-      dict set undone $name 1
-    } else {
-      incr round_swaps
-    }
-  }
-  incr swapped $round_swaps
-  puts "eco: threshold voltage round $round, $endpoints endpoints within $::env(ECO_VT_MARGIN) ps, $round_swaps cells swapped"
-  if {$round_swaps == 0} {
-    break
-  }
+  puts "eco: $label, $swapped cells swapped to $to, [dict size $undone] swaps undone"
 }
-puts "eco: $swapped cells swapped to the fastest threshold voltage, [dict size $undone] swaps undone for hold"
-part_done "threshold voltage swap"
-report_state "after threshold voltage swap"
-report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -unique_paths_to_endpoint \
-  -fields {slew cap input_pin fanout} -format full_clock_expanded
 
-# Repair hold at both corners
-# Hold repair stops with an error at its buffer cap (RSZ-0060), which is reported and passed over.
-if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+# Speed up the paths within ECO_VT_MARGIN of setup
+# The logic goes to SLVT where the hold slack through the cell stays at ECO_HOLD_MARGIN or more. The
+# margin is for the changed nets, which are timed on placement estimates until they are routed. The
+# stage reads setup below sign-off: -17.6 ps at SS on the layout with the M6 reserve, where sign-off
+# read -6.7 ps.
+swap_paths max $::env(ECO_VT_MARGIN) L SL slack_min $::env(ECO_HOLD_MARGIN) "setup swap"
+part_done "setup swap"
+report_state "after setup swap"
+
+# Slow down the paths under ECO_HOLD_REPAIR_MARGIN of hold
+# SLVT logic goes to LVT, the slowest threshold voltage that the flow reads, where the setup slack
+# through the cell stays at ECO_VT_MARGIN or more. The split leaves move registers' clocks later,
+# which takes hold from the paths into them. On the
+# layout with the M6 reserve the stage read 1.2 ps of hold at FF where sign-off read 1.1 ps, so a
+# small margin serves.
+swap_paths min $::env(ECO_HOLD_REPAIR_MARGIN) SL L slack_max $::env(ECO_VT_MARGIN) "hold swap"
+part_done "hold swap"
+
+# Buffer the hold misses that the swap leaves
+# Each buffer changes a net, which is then routed again. Hold repair stops with an error at its
+# buffer cap (RSZ-0060), which is reported and passed over.
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_REPAIR_MARGIN) \
   -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)} message]} {
   puts "eco: hold repair stopped: $message"
 }
 part_done "hold repair"
 report_state "after repair, before routing"
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -unique_paths_to_endpoint \
+  -fields {slew cap input_pin fanout} -format full_clock_expanded
 
 # Legalize the new and resized cells alone
+# Cells that only changed threshold voltage keep their place.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
     continue
   }
-  if {[dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+  if {[dict get $cells_before $name] eq [footprint $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -324,41 +275,31 @@ foreach inst $locked {
 check_placement -verbose
 part_done "legalization"
 
-# Count the changed nets
-set changed 0
+# Take the wires off the changed nets
+# Only the nets whose pins changed or moved lose their wires.
+set unrouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    incr changed
+    lappend unrouted $net
   }
 }
-puts "eco: $changed nets changed"
-global_route -end_incremental
-part_done "global routing"
-
-# Take the wires off every signal net
-# The whole block is routed again on its guides, which global routing kept for the unchanged nets
-# and renewed for the changed ones. A route of the changed nets alone kept the base route and its
-# parasitics, but on the layout with the M6 reserve it met pins without access points (DRT-1231)
-# on scan enables, and after freeing two of them it stopped at 3,068 violations after 30 rounds.
-# The full route moved long nets that no edit touched by about 20 ps.
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
+foreach net $unrouted {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr unrouted
   }
 }
-puts "eco: wires taken off $unrouted nets"
+puts "eco: [llength $unrouted] nets changed and unrouted"
+global_route -end_incremental
+part_done "global routing"
 
-# Route the block
+# Route the changed nets
+# A pin without an access point can stop the router (DRT-1231) on a net that no edit touched. That
+# net loses its wires as well, and the route runs again, at most twice.
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -369,7 +310,36 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  # The router's error lines are read from the stage's log as well as from the captured string.
+  set stream [open $::env(LOG_DIR)/eco.log]
+  append route_log [read $stream]
+  close $stream
+  set nets {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+    # The database keeps the escapes of the router's pin names.
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  if {$attempt > 2 || [llength $nets] == 0} {
+    error "eco: detailed routing stopped: $message"
+  }
+  foreach net [lsort -unique $nets] {
+    puts "eco: no access point on a pin of [$net getName], its wires taken off"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
 part_done "detailed routing"
 
 # Repair antennas
