@@ -66,8 +66,10 @@ proc footprint {inst} {
   return [list $master [$inst getLocation] [$inst getOrient]]
 }
 set cells_before [dict create]
+set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [footprint $inst]
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
 proc net_pins {net} {
@@ -254,6 +256,26 @@ report_state "after repair, before routing"
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -unique_paths_to_endpoint \
   -fields {slew cap input_pin fanout} -format full_clock_expanded
 
+# Put the swapped cells back on their old masters for the route
+# With the swaps in place, the route of a few changed nets met pins without access points
+# (DRT-1231) on the scan enables of unchanged flops, and once those nets were freed it stopped with
+# thousands of violations. The swaps go back in after the route, which they need no wires for.
+set swaps {}
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set old [dict get $masters_before $name]
+  if {$master ne $old && [dict get $cells_before $name] eq [footprint $inst]} {
+    lappend swaps [list $inst $master]
+    $inst swapMaster [$db findMaster $old]
+  }
+}
+puts "eco: [llength $swaps] swapped cells back on their old masters for the route"
+
 # Legalize the new and resized cells alone
 # Cells that only changed threshold voltage keep their place.
 set locked {}
@@ -359,6 +381,13 @@ if {![design_is_routed]} {
 if {$violations > 0 || $antennas > 0} {
   error "eco: routing left $violations violations and $antennas antenna violations"
 }
+
+# Swap the cells again
+foreach entry $swaps {
+  lassign $entry inst master
+  $inst swapMaster [$db findMaster $master]
+}
+puts "eco: [llength $swaps] threshold-voltage swaps put back"
 
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)
