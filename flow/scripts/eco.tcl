@@ -65,11 +65,9 @@ proc footprint {inst} {
   regsub {_ASAP7_75t_(R|L|SL)$} $master {} master
   return [list $master [$inst getLocation] [$inst getOrient]]
 }
-set cells_before [dict create]
-set masters_before [dict create]
+set ::cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [footprint $inst]
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set ::cells_before [$inst getName] [footprint $inst]
 }
 
 proc net_pins {net} {
@@ -89,7 +87,7 @@ foreach net [$block getNets] {
     dict set nets_before [$net getName] [net_pins $net]
   }
 }
-puts "eco: [dict size $cells_before] cells and [dict size $nets_before] signal nets recorded"
+puts "eco: [dict size $::cells_before] cells and [dict size $nets_before] signal nets recorded"
 part_done "recording"
 
 proc pin_center {pin} {
@@ -98,7 +96,34 @@ proc pin_center {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Track the changes for the incremental global route
+# Legalize the new and resized cells alone
+# Cells that keep their footprint are locked, so that only new and resized cells move.
+proc legalize_changed {} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::cells_before $name]} {
+      continue
+    }
+    if {[dict get $::cells_before $name] eq [footprint $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: [llength $locked] unchanged cells locked"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Edits that change nets go inside an incremental global route
+# The incremental global route takes the wires off every net of a cell whose master changes
+# inside it, the swaps below included: a session on the base layout kept the wires of a cell
+# swapped outside it and lost those of a cell swapped inside it. The second ECO had lost the wires
+# of 1,524 nets that way. The swaps therefore run between the two routed edits.
 global_route -start_incremental
 
 # Split slow clock leaves
@@ -135,6 +160,8 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $split clock leaves split"
+legalize_changed
+global_route -end_incremental
 part_done "clock leaves"
 
 # Keep the routed nets
@@ -247,55 +274,17 @@ part_done "hold swap"
 # Buffer the hold misses that the swap leaves
 # Each buffer changes a net, which is then routed again. Hold repair stops with an error at its
 # buffer cap (RSZ-0060), which is reported and passed over.
+global_route -start_incremental
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_REPAIR_MARGIN) \
   -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)} message]} {
   puts "eco: hold repair stopped: $message"
 }
+legalize_changed
+global_route -end_incremental
 part_done "hold repair"
 report_state "after repair, before routing"
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -unique_paths_to_endpoint \
   -fields {slew cap input_pin fanout} -format full_clock_expanded
-
-# Put the swapped cells back on their old masters for the route
-# With the swaps in place, the route of a few changed nets met pins without access points
-# (DRT-1231) on the scan enables of unchanged flops, and once those nets were freed it stopped with
-# thousands of violations. The swaps go back in after the route, which they need no wires for.
-set swaps {}
-set db [ord::get_db]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    continue
-  }
-  set master [[$inst getMaster] getName]
-  set old [dict get $masters_before $name]
-  if {$master ne $old && [dict get $cells_before $name] eq [footprint $inst]} {
-    lappend swaps [list $inst $master]
-    $inst swapMaster [$db findMaster $old]
-  }
-}
-puts "eco: [llength $swaps] swapped cells back on their old masters for the route"
-
-# Legalize the new and resized cells alone
-# Cells that only changed threshold voltage keep their place.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
-    continue
-  }
-  if {[dict get $cells_before $name] eq [footprint $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "eco: [llength $locked] unchanged cells locked"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-part_done "legalization"
 
 # Take the wires off the changed nets
 # Only the nets whose pins changed or moved lose their wires.
@@ -316,8 +305,23 @@ foreach net $unrouted {
   }
 }
 puts "eco: [llength $unrouted] nets changed and unrouted"
-global_route -end_incremental
-part_done "global routing"
+
+# Stop if a net that no edit changed has lost its wires
+# Routing such nets again is what the stage avoids.
+set changed_names [dict create]
+foreach net $unrouted {
+  dict set changed_names [$net getName] 1
+}
+set lost {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $changed_names [$net getName]]
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend lost [$net getName]
+  }
+}
+if {[llength $lost] > 0} {
+  error "eco: [llength $lost] unchanged nets have no wires, [lrange $lost 0 9]"
+}
 
 # Route the changed nets
 # A pin without an access point can stop the router (DRT-1231) on a net that no edit touched. That
@@ -381,13 +385,6 @@ if {![design_is_routed]} {
 if {$violations > 0 || $antennas > 0} {
   error "eco: routing left $violations violations and $antennas antenna violations"
 }
-
-# Swap the cells again
-foreach entry $swaps {
-  lassign $entry inst master
-  $inst swapMaster [$db findMaster $master]
-}
-puts "eco: [llength $swaps] threshold-voltage swaps put back"
 
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)
