@@ -169,6 +169,15 @@ export ECO_HOLD_MARGIN         = 10
 export ECO_HOLD_REPAIR_MARGIN  = 2
 export ECO_HOLD_BUFFER_PERCENT = 1
 
+# With ECO_ROUTE = 1 the stage splits slow clock leaves, buffers hold misses and routes the changed
+# nets; with 0 it only swaps threshold voltages, which changes no wire. A route that leaves
+# violations, or stops on a pin without an access point, takes the wires off the nets it names and
+# runs again, ECO_ROUTE_ATTEMPTS times at most, each with ECO_ROUTE_ITERATIONS rounds: the route of
+# 547c512 reached its last count (50) in its fourth round and kept it to the thirtieth.
+export ECO_ROUTE               = 1
+export ECO_ROUTE_ATTEMPTS      = 4
+export ECO_ROUTE_ITERATIONS    = 8
+
 # A clock leaf with registers over ECO_CLOCK_SLEW ps at SS is split with ECO_CLOCK_BUFFER. The
 # limit of 60 ps applies at TT, and it is held at SS too, because a slow edge at the end of a long
 # leaf wire is set by the wire and read 156.2 ps at SS against 155.8 ps at TT on c10d0d1.

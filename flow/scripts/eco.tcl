@@ -119,50 +119,53 @@ proc legalize_changed {} {
   check_placement -verbose
 }
 
-# Edits that change nets go inside an incremental global route
-# The incremental global route takes the wires off every net of a cell whose master changes
-# inside it, the swaps below included: a session on the base layout kept the wires of a cell
-# swapped outside it and lost those of a cell swapped inside it. The second ECO had lost the wires
-# of 1,524 nets that way. The swaps therefore run between the two routed edits.
-global_route -start_incremental
+# The edits that change nets run only with ECO_ROUTE, since their nets are routed again.
+if {$::env(ECO_ROUTE)} {
+  # Edits that change nets go inside an incremental global route
+  # The incremental global route takes the wires off every net of a cell whose master changes
+  # inside it, the swaps below included: a session on the base layout kept the wires of a cell
+  # swapped outside it and lost those of a cell swapped inside it. The second ECO had lost the wires
+  # of 1,524 nets that way. The swaps therefore run between the two routed edits.
+  global_route -start_incremental
 
-# Split slow clock leaves
-# A leaf net whose routed wire reaches some of its registers with a slow edge gets a buffer at the
-# middle of those registers, which then hang on it.
-set split 0
-foreach net [get_nets -quiet *_tree_leaf_*_net] {
-  set slow {}
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew > $::env(ECO_CLOCK_SLEW)} {
-      lappend slow $pin
+  # Split slow clock leaves
+  # A leaf net whose routed wire reaches some of its registers with a slow edge gets a buffer at the
+  # middle of those registers, which then hang on it.
+  set split 0
+  foreach net [get_nets -quiet *_tree_leaf_*_net] {
+    set slow {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $::env(ECO_CLOCK_SLEW)} {
+        lappend slow $pin
+      }
+    }
+    if {[llength $slow] == 0} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach pin $slow {
+      lassign [pin_center $pin] px py
+      set x [expr {$x + $px / [llength $slow]}]
+      set y [expr {$y + $py / [llength $slow]}]
+    }
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins [lmap pin $slow {get_full_name $pin}] \
+      -location [list $x $y] -buffer_name eco_clock_buffer -net_name eco_clock_net
+    puts [format "eco: %s split, %d registers over %.0f ps moved to a buffer at (%.1f, %.1f)" \
+      [get_full_name $net] [llength $slow] $::env(ECO_CLOCK_SLEW) $x $y]
+    incr split
+  }
+  foreach net [$block getNets] {
+    if {[string match eco_clock_net* [$net getName]]} {
+      $net setSigType CLOCK
     }
   }
-  if {[llength $slow] == 0} {
-    continue
-  }
-  set x 0.0
-  set y 0.0
-  foreach pin $slow {
-    lassign [pin_center $pin] px py
-    set x [expr {$x + $px / [llength $slow]}]
-    set y [expr {$y + $py / [llength $slow]}]
-  }
-  insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins [lmap pin $slow {get_full_name $pin}] \
-    -location [list $x $y] -buffer_name eco_clock_buffer -net_name eco_clock_net
-  puts [format "eco: %s split, %d registers over %.0f ps moved to a buffer at (%.1f, %.1f)" \
-    [get_full_name $net] [llength $slow] $::env(ECO_CLOCK_SLEW) $x $y]
-  incr split
+  puts "eco: $split clock leaves split"
+  legalize_changed
+  global_route -end_incremental
+  part_done "clock leaves"
 }
-foreach net [$block getNets] {
-  if {[string match eco_clock_net* [$net getName]]} {
-    $net setSigType CLOCK
-  }
-}
-puts "eco: $split clock leaves split"
-legalize_changed
-global_route -end_incremental
-part_done "clock leaves"
 
 # Keep the routed nets
 # Past the split clock leaves, the stage changes no net but for the few hold buffers below, so the
@@ -206,6 +209,14 @@ proc data_instances {path_end} {
 # the path objects point into. All candidates are swapped, and then each swap that leaves the
 # worst slack of the other kind through the cell under its limit is undone and not tried again.
 # Check is the other kind's slack property and limit in ps.
+# A swap goes through the database, which the timer follows. The resizer's replace_cell would mark
+# the cell's nets for a new estimate, so that the resizer's next step timed them on placement
+# estimates in place of their routed parasitics: after 711 swaps it read -788.2 ps at SS with 10
+# failing endpoints, and hold repair then buffered 2 scan inputs at -16.5 ps.
+proc swap_master {name master} {
+  set inst [[ord::get_db_block] findInst $name]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
 proc swap_paths {delay limit from to check check_limit label} {
   set swapped 0
   set undone [dict create]
@@ -226,11 +237,10 @@ proc swap_paths {delay limit from to check check_limit label} {
       if {[dict exists $undone $name] || ![regexp "^(.+)_ASAP7_75t_($from)\$" $master match base]} {
         continue
       }
-      set other [get_lib_cells -quiet */${base}_ASAP7_75t_$to]
-      if {[llength $other] == 0} {
+      if {[[ord::get_db] findMaster ${base}_ASAP7_75t_$to] eq "NULL"} {
         continue
       }
-      replace_cell $inst [lindex $other 0]
+      swap_master $name ${base}_ASAP7_75t_$to
       dict set changed $name [list $inst $master]
     }
     set round_swaps 0
@@ -238,7 +248,7 @@ proc swap_paths {delay limit from to check check_limit label} {
       lassign $entry inst master
       set slack [get_property [lindex [get_pins -of_objects $inst -filter "direction == output"] 0] $check]
       if {$slack ne "" && $slack < $check_limit} {
-        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        swap_master $name $master
         dict set undone $name 1
       } else {
         incr round_swaps
@@ -271,119 +281,146 @@ report_state "after setup swap"
 swap_paths min $::env(ECO_HOLD_REPAIR_MARGIN) SL L slack_max $::env(ECO_VT_MARGIN) "hold swap"
 part_done "hold swap"
 
-# Buffer the hold misses that the swap leaves
-# Each buffer changes a net, which is then routed again. Hold repair stops with an error at its
-# buffer cap (RSZ-0060), which is reported and passed over.
-global_route -start_incremental
-if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_REPAIR_MARGIN) \
-  -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)} message]} {
-  puts "eco: hold repair stopped: $message"
+if {$::env(ECO_ROUTE)} {
+  # Buffer the hold misses that the swap leaves
+  # Each buffer changes a net, which is then routed again. Hold repair stops with an error at its
+  # buffer cap (RSZ-0060), which is reported and passed over.
+  global_route -start_incremental
+  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_REPAIR_MARGIN) \
+    -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)} message]} {
+    puts "eco: hold repair stopped: $message"
+  }
+  legalize_changed
+  global_route -end_incremental
+  part_done "hold repair"
 }
-legalize_changed
-global_route -end_incremental
-part_done "hold repair"
 report_state "after repair, before routing"
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -unique_paths_to_endpoint \
   -fields {slew cap input_pin fanout} -format full_clock_expanded
 
-# Take the wires off the changed nets
-# Only the nets whose pins changed or moved lose their wires.
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    lappend unrouted $net
-  }
-}
-foreach net $unrouted {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [llength $unrouted] nets changed and unrouted"
-
-# Stop if a net that no edit changed has lost its wires
-# Routing such nets again is what the stage avoids.
-set changed_names [dict create]
-foreach net $unrouted {
-  dict set changed_names [$net getName] 1
-}
-set lost {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $changed_names [$net getName]]
-      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend lost [$net getName]
-  }
-}
-if {[llength $lost] > 0} {
-  error "eco: [llength $lost] unchanged nets have no wires, [lrange $lost 0 9]"
-}
-
-# Route the changed nets
-# A pin without an access point can stop the router (DRT-1231) on a net that no edit touched. That
-# net loses its wires as well, and the route runs again, at most twice.
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$route_args} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  # The router's error lines are read from the stage's log as well as from the captured string.
-  set stream [open $::env(LOG_DIR)/eco.log]
-  append route_log [read $stream]
-  close $stream
-  set nets {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
-    # The database keeps the escapes of the router's pin names.
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
+if {$::env(ECO_ROUTE)} {
+  # Take the wires off the changed nets
+  # Only the nets whose pins changed or moved lose their wires.
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+      lappend unrouted $net
     }
   }
-  if {$attempt > 2 || [llength $nets] == 0} {
-    error "eco: detailed routing stopped: $message"
-  }
-  foreach net [lsort -unique $nets] {
-    puts "eco: no access point on a pin of [$net getName], its wires taken off"
+  foreach net $unrouted {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-}
-part_done "detailed routing"
+  puts "eco: [llength $unrouted] nets changed and unrouted"
 
-# Repair antennas
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
-}
+  # Stop if a net that no edit changed has lost its wires
+  # Routing such nets again is what the stage avoids.
+  set changed_names [dict create]
+  foreach net $unrouted {
+    dict set changed_names [$net getName] 1
+  }
+  set lost {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $changed_names [$net getName]]
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend lost [$net getName]
+    }
+  }
+  if {[llength $lost] > 0} {
+    error "eco: [llength $lost] unchanged nets have no wires, [lrange $lost 0 9]"
+  }
 
-# Check the routing
-set violations [drt::detailed_route_num_drvs]
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
-puts "eco: $violations routing violations, $antennas antenna violations"
-part_done "antenna repair and checks"
-if {![design_is_routed]} {
-  error "eco: nets left unrouted"
-}
-if {$violations > 0 || $antennas > 0} {
-  error "eco: routing left $violations violations and $antennas antenna violations"
+  # Route the changed nets
+  # A pin without an access point can stop the router (DRT-1231) on a net that no edit touched, and
+  # a changed net can be left shorted to routed nets that the router does not take up: the route of
+  # 652386e to 547c512 stayed at 50 violations from its third round to its thirtieth, all on the
+  # changed nets, the scan enables freed for access and their neighbours. Either way the nets named
+  # in the error or the violations lose their wires, and the route runs again, up to
+  # ECO_ROUTE_ATTEMPTS times, each with at most ECO_ROUTE_ITERATIONS rounds.
+  set route_args [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$route_args} message]
+    set route_log [utl::teeStringEnd]
+    set nets {}
+    if {$failed} {
+      # The router's error lines are read from the stage's log as well as from the captured string.
+      set stream [open $::env(LOG_DIR)/eco.log]
+      append route_log [read $stream]
+      close $stream
+      foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+        # The database keeps the escapes of the router's pin names.
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      set cause "a pin without an access point"
+    } else {
+      set violations [drt::detailed_route_num_drvs]
+      if {$violations == 0} {
+        break
+      }
+      set stream [open $drc_report]
+      set text [read $stream]
+      close $stream
+      foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend nets $net
+        }
+      }
+      set cause "$violations violations"
+    }
+    if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS) || [llength $nets] == 0} {
+      if {$failed} {
+        error "eco: detailed routing stopped: $message"
+      }
+      break
+    }
+    set nets [lsort -unique $nets]
+    puts "eco: route attempt $attempt left $cause, wires taken off [llength $nets] nets"
+    foreach net $nets {
+      puts "eco: wires taken off [$net getName]"
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  part_done "detailed routing"
+
+  # Repair antennas
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
+  }
+
+  # Check the routing
+  set violations [drt::detailed_route_num_drvs]
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+  puts "eco: $violations routing violations, $antennas antenna violations"
+  part_done "antenna repair and checks"
+  if {![design_is_routed]} {
+    error "eco: nets left unrouted"
+  }
+  if {$violations > 0 || $antennas > 0} {
+    error "eco: routing left $violations violations and $antennas antenna violations"
+  }
 }
 
 # Fill the rows again
