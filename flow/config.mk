@@ -175,7 +175,7 @@ export ECO_HOLD_BUFFER_PERCENT = 1
 # runs again, ECO_ROUTE_ATTEMPTS times at most, each with ECO_ROUTE_ITERATIONS rounds: the route of
 # 547c512 reached its last count (50) in its fourth round and kept it to the thirtieth.
 export ECO_ROUTE               = 1
-export ECO_ROUTE_ATTEMPTS      = 4
+export ECO_ROUTE_ATTEMPTS      = 5
 export ECO_ROUTE_ITERATIONS    = 8
 
 # A clock leaf with registers over ECO_CLOCK_SLEW ps at SS is split with ECO_CLOCK_BUFFER. The
