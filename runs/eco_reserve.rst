@@ -218,6 +218,68 @@ The route of the changed nets alone therefore gave no layout, and the stage rout
 whole block again on its guides (as in the second ECO), which completes (45cfb85). Its
 margins do not cover the 20 ps that the full route moves the fill select's nets.
 
+Fourth ECO: swaps outside the incremental route
+-----------------------------------------------
+
+A session on the base database (OpenROAD, no timing) swapped one LVT cell to SLVT before
+``global_route -start_incremental`` and another inside it: after
+``global_route -end_incremental`` the first kept the wires of its two nets and the second
+had none. The incremental global route takes the wires off every net of a cell whose
+master changes inside it. That is how the second ECO lost the wires of 1,524 nets, and
+why the route of the changed nets alone met the scan-enable pins and thousands of
+violations: its 2,084 nets were mostly nets of swapped cells.
+
+The stage was rebuilt around this (652386e to 715eb90). It changes nets only where it
+must: the split clock leaf and the hold buffers, each inside its own incremental global
+route. The swaps run between them and change no wire. Setup swaps take the logic of paths
+within 25 ps of setup from LVT to SLVT where the hold through the cell keeps 10 ps; hold
+swaps take SLVT logic of paths under 2 ps of hold back to LVT where setup keeps 25 ps. Cells
+that only change threshold voltage keep their place. A swap goes through the database
+(``swapMaster``). The timer read -788.2 ps at SS right after the swaps, with 10 failing
+endpoints, both with the resizer's ``replace_cell`` and with ``swapMaster``, and the
+stage's own extraction read -3.3 ps after it; the figure is not a path, and its cause was
+not traced. Before each route the stage stops if a net that no edit changed has lost its
+wires.
+
+Swaps alone (``ECO_ROUTE = 0``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -o all eco ECO_ROUTE=0`` ran the stage of 715eb90 on the base layout in a build of
+its own, at the flow's 8 threads, with no net changed and no route::
+
+  eco: setup swap round 1, 282 endpoints under 25 ps, 702 cells swapped
+  eco: setup swap round 2, 104 endpoints under 25 ps, 7 cells swapped
+  eco: setup swap round 3, 102 endpoints under 25 ps, 0 cells swapped
+  eco: setup swap, 709 cells swapped to SL, 0 swaps undone
+  eco: hold swap, 5 cells swapped to L, 5 swaps undone
+  eco: after routing, slow corner, worst setup -3.3 ps, worst hold 12.8 ps
+  eco: after routing, fast corner, worst setup 101.8 ps, worst hold 2.8 ps
+
+(The last two lines are read on the stage's own extraction of the unchanged wires.)
+``signoff run --only slack`` (3 jobs) read that layout in all three modes::
+
+  FAIL  slack        54 of 55 items passed, 1126 s
+          fail pending/*: nothing fails under the pending row wpe:slack: remove the row
+  figures: period_ns=0.941 setup_slack_ns=0.007511 hold_slack_ns=0.000912
+
+Every setup and hold item passed; the one failure is the pending row of the base
+layout's miss, now removed.
+
+======================================  ======================  ======================
+Sign-off figure                         Base layout             Swaps alone
+======================================  ======================  ======================
+Setup at SS, ``func`` and ``capture``   -6.7 ps, 25 endpoints   +7.5 ps
+Worst setup endpoint                    ``m_axi_wdata[46]``     ``m_axi_wdata[46]``
+Hold at FF, worst mode                  +1.1 ps                 +0.9 ps (``capture``)
+Hold at SS                              +13.5 ps                +13.9 ps
+======================================  ======================  ======================
+
+The fill path into ``u_xlat_way1`` is no longer among the worst: its LVT logic
+(``place24228``, ``place24227``, ``place24224``, ``_151630_`` to ``_151649_`` and
+``hold30248``) was swapped. The swaps leave the clock leaf as it was, so ``clocks`` would
+still fail on its 23 clock pins; ``clocks`` and the other checks did not run on this
+layout.
+
 What was not checked
 --------------------
 

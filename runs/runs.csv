@@ -66,3 +66,5 @@ reserve_checks,RTL of 2670e16,final,,,,,,,project checks on 6_final.odb of the M
 eco_vt_full_route,RTL of 2670e16,ECO,-26.6,,5.6,,0,,make -o all eco at 8 threads (ECO stage of 1cac4ff) on the routed layout with the M6 reserve; database written ahead of the extraction; host_tree_leaf_15_net split; 8 resizes and 1 pin swap; 587 cells swapped to SLVT on paths within 25 ps; 259 hold buffers; 2084 nets changed; full detailed route on the guides 53.5 min at 32.2 GB to 0 violations; 88 min in all; stage's own extraction: setup 4.2 ps (after repair) and 10.6 ps (before routing) to -26.6 ps after routing (26 endpoints; 31 slew pins); FF hold +5.6 ps
 eco_vt_full_route_checks,RTL of 2670e16,ECO sign-off (partial),-26.6,,,,0,,signoff run --only drc lvs clocks slack electrical at 8 jobs on the eco variant: rule deck passes (no V1.M2.EN.2 marker); drc and lvs fail gds/wires on 3 M2 end stubs that the DEF stub filter dropped (filter removed); setup -26.6 ps at SS in func and capture (12 endpoints) u_xlat.fill_entry[0] to u_xlat_way1 wd_in[71]; hold passes; 31 slew pins at FF up to 329 ps; clocks stopped unfinished after 50 min to free memory
 eco_changed_nets,RTL of 2670e16,ECO (no layout),,,,,3068,,ECO stage of fd91f68 to c04e62e in the flow variant eco3 on the routed layout with the M6 reserve: changed nets alone rerouted (2084); four runs: out-of-memory kill at 25.5 GB with other jobs running; two stops on DRT-1231 with no net freed (pin name lookup stripped its escapes); fourth run freed net35902 and net26663 (scan enables) and stopped after 30 rounds at 3068 violations (2924 s; 32.9 GB); before routing setup 10.6 ps and FF hold +10.0 ps as in the second ECO
+eco_swaps_only,RTL of 2670e16,ECO,-3.3,,2.8,,,,make -o all eco ECO_ROUTE=0 at 8 threads (ECO stage of 715eb90) on the routed layout with the M6 reserve: no net changed and no route; 709 cells swapped LVT to SLVT on paths within 25 ps of setup (0 undone); hold swap 5 cells and 5 undone; stage's own extraction of the unchanged wires: setup -3.3 ps at SS in the flow's mode (10 endpoints) and FF hold +2.8 ps
+eco_swaps_only_slack,RTL of 2670e16,ECO sign-off (partial),7.5,,0.9,,,,signoff run --only slack at 3 jobs on the swap-only ECO layout: 54 of 55 items pass; setup +7.5 ps at SS in func and capture (m_axi_wready to u_host.m_axi_wdata[46]); hold +0.9 ps at FF in capture and +2.8 ps in func; the one failure is the stale pending row wpe:slack; clocks and the other checks not run

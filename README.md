@@ -102,9 +102,9 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   scan-enable pins without access (DRT-1231), freed their nets, and stopped at 3,068
   violations after 30 rounds, so the stage routes the whole block again (*ECO on the
   routed layout with the M6 reserve*).
-- The tree step's hold repair without margin first (99484e5) has run to global route
-  only. It halves the hold cells, but the hold pass at global route then visits
-  2,395 endpoints within its margin and takes longer.
+- The tree step's two-pass hold repair (99484e5) was taken back out (eb80ddc): no layout
+  had been routed with it, and the base layout, built with one pass at a 20 ps margin,
+  passes hold at sign-off.
 - The host scan_clk leg balanced at FF was tried on a tree database only.
 - Listed weaknesses of the design, each with a bench case: indirect table accesses
   against back-to-back two-beat packets (fixed in the RTL, case passes), the four-entry
@@ -134,7 +134,7 @@ the project's sign-off and is required. Debian's `rumur` is needed for `make mod
 |---|---|
 | `make check` | the test command run by CI: function checks, flow through global placement, early sign-off run, floorplan check |
 | `make` | the flow from synthesis to GDS |
-| `make eco` | the ECO stage on the routed database: a slow clock leaf split, slew, capacitance, setup and hold repair, a full detailed route on the guides, and the final report and GDS of the `eco` flow variant, which sign-off reads |
+| `make eco` | the ECO stage on the routed database: threshold-voltage swaps for setup and hold, which change no wire, a split of a slow clock leaf and buffers for the hold misses left, routed alone, and the final report and GDS of the `eco` flow variant, which sign-off reads (`ECO_ROUTE=0` keeps the swaps only) |
 | `make signoff` | everything from a clean checkout: the flow, the ECO stage, the whole sign-off run in all three modes with its figures written to `runs/signoff.csv`, and the project's own layout and netlist checks |
 | `make pulse-sim` | the capture pulse simulation of the routed netlist with delays from sign-off's parasitics at SS and FF (part of `make signoff`) |
 | `make pin-order` | `doc/pin_order.rst` from the routed database |
