@@ -169,12 +169,14 @@ export ECO_HOLD_MARGIN         = 10
 export ECO_HOLD_REPAIR_MARGIN  = 2
 export ECO_HOLD_BUFFER_PERCENT = 1
 
-# With ECO_ROUTE = 1 the stage splits slow clock leaves, buffers hold misses and routes the changed
-# nets; with 0 it only swaps threshold voltages, which changes no wire. A route that leaves
-# violations, or stops on a pin without an access point, takes the wires off the nets it names and
-# runs again, ECO_ROUTE_ATTEMPTS times at most, each with ECO_ROUTE_ITERATIONS rounds: the route of
-# 547c512 reached its last count (50) in its fourth round and kept it to the thirtieth.
-export ECO_ROUTE               = 1
+# With ECO_ROUTE = 0 the stage only swaps threshold voltages, which changes no wire. With 1 it
+# also splits slow clock leaves, buffers hold misses and routes the changed nets; a route that
+# leaves violations, or stops on a pin without an access point, takes the wires off the nets it
+# names and runs again, ECO_ROUTE_ATTEMPTS times at most, each with ECO_ROUTE_ITERATIONS rounds.
+# On the layout with the M6 reserve that route stopped at the same 50 violations in its third and
+# fourth attempts (shorts of the split leaf, of a hold buffer and of two scan inputs), so the stage
+# runs without it until their cause is found.
+export ECO_ROUTE               = 0
 export ECO_ROUTE_ATTEMPTS      = 5
 export ECO_ROUTE_ITERATIONS    = 8
 

@@ -280,6 +280,39 @@ The fill path into ``u_xlat_way1`` is no longer among the worst: its LVT logic
 still fail on its 23 clock pins; ``clocks`` and the other checks did not run on this
 layout.
 
+Swaps with the routed edits (``ECO_ROUTE = 1``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same stage with the routed edits ran twice on the base layout in the ``eco`` variant
+(547c512, then 715eb90 with five route attempts), at 8 threads. Both split
+``host_tree_leaf_15_net`` (24 registers to a BUFx8 at (267.3, 72.0)), swapped 711 cells to
+SLVT, and buffered two scan inputs that the resizer read at -16.5 ps of hold, among them
+``u_context.override_data[43]/SI``, which sign-off reads at +2.8 ps on the swap-only layout.
+Six nets changed, and no other net lost its wires. Before routing the stage read -8.0 ps at
+SS on 20 endpoints (-3.3 ps on 10 without the edits).
+
+The route of 715eb90, attempt by attempt::
+
+  eco: route attempt 1 left a pin without an access point, wires taken off 1 nets
+  eco: route attempt 2 left a pin without an access point, wires taken off 2 nets
+  eco: route attempt 3 left 50 violations, wires taken off 24 nets
+  eco: route attempt 4 left 50 violations, wires taken off 24 nets
+
+The pins without access are the scan enables ``u_commit.snapshot_psn[220]/SE``
+(``net35902``) and ``u_ingress.hdr_psn_held[7]/SE`` (``net26663``), as in the third ECO.
+Attempts 3 and 4, and the route of 547c512, ended on the same 50 violations: 34 shorts,
+9 end-of-line keep-outs, 3 end-of-line spacings, 2 cut spacings and 2 metal spacings, on
+M2, M3 and V3. Ten lie between a hold buffer's net (``net36998``) and ``net35862``, nine
+between ``test_scan_in[6]`` and ``test_scan_in[7]``, and the rest between the split leaf's
+two nets and their neighbours, one of them an instance's own shape
+(``u_coalescer.record_ppn[0][12]`` against the new leaf net on M2). Taking the wires off
+the 24 nets that the violations name, and routing them again, gave the same 50, so the
+cause is not in those wires: the new cells' places against the routed wires around them,
+which legalization does not see, are the first suspect, and have not been checked. The
+run was stopped during its fifth attempt, at about 100 minutes. The stage now runs
+without the routed edits (``ECO_ROUTE = 0``), so ``make signoff`` gives the swap-only
+layout.
+
 What was not checked
 --------------------
 
@@ -288,6 +321,9 @@ What was not checked
 - The project's own layout checks (``make clock-tree``, ``cell-mix``, ``netlist-sims``,
   ``pulse-sim``) and ``make views`` have not run on any ECO layout.
 - ``clocks`` has not read an ECO layout to its end, so the split leaf's slew at TT is not
-  known.
+  known; no routed ECO layout with the split exists.
+- Only ``slack`` has read the swap-only layout; ``drc``, ``lvs``, ``electrical``,
+  ``clocks``, ``power`` and the rest have not, nor have the project's layout checks.
+- The timer's -788.2 ps after the swaps was not traced to a net.
 - The violations of the route of the changed nets alone were not read from its report.
-- The timer figure of -722.4 ps after the swap was not traced to its nets.
+- The timer figure of -722.4 ps after the swap of the second ECO was not traced to its nets.

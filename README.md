@@ -13,13 +13,15 @@ each queue pair. It is one flat block, `wpe`, in ASAP7, with nine SRAMs and four
 The picture is the routed layout with the M6 reserve (flow of 116e5aa, RTL of 2670e16),
 drawn by `make picture` with cells in blue, SRAMs in grey and fill left out.
 
-**Status: not signed off.** The best routed layout is the one with the M6 reserve. It
-misses setup at SS by 6.7 ps on 25 endpoints and clock-pin slew on one host leaf, has no
-recorded run yet, and passes every other sign-off check, hold included (*Routed run with
-the M6 reserve*). Sign-off now reads the layout of the ECO stage, which has not yet given
-a better one (*ECO on the routed layout with the M6 reserve*). `make signoff` has not run
-to its end from a clean checkout, because the flow, the ECO stage, sign-off and the
-project's checks take about 9 hours on this machine.
+**Status: not signed off.** The best layout is the ECO stage's threshold-voltage swaps on
+the routed layout with the M6 reserve (flow of 116e5aa, ECO stage of 715eb90, RTL of
+2670e16). It passes setup at SS by 7.5 ps and hold by 0.9 ps in all three modes, read by
+sign-off's `slack` alone (*ECO on the routed layout with the M6 reserve*, section *Swaps
+alone*). Its clock tree is the base layout's, which misses clock-pin slew on one host leaf,
+and the ECO's split of that leaf stopped at 50 routing violations. The other sign-off
+checks passed on the base layout (*Routed run with the M6 reserve*) and have not read the
+swap-only layout. `make signoff` has not run to its end from a clean checkout (about 8 hours
+on this machine), and `runs/signoff.csv` has no row.
 
 ## Status by class
 
@@ -27,8 +29,8 @@ project's checks take about 9 hours on this machine.
 |---|---|---|---|
 | Floorplan and outline | closed | 286.362 x 190.890 um (54,663.6 um2, aspect 1.500), starting utilization 51.8% | *Floorplan and outline* |
 | Clock trees | closed but for one leaf's slew | insertion 306.5 to 344.9 ps, skew 38.4 ps (`core_clk`), 46.8 ps (`shift`) at SS; 23 clock pins at 75.8 ps of slew at TT | *Routed run with the M6 reserve* |
-| Setup at SS | open | -6.7 ps, 25 endpoints, TNS -78.6 ps | *Routed run with the M6 reserve* |
-| Hold at SS, TT and FF | closed | +1.1 ps at FF, +13.5 ps at SS, every mode | *Routed run with the M6 reserve* |
+| Setup at SS | closed on the swap-only ECO layout (`slack` only) | +7.5 ps; the base layout read -6.7 ps on 25 endpoints | *ECO on the routed layout with the M6 reserve* |
+| Hold at SS, TT and FF | closed | +0.9 ps at FF, +13.9 ps at SS, every mode, on the swap-only ECO layout (+1.1 ps and +13.5 ps on the base) | *ECO on the routed layout with the M6 reserve* |
 | Slew, capacitance, fanout | closed | worst slew 311.2 ps at FF (limit 320 ps) | *Routed run with the M6 reserve* |
 | Static IR drop | closed | 1.18% VDD, 1.28% VSS (limit 3%, an estimate) | *Routed run with the M6 reserve* |
 | DRC | closed | no marker beyond the rules that stock blocks break (116 of 580 windows) | *Routed run with the M6 reserve* |
@@ -38,7 +40,10 @@ project's checks take about 9 hours on this machine.
 
 Each row names its run. "M6 reserve run" is the routed run of the flow of 116e5aa from
 the tree database of c10d0d1 (RTL of 2670e16), recorded in *Routed run with the M6
-reserve*. "Run of c10d0d1" is the routed run recorded in *Routed run of the closure flow*.
+reserve*. "Run of c10d0d1" is the routed run recorded in *Routed run of the closure flow*. "Swap-only
+ECO of 715eb90" is the ECO stage of that commit with `ECO_ROUTE=0` on the M6 reserve
+run's layout, read by `signoff run --only slack` (*ECO on the routed layout with the M6
+reserve*).
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -57,8 +62,8 @@ reserve*. "Run of c10d0d1" is the routed run recorded in *Routed run of the clos
 | Skew over the registers | at most 80 ps | `core_clk` 38.4 ps, `host_clk` 37.9 ps, `shift` 46.8 ps at SS and 59.4 ps at FF | same |
 | Clock-pin slew at TT | at most 60 ps | 75.8 ps on 23 of 23,011 pins, one host leaf | M6 reserve run, sign-off `clocks` |
 | Detailed route | no violation | 0 violations, 0 antenna violations | M6 reserve run |
-| Setup, SS, routed | 0 | -6.7 ps (25 endpoints, TNS -78.6 ps) | M6 reserve run, sign-off |
-| Hold, routed | 0 | +1.1 ps at FF, +13.5 ps at SS, in every mode | M6 reserve run, sign-off |
+| Setup, SS, routed | 0 | +7.5 ps on the swap-only ECO layout; -6.7 ps (25 endpoints) on the base | swap-only ECO of 715eb90, sign-off `slack`; M6 reserve run |
+| Hold, routed | 0 | +0.9 ps at FF, +13.9 ps at SS, in every mode (swap-only ECO); +1.1 ps and +13.5 ps (base) | swap-only ECO of 715eb90, sign-off `slack`; M6 reserve run |
 | Slew and capacitance | 320 ps, 23.04 fF | worst 311.2 ps and 15.9 fF | M6 reserve run, sign-off |
 | Static IR drop (estimate) | 3% per rail | 1.18% VDD, 1.28% VSS | M6 reserve run, sign-off |
 | DRC | no marker | none beyond the rules that stock blocks break (116 of 580 windows) | M6 reserve run, sign-off |
@@ -75,33 +80,27 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
 ## What is open
 
 - Sign-off. `make signoff` has not run to its end from a clean checkout. On this machine
-  the flow takes about 5 hours to the GDS (synthesis 7 min, placement 20 min, tree 50 to
-  66 min, global route with repair 1 h 45 min to 2 h 20 min, detailed route 1 h 5 min),
-  the ECO stage 1 h 30 min with a full route, sign-off 80 min and the project's checks
-  about 1 h 15 min. A run from a fresh clone of 1cac4ff had passed the tree step when this
-  commit was made. `runs/signoff.csv` has no row yet.
-- Setup at SS, 6.7 ps on 25 endpoints: the fill path of `u_xlat.fill_entry[0]` into the
-  write data of `u_xlat_way1`, and `m_axi_wready` into `u_host.m_axi_wdata`. The fill
-  select reaches the 128 write-data bits of both ways through a chain of five buffers
-  with 42 to 53 loads each, whose routed delay moves by about 20 ps from one route to
-  the next, and the SRAM clock comes 78 ps before the launching register's, by design
-  for hold. A buffer tree for the select or a copy of the register for each way would
-  remove the chain; neither has run.
-- Clock-pin slew on `host_tree_leaf_15_net`, whose routed wire reaches 24 of its 32
-  registers with over 60 ps of slew. The ECO stage splits such a leaf; the split has not
-  been read by `clocks`.
-- The ECO stage. Sign-off and the project's layout checks now read its layout, and
-  `make signoff` runs it after the flow. On the layout with the M6 reserve, the first
-  ECO (full route on the guides) read -4.8 ps on one endpoint, but its GDS failed the
-  rule deck (33,271 V1.M2.EN.2 markers), because the stage wrote its database after its
-  own extraction, which drops the router's patch shapes. With the database written
-  first, the second ECO's GDS passed the deck, but a filter of short wire-end stubs took
-  3 pieces of M2 from the GDS (removed), and its full route took the fill path to
-  -26.6 ps (12 endpoints), with 31 slew pins at FF up to 329 ps, by moving long nets that
-  no edit touched. A route of the changed nets alone, which keeps the base route, met two
-  scan-enable pins without access (DRT-1231), freed their nets, and stopped at 3,068
-  violations after 30 rounds, so the stage routes the whole block again (*ECO on the
-  routed layout with the M6 reserve*).
+  the flow takes about 5 hours to the GDS (synthesis 7 min, placement 20 min, tree about
+  66 min, global route with repair 1 h 45 min, detailed route 1 h 5 min), the swap-only
+  ECO stage about 40 min with its report and GDS, sign-off 80 min and the project's checks
+  about 1 h 15 min. `runs/signoff.csv` has no row yet.
+- Clock-pin slew on `host_tree_leaf_15_net`, whose routed wire reaches 23 registers with
+  75.8 ps of slew at TT (limit 60 ps). The ECO's split of the leaf, routed alone with the
+  two hold buffers of the same run, stopped twice on the same 50 violations (shorts of the
+  new nets on M2 and M3), so the stage runs without its routed edits (`ECO_ROUTE = 0`).
+  The places of the new cells against the routed wires are the first suspect and have
+  not been checked.
+- The swap-only ECO layout has been read by sign-off's `slack` alone. Setup passed by
+  7.5 ps (`m_axi_wready` into `u_host.m_axi_wdata[46]`), and the fill path of
+  `u_xlat.fill_entry[0]` into `u_xlat_way1`, which the earlier ECOs' full routes moved by
+  about 20 ps, is no longer among the worst, with its LVT logic swapped to SLVT. Its
+  five-buffer select chain stays.
+- The ECO stage with full routes: the first ECO's GDS failed the rule deck, because the
+  stage wrote its database after its own extraction; the second's full route took the
+  fill path to -26.6 ps. The incremental global route takes the wires off every net of a
+  cell swapped inside it, which is why those routes lost 1,524 nets and the route of the
+  changed nets alone stopped at 3,068 violations; the swaps now run outside it (*ECO on
+  the routed layout with the M6 reserve*).
 - The tree step's two-pass hold repair (99484e5) was taken back out (eb80ddc): no layout
   had been routed with it, and the base layout, built with one pass at a 20 ps margin,
   passes hold at sign-off.
