@@ -273,9 +273,11 @@ row stays open until a routed layout shows it closed.
        -78.6 ps) against -300.9 ps, with no slew or capacitance miss (*Routed run with
        the M6 reserve*). The ECO stage works on the residue. Its full route on the
        guides moved the fill select's long nets, which no edit touched, by about 20 ps
-       (-4.8 ps and -26.6 ps on the same path in two ECOs). A route of the changed nets
-       alone stopped at 3,068 violations, so the full route stays (*ECO on the routed
-       layout with the M6 reserve*).
+       (-4.8 ps and -26.6 ps on the same path in two ECOs). The incremental global route
+       had taken the wires off the nets of every swapped cell. With the swaps outside it
+       and no net changed, sign-off's ``slack`` reads +7.5 ps at SS and +0.9 ps of hold
+       at FF on the swap-only ECO layout; the other checks have not read it (*ECO on the
+       routed layout with the M6 reserve*).
    * - C5
      - Hold repair stopped at its 2.5% cap with -26 to -44 ps left, mostly into the write
        data of ``u_buf_sram1``, and -12 ps on scan inputs.
@@ -285,10 +287,10 @@ row stays open until a routed layout shows it closed.
        global route on the routed estimate.
      - *Hold at the SRAM inputs and scan inputs*
      - pass. Sign-off of the routed layout with the M6 reserve reads +1.1 ps at FF and
-       +13.5 ps at SS in every mode, with no cap reached at global route. The tree step
-       now repairs the misses without margin first, which ends at +3.06 ps with 3,068
-       hold cells against 8,595 (*Hold at the SRAM inputs and scan inputs*), and has
-       run to global route only.
+       +13.5 ps at SS in every mode, with no cap reached at global route, and +0.9 ps
+       at FF on the swap-only ECO layout. A tree-step repair of the misses without margin
+       first, which ended at +3.06 ps with 3,068 hold cells against 8,595 (*Hold at the
+       SRAM inputs and scan inputs*), ran to global route only and was taken back out.
    * - C6
      - Gray pointers from ``host_clk`` to ``core_clk`` were bounded by 941 ps, longer than
        the source's 888 ps period.
@@ -314,9 +316,11 @@ row stays open until a routed layout shows it closed.
      - ``m_axi_wready`` joins the port register enable in one kit cell behind a wrapper
        (``wpe_late_enable``), so synthesis cannot bury it.
      - *Write ready into the host port registers*
-     - open. It passed at placement (``host_clk`` +2.3 ps), but routed with the M6
-       reserve, ``m_axi_wready`` into ``u_host.m_axi_wdata`` is the worst setup miss at
-       SS (-6.7 ps)
+     - pass on the swap-only ECO layout, read by ``slack`` alone. It passed at placement
+       (``host_clk`` +2.3 ps); routed with the M6 reserve, ``m_axi_wready`` into
+       ``u_host.m_axi_wdata`` was the worst setup miss at SS (-6.7 ps), and with its
+       logic swapped to SLVT it is the worst path at +7.5 ps (*ECO on the routed layout
+       with the M6 reserve*).
 
 Testbench results
 =================

@@ -302,10 +302,12 @@ The pins without access are the scan enables ``u_commit.snapshot_psn[220]/SE``
 (``net35902``) and ``u_ingress.hdr_psn_held[7]/SE`` (``net26663``), as in the third ECO.
 Attempts 3 and 4, and the route of 547c512, ended on the same 50 violations: 34 shorts,
 9 end-of-line keep-outs, 3 end-of-line spacings, 2 cut spacings and 2 metal spacings, on
-M2, M3 and V3. Ten lie between a hold buffer's net (``net36998``) and ``net35862``, nine
-between ``test_scan_in[6]`` and ``test_scan_in[7]``, and the rest between the split leaf's
-two nets and their neighbours, one of them an instance's own shape
-(``u_coalescer.record_ppn[0][12]`` against the new leaf net on M2). Taking the wires off
+M2, M3, M4 and V3. Nineteen lie in a row along the bottom edge of the die, about 4 um
+apart: nine on M4 at y = 0.15 um between ``test_scan_in[6]`` and ``test_scan_in[7]``
+(x = 3.9 to 35.9 um), and ten on M2 at y = 1.97 um between a hold buffer's net
+(``net36998``) and ``net35862`` (x = 59.8 to 95.8 um). The rest lie between the split
+leaf's two nets and their neighbours around (250 to 282, 63 to 88) um, one of them an
+instance's own shape (``u_coalescer.record_ppn[0][12]`` against the new leaf net on M2). Taking the wires off
 the 24 nets that the violations name, and routing them again, gave the same 50, so the
 cause is not in those wires: the new cells' places against the routed wires around them,
 which legalization does not see, are the first suspect, and have not been checked. The

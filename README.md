@@ -86,10 +86,11 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   about 1 h 15 min. `runs/signoff.csv` has no row yet.
 - Clock-pin slew on `host_tree_leaf_15_net`, whose routed wire reaches 23 registers with
   75.8 ps of slew at TT (limit 60 ps). The ECO's split of the leaf, routed alone with the
-  two hold buffers of the same run, stopped twice on the same 50 violations (shorts of the
-  new nets on M2 and M3), so the stage runs without its routed edits (`ECO_ROUTE = 0`).
-  The places of the new cells against the routed wires are the first suspect and have
-  not been checked.
+  two hold buffers of the same run, stopped twice on the same 50 violations: 19 in rows
+  along the die's bottom edge on the hold buffers' scan-input nets, the rest around the
+  split leaf. So the stage runs without its routed edits (`ECO_ROUTE = 0`). The hold
+  buffers answered misses that the resizer read on placement estimates; the places of
+  the new cells against the routed wires have not been checked.
 - The swap-only ECO layout has been read by sign-off's `slack` alone. Setup passed by
   7.5 ps (`m_axi_wready` into `u_host.m_axi_wdata[46]`), and the fill path of
   `u_xlat.fill_entry[0]` into `u_xlat_way1`, which the earlier ECOs' full routes moved by
