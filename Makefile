@@ -219,6 +219,18 @@ cell-mix:
 	  CELLS_ODB=$(FINAL_ODB) START_REPORT=$(REPORTS)/2_start_utilization.rpt CELLS_REPORT=$(LAYOUT_OUT)/cell_mix.rpt
 	grep -q '^cell mix: 0 failed' $(LOGS)/cell_mix.log
 
+# Size, span and TT slew of each clock leaf
+LEAF_ODB    ?= $(FINAL_ODB)
+LEAF_SPEF   ?= $(FINAL_SPEF)
+LEAF_REPORT ?= $(LAYOUT_OUT)/leaf_report.rpt
+
+.PHONY: leaf-report
+leaf-report:
+	mkdir -p $(dir $(LEAF_REPORT))
+	$(ORFS) run RUN_SCRIPT=flow/scripts/leaf_report.tcl RUN_LOG_NAME_STEM=leaf_report \
+	  LEAF_ODB=$(LEAF_ODB) LEAF_SPEF=$(LEAF_SPEF) LEAF_REPORT=$(abspath $(LEAF_REPORT))
+	grep -q '^leaf: .* leaves written' $(LOGS)/leaf_report.log
+
 # Each layout check must fail on a damaged copy of the routed database, and each netlist
 # simulation on a broken copy of the final netlist.
 layout-bad: clock-tree-bad cell-mix-bad netlist-sims-bad

@@ -90,6 +90,7 @@ export POST_DETAIL_PLACE_TCL = flow/scripts/detail_place_done.tcl
 export TREE_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 export TREE_LEAF_BUFFER  = BUFx16f_ASAP7_75t_SL
 export TREE_LEAF_SINKS   = 40
+export TREE_LEAF_SPAN    = 0
 export TREE_CORE_LEVELS  = 3
 export TREE_HOST_LEVELS  = 2
 export TREE_CORE_SRAM_STAGES = 3

@@ -37,19 +37,23 @@ proc centre {box} {
   return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
 }
 
-# Split sinks into groups of at most size by halving at the median of the longer side
-proc leaf_groups {entries size} {
-  if {[llength $entries] <= $size} {
-    return [list $entries]
-  }
+# Split sinks into groups by halving at the median of the longer side
+# A group ends at no more than size sinks, and at a span (width plus height of its pins' box) of
+# no more than span um, which bounds the leaf's wire and so its slew. A span of 0 sets no bound.
+proc leaf_groups {entries size span} {
   set xs [lmap entry $entries {lindex $entry 1}]
   set ys [lmap entry $entries {lindex $entry 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set wide [expr {$span > 0 && $width + $height > $span && [llength $entries] > 1}]
+  if {[llength $entries] <= $size && !$wide} {
+    return [list $entries]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $axis $entries]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [leaf_groups [lrange $sorted 0 $half-1] $size] [leaf_groups [lrange $sorted $half end] $size]]
+  return [concat [leaf_groups [lrange $sorted 0 $half-1] $size $span] \
+    [leaf_groups [lrange $sorted $half end] $size $span]]
 }
 
 # Build one domain's tree
@@ -136,7 +140,7 @@ proc build_tree {root prefix levels} {
   foreach branch $branches {
     lassign $branch box outputs members
     set net [lindex $outputs 0]
-    set groups [leaf_groups $members $::env(TREE_LEAF_SINKS)]
+    set groups [leaf_groups $members $::env(TREE_LEAF_SINKS) $::env(TREE_LEAF_SPAN)]
     foreach {count master} $::env(TREE_TAP_BUFFERS) {
       if {[llength $groups] <= $count} {
         break
