@@ -82,7 +82,11 @@ export POST_DETAIL_PLACE_TCL = flow/scripts/detail_place_done.tcl
 # Clock tree
 # The core and host trees are built by the tree step as H-trees of BUFx24 trunk buffers from the
 # controllers' outputs, four branches a level. Each tap drives BUFx16f leaf buffers of at most
-# TREE_LEAF_SINKS registers. The core tree has three levels below its centre (62 taps), and the host
+# TREE_LEAF_SINKS registers whose clock pins span at most TREE_LEAF_SPAN um (width plus height). The
+# span bound splits the wide leaves of the host tree, whose taps cover large boxes. One of them, with
+# 31 registers in two rows 30 um apart, read 61.6 ps of slew at TT on the placement estimate and
+# 75.8 ps routed, against 60 ps. Within 45 um, as 742 of 749 leaves already were, the slowest leaf
+# reads 32.3 ps. The core tree has three levels below its centre (62 taps), and the host
 # tree has two. Each SRAM clock gets its own buffer on a trunk branch TREE_*_SRAM_STAGES stages above
 # the register clock pins. A tap buffer is chosen by the tap's count of leaves (TREE_TAP_BUFFERS).
 # The stock tree builder only builds the APB tree. Its root nets keep the default rule, because
@@ -90,7 +94,7 @@ export POST_DETAIL_PLACE_TCL = flow/scripts/detail_place_done.tcl
 export TREE_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 export TREE_LEAF_BUFFER  = BUFx16f_ASAP7_75t_SL
 export TREE_LEAF_SINKS   = 40
-export TREE_LEAF_SPAN    = 0
+export TREE_LEAF_SPAN    = 45
 export TREE_CORE_LEVELS  = 3
 export TREE_HOST_LEVELS  = 2
 export TREE_CORE_SRAM_STAGES = 3
