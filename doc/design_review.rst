@@ -250,8 +250,10 @@ row stays open until a routed layout shows it closed.
      - pass on the routed layout with the M6 reserve: ``core_clk`` 306.5 to 344.9 ps
        (skew 38.4 ps), ``host_clk`` 261.1 to 299.0 ps (37.9 ps), ``shift`` 279.8 to
        326.6 ps (46.8 ps, 59.4 ps at FF), port registers within the spread. Clock pin
-       slew is open on one host leaf (75.8 ps at TT on 23 pins), which the ECO stage
-       splits.
+       slew missed on one host leaf (75.8 ps at TT on 23 pins), whose registers lay in
+       two groups 30 um apart. Leaves are now also bounded to a 45 um span, which takes
+       the slowest leaf from 61.6 to 32.3 ps at TT on the tree trial's estimate (*Clock
+       leaf span*). The routed figure waits for the clean-checkout run of 70fb299.
    * - C3
      - The controllers were moved beside their pins only after detailed placement, so
        global placement and the CI floorplan check saw another block.

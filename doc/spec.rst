@@ -1055,9 +1055,10 @@ From there an H-tree of BUFx24 buffers splits the box into four quarters at ever
 level. Each branch point has two buffers, one for the west pair of quarters and one
 for the east pair, so that each net carries half of the H. Against one buffer for the
 whole H, this took 7 ps off the latest core register in the trial. The last level are
-the taps. Each tap drives BUFx16f leaf buffers, and each leaf clocks at most 40
-registers, which are grouped by halving the tap's registers at the median of the
-longer side. A tap is sized by its number of leaves (BUFx4 up to 2 leaves, BUFx8 up to
+the taps. Each tap drives BUFx16f leaf buffers. A leaf clocks at most 40 registers,
+whose clock pins span at most 45 um (width plus height of their box). The registers
+are grouped by halving the tap's registers at the median of the longer side until both
+bounds hold, and each leaf buffer is placed at the centre of its group. A tap is sized by its number of leaves (BUFx4 up to 2 leaves, BUFx8 up to
 4, BUFx12 up to 8, BUFx16f up to 12, BUFx24 above), so that a lightly loaded tap is
 not faster than the rest. Branches without registers are left out. The APB tree is
 small and is built by the tree builder.
@@ -1091,12 +1092,22 @@ small and is built by the tree builder.
      - BUFx4 to BUFx24
      - 2 to 32 leaves, 11.5 on average
    * - Leaves
-     - 714
+     - 705
      - BUFx16f
-     - up to 40 registers
+     - up to 40 registers within 45 um
 
 The host tree has the same form with two levels below its centre: 2 centre buffers,
-6 at level 1, 11 taps and 46 leaves (1 to 16 a tap).
+6 at level 1, 10 taps and 61 leaves.
+
+The span bound is for the host tree, whose taps cover boxes of about 45 x 43 um. Leaf
+nets route as signals on M2 to M5, at about 30 ohm and 0.17 fF a micron, so a leaf's
+slew grows with its wire more than with its clock pins (up to 20 fF). On the tree trial
+without the bound, a host leaf of 31 registers in two rows 30 um apart (span 59.8 um)
+read 61.6 ps of slew at TT on the placement estimate, against the 60 ps limit, and the
+same leaf read 75.8 ps on the routed layout with the M6 reserve. Every leaf within
+45 um read at most 32.3 ps, and 742 of 749 leaves were already that compact. With the
+bound, the 7 wide leaves split into 24, and the slowest leaf of either tree reads
+32.3 ps (``make leaf-report`` on the tree trial, *Clock leaf span*).
 
 The trunk nets, which drive no register, are estimated and routed on M6 (horizontal)
 and M7 (vertical). ``tree_prepare.tcl`` sets both, ``set_wire_rc -clock -layers {M6

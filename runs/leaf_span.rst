@@ -1,0 +1,72 @@
+Clock leaf span
+===============
+
+The routed layout with the M6 reserve missed the clock-pin slew limit of 60 ps at TT on
+one host leaf, ``host_tree_leaf_15_net`` (23 pins, 75.8 ps). The ECO stage's split of
+that leaf stopped twice on routing violations (*ECO on the routed layout with the M6
+reserve*). This record traces the leaf on the tree and fixes it there.
+
+Both trials ran ``make -o place tree-trial NUM_CORES=4`` on the same placed database,
+that of the clean-checkout run of 8aa9bdf (RTL of 2670e16), and then ``make
+leaf-report`` on the tree database. The leaf report reads TT with the leaf wires at the
+average of M2 to M5, where leaf nets route. The clock-tree check reads SS and FF with
+the clock wire on M6 and M7, as the trunk routes.
+
+Cause
+-----
+
+The tree step groups each tap's registers into leaves of at most 40 by count alone. The
+host tree has two levels below its centre, so each of its taps covers about 45 x 43 um,
+and a leaf can take registers from opposite sides of that box. The slowest leaf, without
+the span bound::
+
+  leaf                     sinks  span_um reach_um  slew_ps     buffer_at_um
+  host_tree_leaf_15_net       31     59.8     32.8     61.6   270.7,75.2
+  host_tree_leaf_5_net        32     68.2     46.6     44.2   157.0,155.1
+  host_tree_leaf_17_net       33     56.1     28.2     33.7   208.7,147.0
+  core_tree_leaf_32_net       37     29.8     17.5     32.3    48.0,33.9
+
+Its registers (``u_host.aw_next_addr``) lie in a column along the east edge and in a
+second group 30 um to the west. The buffer sits at their centre, beside the east column,
+and the west registers hang at the end of 19.8 fF of wire. The leaf buffer's output
+slew is 22.2 ps, and its input slew 17.2 ps, so neither the buffer nor the tap limits it.
+Of the 749 leaves, 742 span 45 um or less, and none of them reads more than 32.3 ps.
+
+Fix
+---
+
+``leaf_groups`` in ``flow/scripts/clock_tree.tcl`` halves a group also while its clock
+pins span more than ``TREE_LEAF_SPAN`` um (width plus height), set to 45. The other
+groups are formed exactly as before, so only the 7 wide leaves change, into 24.
+
+Results
+-------
+
+=====================================  ==================  ==================
+Item                                   Count bound alone   With the 45 um span
+=====================================  ==================  ==================
+Leaves, core and host                  704 and 45          705 and 61
+Slowest leaf at TT, estimate           61.6 ps             32.3 ps
+Slowest host leaf at TT, estimate      61.6 ps             25.0 ps
+Host clock-pin slew, SS and FF         65.2 and 61.6 ps    29.9 and 23.0 ps
+``host_clk`` flops, SS ``func``        266.0 to 292.3 ps   266.0 to 295.4 ps
+``host_clk`` flop skew, SS and FF      26.4 and 22.5 ps    29.4 and 23.6 ps
+``host_clk`` port registers, SS        within 7.8 ps       within 9.9 ps
+``core_clk`` flops, SS ``func``        307.7 to 337.5 ps   306.5 to 337.5 ps
+``scan_clk`` flop skew in ``shift``    46.0 and 41.5 ps    50.2 and 42.5 ps
+Clock-tree check, every mode           0 failed            0 failed
+=====================================  ==================  ==================
+
+The clock-tree check's host slew figures use the M6 and M7 estimate for every clock net,
+so they read lower than the leaf report for the same leaf at the slow corner would with
+the signal layers.
+
+What was not checked
+--------------------
+
+The figures are placement estimates on the tree trial, which builds the trees but does
+not repair timing after them. The routed slew of the split leaves, and setup and hold
+with the new leaves, come from the clean-checkout run of 70fb299, which had not reached
+the routed layout when this record was written. The estimate read 61.6 ps on the leaf
+that read 75.8 ps routed on the earlier layout, which has a different placement, so
+the routed margin under the bound is an expectation, not a measurement.

@@ -17,18 +17,20 @@ drawn by `make picture` with cells in blue, SRAMs in grey and fill left out.
 the routed layout with the M6 reserve (flow of 116e5aa, ECO stage of 715eb90, RTL of
 2670e16). It passes setup at SS by 7.5 ps and hold by 0.9 ps in all three modes, read by
 sign-off's `slack` alone (*ECO on the routed layout with the M6 reserve*, section *Swaps
-alone*). Its clock tree is the base layout's, which misses clock-pin slew on one host leaf,
-and the ECO's split of that leaf stopped at 50 routing violations. The other sign-off
-checks passed on the base layout (*Routed run with the M6 reserve*) and have not read the
-swap-only layout. `make signoff` has not run to its end from a clean checkout (about 8 hours
-on this machine), and `runs/signoff.csv` has no row.
+alone*). Its clock tree is the base layout's, which misses clock-pin slew on one host leaf
+whose registers lay in two groups 30 um apart. The other sign-off checks passed on the base
+layout (*Routed run with the M6 reserve*) and have not read the swap-only layout. The tree
+step of 70fb299 bounds each leaf to a 45 um span, which takes the slowest leaf from 61.6 to
+32.3 ps at TT on the tree trial's estimate (*Clock leaf span*). `make signoff` of 70fb299
+from a clean checkout was started and has not reached its end (about 8 hours on this
+machine), and `runs/signoff.csv` has no row.
 
 ## Status by class
 
 | Class | State | Figure | Record |
 |---|---|---|---|
 | Floorplan and outline | closed | 286.362 x 190.890 um (54,663.6 um2, aspect 1.500), starting utilization 51.8% | *Floorplan and outline* |
-| Clock trees | closed but for one leaf's slew | insertion 306.5 to 344.9 ps, skew 38.4 ps (`core_clk`), 46.8 ps (`shift`) at SS; 23 clock pins at 75.8 ps of slew at TT | *Routed run with the M6 reserve* |
+| Clock trees | open on one leaf's slew, routed | insertion 306.5 to 344.9 ps, skew 38.4 ps (`core_clk`), 46.8 ps (`shift`) at SS; 23 clock pins at 75.8 ps of slew at TT; with the 45 um leaf span, 32.3 ps at TT on the tree trial's estimate | *Routed run with the M6 reserve*, *Clock leaf span* |
 | Setup at SS | closed on the swap-only ECO layout (`slack` only) | +7.5 ps; the base layout read -6.7 ps on 25 endpoints | *ECO on the routed layout with the M6 reserve* |
 | Hold at SS, TT and FF | closed | +0.9 ps at FF, +13.9 ps at SS, every mode, on the swap-only ECO layout (+1.1 ps and +13.5 ps on the base) | *ECO on the routed layout with the M6 reserve* |
 | Slew, capacitance, fanout | closed | worst slew 311.2 ps at FF (limit 320 ps) | *Routed run with the M6 reserve* |
@@ -60,7 +62,7 @@ reserve*).
 | RTL comparison (`rtl`) | every item passes | pass | M6 reserve run |
 | Insertion, pin through controller, SS | under 350 ps | `func` 344.9 ps, `shift` 326.6 ps | M6 reserve run, `make clock-tree` |
 | Skew over the registers | at most 80 ps | `core_clk` 38.4 ps, `host_clk` 37.9 ps, `shift` 46.8 ps at SS and 59.4 ps at FF | same |
-| Clock-pin slew at TT | at most 60 ps | 75.8 ps on 23 of 23,011 pins, one host leaf | M6 reserve run, sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 75.8 ps on 23 of 23,011 pins, one host leaf; 32.3 ps on the slowest leaf with the 45 um span (placement estimate) | M6 reserve run, sign-off `clocks`; tree trial of 70fb299, `make leaf-report` |
 | Detailed route | no violation | 0 violations, 0 antenna violations | M6 reserve run |
 | Setup, SS, routed | 0 | +7.5 ps on the swap-only ECO layout; -6.7 ps (25 endpoints) on the base | swap-only ECO of 715eb90, sign-off `slack`; M6 reserve run |
 | Hold, routed | 0 | +0.9 ps at FF, +13.9 ps at SS, in every mode (swap-only ECO); +1.1 ps and +13.5 ps (base) | swap-only ECO of 715eb90, sign-off `slack`; M6 reserve run |
@@ -79,18 +81,21 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
 
 ## What is open
 
-- Sign-off. `make signoff` has not run to its end from a clean checkout. On this machine
+- Sign-off. `make signoff` has not run to its end from a clean checkout. The run of
+  70fb299 was started from a fresh clone and had not reached the routed layout. On this machine
   the flow takes about 5 hours to the GDS (synthesis 7 min, placement 20 min, tree about
   66 min, global route with repair 1 h 45 min, detailed route 1 h 5 min), the swap-only
   ECO stage about 40 min with its report and GDS, sign-off 80 min and the project's checks
   about 1 h 15 min. `runs/signoff.csv` has no row yet.
-- Clock-pin slew on `host_tree_leaf_15_net`, whose routed wire reaches 23 registers with
-  75.8 ps of slew at TT (limit 60 ps). The ECO's split of the leaf, routed alone with the
-  two hold buffers of the same run, stopped twice on the same 50 violations: 19 in rows
-  along the die's bottom edge on the hold buffers' scan-input nets, the rest around the
-  split leaf. So the stage runs without its routed edits (`ECO_ROUTE = 0`). The hold
-  buffers answered misses that the resizer read on placement estimates; the places of
-  the new cells against the routed wires have not been checked.
+- Clock-pin slew on `host_tree_leaf_15_net`, whose routed wire reached 23 registers with
+  75.8 ps of slew at TT (limit 60 ps). The leaf's registers lay in two groups 30 um apart,
+  because the tree grouped leaves by count alone. The tree step now also bounds a leaf's
+  span to 45 um, and the slowest leaf reads 32.3 ps at TT on the tree trial's estimate
+  (*Clock leaf span*). No routed layout has this tree yet. The ECO's split of the old leaf,
+  routed alone with the two hold buffers of the same run, stopped twice on the same 50
+  violations (19 in rows along the die's bottom edge on the hold buffers' scan-input
+  nets, the rest around the split leaf), so the stage runs without its routed edits
+  (`ECO_ROUTE = 0`).
 - The swap-only ECO layout has been read by sign-off's `slack` alone. Setup passed by
   7.5 ps (`m_axi_wready` into `u_host.m_axi_wdata[46]`), and the fill path of
   `u_xlat.fill_entry[0]` into `u_xlat_way1`, which the earlier ECOs' full routes moved by
@@ -120,9 +125,9 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   first message's bytes would share a burst with the next message's.
 - Size. About 148,000 synthesized cells against 50,000 planned, with `COALESCE_SLOTS`
   at 6 (*Sizing of the coalescing slots*).
-- CI took 33 minutes on c04e62e from a fresh clone with an empty HOME. Synthesis (7 min),
-  the floorplan (5 min), global placement (15 min) and the early sign-off audits (7 min)
-  run one after another, and the function checks (10 min) run beside them.
+- CI took 25 minutes on 8aa9bdf from a fresh clone with an empty HOME. Synthesis (5 min),
+  the floorplan (3 min), global placement (11 min) and the early sign-off audits (6 min)
+  run one after another, and the function checks run beside them.
 
 ## Using the repository
 
@@ -141,6 +146,7 @@ the project's sign-off and is required. Debian's `rumur` is needed for `make mod
 | `make views` | the hand-off views: GDS, netlist, LEF, Liberty and SPEF at each corner, the SDC of each mode and the pin list |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, each restarting from the stage before it |
 | `make placed-timing`, `make tree-trial` | timing at placement, and the clock tree trial |
+| `make leaf-report LEAF_ODB=... LEAF_SPEF=...` | each clock leaf's registers, span, reach and worst slew at TT, from the routed database by default |
 | `make correlation` | the placement and global-route estimates against the extraction of the routed layout, over the worst setup paths and a sample of clock pins, with layer values fitted to the extraction |
 | `make model` | the two Murphi models of the ordering rules (outside CI) |
 | `tests/capture/run.sh rtl` | the capture pulse simulation of both clock controllers |
