@@ -61,6 +61,29 @@ The clock-tree check's host slew figures use the M6 and M7 estimate for every cl
 so they read lower than the leaf report for the same leaf at the slow corner would with
 the signal layers.
 
+Clean-checkout run
+------------------
+
+``make signoff`` of 70fb299 ran from a fresh clone with an empty ``build/`` at 8 threads.
+Its tree step built the same trees as the trial (705 and 61 leaves), and ``make
+leaf-report`` on its ``4_cts.odb`` gave the same slowest leaves (32.3 ps, host 25.0 ps).
+The stage's own lines, with those of the routed layout with the M6 reserve for
+comparison:
+
+=====================================  ======================  ======================
+Stage                                  M6 reserve run          Run of 70fb299
+=====================================  ======================  ======================
+Tree step, after repair                hold -10.3 ps           setup +0.64 ps, hold
+                                                               -10.95 ps (RSZ-0060 at
+                                                               the 2.5% cap), 47 min
+Global route, overflow                 0 (26.35% used)         0 (26.35% used)
+Global route, before repair            setup -83.0 ps, hold    setup -144.3 ps, -82.8
+                                       -21.3 ps (as recorded)  ps after slew repair,
+                                                               hold -22.0 ps
+Global route, after repair             setup -1.5 ps, hold     setup +0.9 ps, hold
+                                       +5.6 ps, 1 h 43 min     +5.6 ps, 1 h 7 min
+=====================================  ======================  ======================
+
 What was not checked
 --------------------
 
