@@ -84,12 +84,22 @@ Global route, after repair             setup -1.5 ps, hold     setup +0.9 ps, ho
                                        +5.6 ps, 1 h 43 min     +5.6 ps, 1 h 7 min
 =====================================  ======================  ======================
 
+The detailed route took 50 min (25.8 GB) and ended with 0 violations. ``make
+leaf-report`` on the routed ``6_final.odb`` with the flow's ``6_final.spef`` reads TT::
+
+  leaf                     sinks  span_um reach_um  slew_ps     buffer_at_um
+  core_tree_leaf_648_net      33     35.3     23.7     43.7   222.1,128.7
+  core_tree_leaf_32_net       37     29.8     17.5     43.3    48.0,33.9
+  core_tree_leaf_696_net      40     15.9      8.7     37.6   252.4,181.6
+  host_tree_leaf_49_net       29     33.3     21.5     30.3   244.1,161.1
+
+No leaf reaches 60 ps. The slowest leaf reads 43.7 ps, and the slowest host leaf
+30.3 ps, where the routed layout with the M6 reserve read 75.8 ps on its wide host leaf.
+
 What was not checked
 --------------------
 
-The figures are placement estimates on the tree trial, which builds the trees but does
-not repair timing after them. The routed slew of the split leaves, and setup and hold
-with the new leaves, come from the clean-checkout run of 70fb299, which had not reached
-the routed layout when this record was written. The estimate read 61.6 ps on the leaf
-that read 75.8 ps routed on the earlier layout, which has a different placement, so
-the routed margin under the bound is an expectation, not a measurement.
+The routed figures above come from the flow's extraction of the base layout, before
+the ECO stage, and not from sign-off's ``clocks`` check, which reads its own extraction
+and every register clock pin, also those of the APB tree and the SRAMs. Sign-off of the
+ECO layout of this run had not been read when this record was written.

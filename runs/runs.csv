@@ -71,3 +71,4 @@ eco_swaps_only_slack,RTL of 2670e16,ECO sign-off (partial),7.5,,0.9,,,,signoff r
 eco_routed_edits,RTL of 2670e16,ECO (no layout),-8.0,,2.8,,50,,ECO stage of 547c512 and of 715eb90 (ECO_ROUTE = 1; 8 threads) on the routed layout with the M6 reserve: leaf split and 711 SLVT swaps and 2 hold buffers; 6 nets changed and no other net lost its wires; setup -8.0 ps before routing (flow's mode); route attempts 1 and 2 stopped on DRT-1231 at the scan enables of net35902 and net26663; attempts 3 and 4 ended on the same 50 violations (34 shorts on M2 M3 V3 around the split leaf and a hold buffer and test_scan_in[6] and [7]) after taking the wires off the 24 nets they named; the run of 547c512 ended on the same 50; stopped in attempt 5; one earlier run of 715eb90 killed by the out-of-memory killer beside a sign-off run
 tree_trial_count_bound,RTL of 2670e16,tree trial,,,,,,,make -o place tree-trial at 4 threads on the placement of the clean-checkout run of 8aa9bdf with TREE_LEAF_SPAN = 0: 704 core and 45 host leaves; slowest leaf host_tree_leaf_15_net 61.6 ps at TT (estimate on M2 to M5; 31 registers over 59.8 um); host clock-pin slew 65.2 ps at SS on the M6 and M7 estimate; clock-tree check 0 failed
 tree_trial_leaf_span,RTL of 2670e16,tree trial,,,,,,,same placement with TREE_LEAF_SPAN = 45 (flow of 70fb299): 705 core and 61 host leaves; slowest leaf 32.3 ps at TT (core_tree_leaf_32_net) and slowest host leaf 25.0 ps; host clock-pin slew 29.9 ps at SS; host flop skew 29.4 ps at SS; clock-tree check 0 failed in every mode
+clean_70fb299_route,RTL of 2670e16,route,-7.4,,3.1,0,0,,make signoff of 70fb299 from a fresh clone at 8 threads up to the GDS: tree step 47 min (setup +0.64 ps; hold -10.95 ps at the 2.5% cap); global route 1 h 7 min without overflow (setup +0.9 ps; hold +5.6 ps); detailed route 50 min at 25.8 GB to 0 violations; setup -7.4 ps at SS on 6 endpoints and hold +3.1 ps at FF in the flow's mode as the ECO stage read the routed layout; slowest clock leaf 43.7 ps at TT on the flow's SPEF (make leaf-report)
