@@ -96,6 +96,21 @@ leaf-report`` on the routed ``6_final.odb`` with the flow's ``6_final.spef`` rea
 No leaf reaches 60 ps. The slowest leaf reads 43.7 ps, and the slowest host leaf
 30.3 ps, where the routed layout with the M6 reserve read 75.8 ps on its wide host leaf.
 
+The run's ECO stage (``ECO_ROUTE = 0``) then swapped threshold voltages only::
+
+  eco: before repair, slow corner, worst setup -7.4 ps, worst hold 9.0 ps
+  eco: before repair, fast corner, worst setup 120.1 ps, worst hold 3.1 ps
+  eco: setup swap, 617 cells swapped to SL, 1 swaps undone
+  eco: hold swap, 0 cells swapped to L, 0 swaps undone
+  eco: after routing, slow corner, worst setup 23.2 ps, worst hold 9.0 ps
+  eco: after routing, fast corner, worst setup 121.3 ps, worst hold 3.1 ps
+  eco: after routing, 0 setup and 0 hold endpoints failing, 22 slew and 0 capacitance violations
+
+These are the flow's mode, with the test controls free, on the stage's own extraction.
+Between the swaps and that extraction the timer read -418.1 ps of setup with no failing
+endpoint, as in the earlier swap-only run (-788.2 ps), which was not traced. The 22 slew
+violations of the flow's mode were not traced either.
+
 What was not checked
 --------------------
 

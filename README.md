@@ -20,17 +20,18 @@ sign-off's `slack` alone (*ECO on the routed layout with the M6 reserve*, sectio
 alone*). Its clock tree is the base layout's, which misses clock-pin slew on one host leaf
 whose registers lay in two groups 30 um apart. The other sign-off checks passed on the base
 layout (*Routed run with the M6 reserve*) and have not read the swap-only layout. The tree
-step of 70fb299 bounds each leaf to a 45 um span, which takes the slowest leaf from 61.6 to
-32.3 ps at TT on the tree trial's estimate (*Clock leaf span*). `make signoff` of 70fb299
-from a clean checkout was started and has not reached its end (about 8 hours on this
-machine), and `runs/signoff.csv` has no row.
+step of 70fb299 bounds each leaf to a 45 um span. In `make signoff` of 70fb299 from a
+clean checkout, the routed layout has no clock leaf over 43.7 ps at TT on the flow's
+extraction, and the ECO stage's swaps read setup +23.2 ps at SS and hold +3.1 ps at FF in
+the flow's mode (*Clock leaf span*). That run had not passed its sign-off step, and
+`runs/signoff.csv` has no row.
 
 ## Status by class
 
 | Class | State | Figure | Record |
 |---|---|---|---|
 | Floorplan and outline | closed | 286.362 x 190.890 um (54,663.6 um2, aspect 1.500), starting utilization 51.8% | *Floorplan and outline* |
-| Clock trees | open on one leaf's slew, routed | insertion 306.5 to 344.9 ps, skew 38.4 ps (`core_clk`), 46.8 ps (`shift`) at SS; 23 clock pins at 75.8 ps of slew at TT; with the 45 um leaf span, 32.3 ps at TT on the tree trial's estimate | *Routed run with the M6 reserve*, *Clock leaf span* |
+| Clock trees | open until sign-off reads the 45 um span tree | insertion 306.5 to 344.9 ps, skew 38.4 ps (`core_clk`), 46.8 ps (`shift`) at SS; 23 clock pins at 75.8 ps of slew at TT; with the 45 um leaf span, routed, no leaf over 43.7 ps at TT on the flow's extraction | *Routed run with the M6 reserve*, *Clock leaf span* |
 | Setup at SS | closed on the swap-only ECO layout (`slack` only) | +7.5 ps; the base layout read -6.7 ps on 25 endpoints | *ECO on the routed layout with the M6 reserve* |
 | Hold at SS, TT and FF | closed | +0.9 ps at FF, +13.9 ps at SS, every mode, on the swap-only ECO layout (+1.1 ps and +13.5 ps on the base) | *ECO on the routed layout with the M6 reserve* |
 | Slew, capacitance, fanout | closed | worst slew 311.2 ps at FF (limit 320 ps) | *Routed run with the M6 reserve* |
@@ -62,7 +63,7 @@ reserve*).
 | RTL comparison (`rtl`) | every item passes | pass | M6 reserve run |
 | Insertion, pin through controller, SS | under 350 ps | `func` 344.9 ps, `shift` 326.6 ps | M6 reserve run, `make clock-tree` |
 | Skew over the registers | at most 80 ps | `core_clk` 38.4 ps, `host_clk` 37.9 ps, `shift` 46.8 ps at SS and 59.4 ps at FF | same |
-| Clock-pin slew at TT | at most 60 ps | 75.8 ps on 23 of 23,011 pins, one host leaf; 32.3 ps on the slowest leaf with the 45 um span (placement estimate) | M6 reserve run, sign-off `clocks`; tree trial of 70fb299, `make leaf-report` |
+| Clock-pin slew at TT | at most 60 ps | 75.8 ps on 23 of 23,011 pins, one host leaf; with the 45 um span, 43.7 ps on the slowest leaf (flow's extraction, not sign-off) | M6 reserve run, sign-off `clocks`; clean-checkout run of 70fb299, `make leaf-report` |
 | Detailed route | no violation | 0 violations, 0 antenna violations | M6 reserve run |
 | Setup, SS, routed | 0 | +7.5 ps on the swap-only ECO layout; -6.7 ps (25 endpoints) on the base | swap-only ECO of 715eb90, sign-off `slack`; M6 reserve run |
 | Hold, routed | 0 | +0.9 ps at FF, +13.9 ps at SS, in every mode (swap-only ECO); +1.1 ps and +13.5 ps (base) | swap-only ECO of 715eb90, sign-off `slack`; M6 reserve run |
@@ -82,16 +83,17 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
 ## What is open
 
 - Sign-off. `make signoff` has not run to its end from a clean checkout. The run of
-  70fb299 was started from a fresh clone and had not reached the routed layout. On this machine
-  the flow takes about 5 hours to the GDS (synthesis 7 min, placement 20 min, tree about
-  66 min, global route with repair 1 h 45 min, detailed route 1 h 5 min), the swap-only
-  ECO stage about 40 min with its report and GDS, sign-off 80 min and the project's checks
-  about 1 h 15 min. `runs/signoff.csv` has no row yet.
+  70fb299 from a fresh clone routed with 0 violations and passed its ECO stage, and had
+  not passed its sign-off step. In that run the flow took 3 h 12 min to the GDS
+  (synthesis 4 min, floorplan 2 min, placement 13 min, tree 47 min, global route with
+  repair 1 h 7 min, detailed route 50 min, final report and GDS 9 min) at 8 threads.
+  The swap-only ECO stage with its report and GDS takes about 25 min, sign-off about
+  80 min and the project's checks about 1 h 15 min. `runs/signoff.csv` has no row yet.
 - Clock-pin slew on `host_tree_leaf_15_net`, whose routed wire reached 23 registers with
   75.8 ps of slew at TT (limit 60 ps). The leaf's registers lay in two groups 30 um apart,
   because the tree grouped leaves by count alone. The tree step now also bounds a leaf's
-  span to 45 um, and the slowest leaf reads 32.3 ps at TT on the tree trial's estimate
-  (*Clock leaf span*). No routed layout has this tree yet. The ECO's split of the old leaf,
+  span to 45 um. Routed, the slowest leaf reads 43.7 ps at TT on the flow's extraction
+  (*Clock leaf span*), and sign-off's `clocks` has not read it. The ECO's split of the old leaf,
   routed alone with the two hold buffers of the same run, stopped twice on the same 50
   violations (19 in rows along the die's bottom edge on the hold buffers' scan-input
   nets, the rest around the split leaf), so the stage runs without its routed edits
