@@ -252,8 +252,9 @@ row stays open until a routed layout shows it closed.
        326.6 ps (46.8 ps, 59.4 ps at FF), port registers within the spread. Clock pin
        slew missed on one host leaf (75.8 ps at TT on 23 pins), whose registers lay in
        two groups 30 um apart. Leaves are now also bounded to a 45 um span, which takes
-       the slowest leaf from 61.6 to 32.3 ps at TT on the tree trial's estimate (*Clock
-       leaf span*). The routed figure waits for the clean-checkout run of 70fb299.
+       the slowest leaf from 61.6 to 32.3 ps at TT on the tree trial's estimate, and
+       sign-off's ``clocks`` passes on the clean-checkout layout of 70fb299 with 43.65 ps
+       (*Clock leaf span*).
    * - C3
      - The controllers were moved beside their pins only after detailed placement, so
        global placement and the CI floorplan check saw another block.

@@ -111,10 +111,33 @@ Between the swaps and that extraction the timer read -418.1 ps of setup with no 
 endpoint, as in the earlier swap-only run (-788.2 ps), which was not traced. The 22 slew
 violations of the flow's mode were not traced either.
 
+Sign-off
+--------
+
+The run's sign-off step (``signoff run signoff/wpe.toml -j 8 --record``, 72 min) read the
+ECO layout::
+
+  FAIL  electrical   10 of 19 items passed, 1345 s
+        fail slew/capture/FF: 22 pins over; worst _226865_/B 0.3335 ns (at most 0.32)
+  FAIL  slack        53 of 54 items passed, 1351 s
+        fail hold/capture/FF: -0.000136 ns (at least 0), apb_pwdata[14] to u_regs.request_wdata[14]$_DFFE_PP_/D
+  FAIL  clocks       27 of 28 items passed, 3844 s
+        fail pending/*: nothing fails under the pending row wpe:clocks: remove the row
+  FAIL  record       0 of 1 items passed, 0 s
+        fail pending/*: nothing fails under the pending row wpe:record: remove the row
+  SIGNOFF FAIL wpe (not signed off): 24 passed; failed: slack, clocks, electrical, record
+
+``clocks`` passed every item, with 43.65 ps of clock-pin slew at TT, so the span bound
+closes the slew miss at sign-off, and both pending rows are removed. Setup passed by
+22.4 ps at SS. The 22 slew pins all hang on ``net19820``, driven by ``place19821``
+(BUFx10, LVT) with 71 loads and 49 to 69 fF. They are 13.5 ps over at FF, and 3 to 5 pins
+are under 0.5 ps over at TT and SS. The hold miss is an APB input on its port budget.
+
 What was not checked
 --------------------
 
 The routed figures above come from the flow's extraction of the base layout, before
 the ECO stage, and not from sign-off's ``clocks`` check, which reads its own extraction
-and every register clock pin, also those of the APB tree and the SRAMs. Sign-off of the
-ECO layout of this run had not been read when this record was written.
+and every register clock pin, also those of the APB tree and the SRAMs. Sign-off's figures
+are given in the section above. The project's layout checks (``make clock-tree``,
+``cell-mix``, ``netlist-sims``, ``pulse-sim``, ``layout-bad``) had not run on this layout.

@@ -73,3 +73,4 @@ tree_trial_count_bound,RTL of 2670e16,tree trial,,,,,,,make -o place tree-trial 
 tree_trial_leaf_span,RTL of 2670e16,tree trial,,,,,,,same placement with TREE_LEAF_SPAN = 45 (flow of 70fb299): 705 core and 61 host leaves; slowest leaf 32.3 ps at TT (core_tree_leaf_32_net) and slowest host leaf 25.0 ps; host clock-pin slew 29.9 ps at SS; host flop skew 29.4 ps at SS; clock-tree check 0 failed in every mode
 clean_70fb299_route,RTL of 2670e16,route,-7.4,,3.1,0,0,,make signoff of 70fb299 from a fresh clone at 8 threads up to the GDS: tree step 47 min (setup +0.64 ps; hold -10.95 ps at the 2.5% cap); global route 1 h 7 min without overflow (setup +0.9 ps; hold +5.6 ps); detailed route 50 min at 25.8 GB to 0 violations; setup -7.4 ps at SS on 6 endpoints and hold +3.1 ps at FF in the flow's mode as the ECO stage read the routed layout; slowest clock leaf 43.7 ps at TT on the flow's SPEF (make leaf-report)
 clean_70fb299_eco,RTL of 2670e16,ECO,23.2,,3.1,,,,ECO stage of 70fb299 (ECO_ROUTE = 0) inside make signoff from a fresh clone at 8 threads: 617 cells swapped LVT to SLVT (1 undone) and no hold swap; no net changed; stage's own extraction in the flow's mode: setup +23.2 ps at SS and hold +3.1 ps at FF with 0 failing endpoints; 22 slew violations in the flow's mode not traced
+clean_70fb299_signoff,RTL of 2670e16,sign-off,22.4,,-0.14,,0,,signoff run -j 8 --record inside make signoff of 70fb299 from a fresh clone (72 min): SIGNOFF FAIL with 24 passed; clocks passes every item with clock-pin slew 43.65 ps at TT and fails only its stale pending row; electrical fails on 22 pins of net19820 at 333.5 ps at FF (limit 320); slack fails on one hold path at FF in capture by 0.136 ps (apb_pwdata[14]); IR 1.27%; power 123.0 mW

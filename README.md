@@ -10,99 +10,101 @@ each queue pair. It is one flat block, `wpe`, in ASAP7, with nine SRAMs and four
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout with the M6 reserve (flow of 116e5aa, RTL of 2670e16),
-drawn by `make picture` with cells in blue, SRAMs in grey and fill left out.
+The picture is the ECO layout of `make signoff` of 70fb299 from a clean checkout (RTL of
+2670e16), drawn by `make picture` with cells in blue, SRAMs in grey and fill left out.
 
-**Status: not signed off.** The best layout is the ECO stage's threshold-voltage swaps on
-the routed layout with the M6 reserve (flow of 116e5aa, ECO stage of 715eb90, RTL of
-2670e16). It passes setup at SS by 7.5 ps and hold by 0.9 ps in all three modes, read by
-sign-off's `slack` alone (*ECO on the routed layout with the M6 reserve*, section *Swaps
-alone*). Its clock tree is the base layout's, which misses clock-pin slew on one host leaf
-whose registers lay in two groups 30 um apart. The other sign-off checks passed on the base
-layout (*Routed run with the M6 reserve*) and have not read the swap-only layout. The tree
-step of 70fb299 bounds each leaf to a 45 um span. In `make signoff` of 70fb299 from a
-clean checkout, the routed layout has no clock leaf over 43.7 ps at TT on the flow's
-extraction, and the ECO stage's swaps read setup +23.2 ps at SS and hold +3.1 ps at FF in
-the flow's mode (*Clock leaf span*). That run had not passed its sign-off step, and
-`runs/signoff.csv` has no row.
+**Status: not signed off.** The latest layout is that of `make signoff` of 70fb299 from a
+clean checkout (RTL of 2670e16), whose tree bounds each clock leaf to a 45 um span and
+whose ECO stage swaps threshold voltages only. Its sign-off run ended in SIGNOFF FAIL with
+24 checks passed. Every clock item passed, clock-pin slew included (43.7 ps at TT), and so
+did setup at SS (+22.4 ps). Two misses are left. One hold path misses by 0.14 ps at FF in
+`capture` (`apb_pwdata[14]` into `u_regs.request_wdata[14]`), and 22 pins on one net,
+driven by a BUFx10 with 71 loads, reach 333.5 ps of slew at FF against 320 ps. `clocks`
+and `record` failed only on their pending rows, which are now removed (*Clock leaf span*).
+The project's own layout checks had not run on this layout, and `runs/signoff.csv` holds
+the figures that this run recorded.
 
 ## Status by class
+
+Figures come from the sign-off run of the clean-checkout layout of 70fb299 unless a row
+names another run.
 
 | Class | State | Figure | Record |
 |---|---|---|---|
 | Floorplan and outline | closed | 286.362 x 190.890 um (54,663.6 um2, aspect 1.500), starting utilization 51.8% | *Floorplan and outline* |
-| Clock trees | open until sign-off reads the 45 um span tree | insertion 306.5 to 344.9 ps, skew 38.4 ps (`core_clk`), 46.8 ps (`shift`) at SS; 23 clock pins at 75.8 ps of slew at TT; with the 45 um leaf span, routed, no leaf over 43.7 ps at TT on the flow's extraction | *Routed run with the M6 reserve*, *Clock leaf span* |
-| Setup at SS | closed on the swap-only ECO layout (`slack` only) | +7.5 ps; the base layout read -6.7 ps on 25 endpoints | *ECO on the routed layout with the M6 reserve* |
-| Hold at SS, TT and FF | closed | +0.9 ps at FF, +13.9 ps at SS, every mode, on the swap-only ECO layout (+1.1 ps and +13.5 ps on the base) | *ECO on the routed layout with the M6 reserve* |
-| Slew, capacitance, fanout | closed | worst slew 311.2 ps at FF (limit 320 ps) | *Routed run with the M6 reserve* |
-| Static IR drop | closed | 1.18% VDD, 1.28% VSS (limit 3%, an estimate) | *Routed run with the M6 reserve* |
-| DRC | closed | no marker beyond the rules that stock blocks break (116 of 580 windows) | *Routed run with the M6 reserve* |
-| RTL comparison | closed | `rtl` passes on the routed netlist | *RTL comparison of the netlist* |
+| Clock trees | closed | `clocks` passes, clock-pin slew 43.7 ps at TT (limit 60 ps) | *Clock leaf span* |
+| Setup at SS | closed | +22.4 ps in `func` and `capture` | *Clock leaf span* |
+| Hold at SS, TT and FF | open | -0.14 ps at FF in `capture` on one APB input; +3.8 ps at FF in `func` and `shift` | *Clock leaf span* |
+| Slew, capacitance, fanout | open | 22 pins on one net at 333.5 ps at FF (limit 320 ps); capacitance passes | *Clock leaf span* |
+| Static IR drop | closed | 1.27% (limit 3%, an estimate) | *Clock leaf span* |
+| DRC | closed | no marker beyond the rules that stock blocks break (116 of 580 windows) | *Clock leaf span* |
+| RTL comparison | closed | `rtl` passes on the routed netlist | *Clock leaf span* |
 
 ## Targets and results
 
-Each row names its run. "M6 reserve run" is the routed run of the flow of 116e5aa from
-the tree database of c10d0d1 (RTL of 2670e16), recorded in *Routed run with the M6
-reserve*. "Run of c10d0d1" is the routed run recorded in *Routed run of the closure flow*. "Swap-only
-ECO of 715eb90" is the ECO stage of that commit with `ECO_ROUTE=0` on the M6 reserve
-run's layout, read by `signoff run --only slack` (*ECO on the routed layout with the M6
-reserve*).
+Each row names its run. "Run of 70fb299" is `make signoff` of that commit from a fresh
+clone (RTL of 2670e16), through its ECO stage and its sign-off run, recorded in *Clock
+leaf span*. "M6 reserve run" is the routed run of the flow of 116e5aa (RTL of 2670e16),
+recorded in *Routed run with the M6 reserve*. "Run of c10d0d1" is recorded in *Routed
+run of the closure flow*.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Ingress throughput (`ingress_beat_pct`) | at least 99.9 | 99.96 | M6 reserve run, sign-off `bench` (RTL and bench of 2670e16) |
-| Commit latency (`commit_latency_max_cycles`) | at most 8 | 8 | same run |
-| Bench | every run passes | 18 of 18 items | same run |
-| RTL coverage, lines and branches | 90% | 98.63% and 98.23% | same run |
-| Mutants, all modules and control | 85% and 70% | 93.3% and 90.0% | same run |
-| Synthesized cells | size check 300,000 | 147,529 | same run |
-| Outline | die at most 54,664 um2, aspect 1.49 to 1.51 | 286.362 x 190.890 um, 54,663.6 um2, 1.500 | same run |
+| Ingress throughput (`ingress_beat_pct`) | at least 99.9 | 99.96 | run of 70fb299, sign-off `bench` |
+| Commit latency (`commit_latency_max_cycles`) | at most 8 | 8 | same |
+| Bench | every run passes | 18 of 18 items | same |
+| RTL coverage, lines and branches | 90% | 98.63% and 98.23% | same |
+| Mutants, all modules and control | 85% and 70% | 93.3% and 90.0% | same |
+| Synthesized cells | size check 300,000 | 147,529 | same |
+| Outline | die at most 54,664 um2, aspect 1.49 to 1.51 | 286.362 x 190.890 um, 54,663.6 um2, 1.500 | same |
 | Starting utilization | 52% | 51.8% | run of c10d0d1, `2_start_utilization.rpt` |
 | Floorplan check | 0 failed | 0 failed, 0 open | run of 7482c29 |
-| Crossings and structure | pass | pass (13 of 13, 7 of 7) | M6 reserve run |
-| RTL comparison (`rtl`) | every item passes | pass | M6 reserve run |
+| Crossings and structure | pass | pass (13 of 13, 7 of 7) | run of 70fb299 |
+| RTL comparison (`rtl`) | every item passes | pass | same |
+| Clocks (`clocks`) | every item passes | pass but for the pending row, since removed | same |
+| Clock-pin slew at TT | at most 60 ps | 43.7 ps | same |
 | Insertion, pin through controller, SS | under 350 ps | `func` 344.9 ps, `shift` 326.6 ps | M6 reserve run, `make clock-tree` |
 | Skew over the registers | at most 80 ps | `core_clk` 38.4 ps, `host_clk` 37.9 ps, `shift` 46.8 ps at SS and 59.4 ps at FF | same |
-| Clock-pin slew at TT | at most 60 ps | 75.8 ps on 23 of 23,011 pins, one host leaf; with the 45 um span, 43.7 ps on the slowest leaf (flow's extraction, not sign-off) | M6 reserve run, sign-off `clocks`; clean-checkout run of 70fb299, `make leaf-report` |
-| Detailed route | no violation | 0 violations, 0 antenna violations | M6 reserve run |
-| Setup, SS, routed | 0 | +7.5 ps on the swap-only ECO layout; -6.7 ps (25 endpoints) on the base | swap-only ECO of 715eb90, sign-off `slack`; M6 reserve run |
-| Hold, routed | 0 | +0.9 ps at FF, +13.9 ps at SS, in every mode (swap-only ECO); +1.1 ps and +13.5 ps (base) | swap-only ECO of 715eb90, sign-off `slack`; M6 reserve run |
-| Slew and capacitance | 320 ps, 23.04 fF | worst 311.2 ps and 15.9 fF | M6 reserve run, sign-off |
-| Static IR drop (estimate) | 3% per rail | 1.18% VDD, 1.28% VSS | M6 reserve run, sign-off |
-| DRC | no marker | none beyond the rules that stock blocks break (116 of 580 windows) | M6 reserve run, sign-off |
+| Detailed route | no violation | 0 violations | run of 70fb299 |
+| Setup, SS, routed | 0 | +22.4 ps in `func` and `capture` | run of 70fb299, sign-off `slack` |
+| Hold, routed | 0 | -0.14 ps at FF in `capture` (1 of 46,999 endpoints); +3.8 ps at FF in `func` and `shift`, +10.1 ps and more at SS | same |
+| Slew and capacitance | 320 ps, 23.04 fF | 22 pins at 333.5 ps at FF on one net (5 over at SS, 3 at TT, by under 0.5 ps); capacitance passes | run of 70fb299, sign-off `electrical` |
+| Static IR drop (estimate) | 3% per rail | 1.27% on the worse rail | run of 70fb299, sign-off `ir` |
+| DRC | no marker | none beyond the rules that stock blocks break (116 of 580 windows) | run of 70fb299, sign-off `drc` |
 | SLVT share | at most 25% | 5.1% (utilization 53.8% at the end) | M6 reserve run, `make cell-mix` |
-| Power at TT (estimate) | | 122.8 mW at the workload | M6 reserve run, sign-off `power` |
+| Power at TT (estimate) | | 123.0 mW at the workload | run of 70fb299, sign-off `power` |
 | Capture pulse simulation with delays | every window passes | 44 of 44 at SS and at FF; shortest core phase 440.8 ps of 470.5 ps at SS | M6 reserve run, `make pulse-sim` |
 | Scan shift, four-state and capture simulations of the netlist | pass | pass | M6 reserve run, `make netlist-sims` |
 | Bad-input cases of the layout checks | each check fails | each failed | M6 reserve run, `make layout-bad` |
 | Hand-off views | every view read back | pass | M6 reserve run, `make views` |
-| Sign-off in all three modes | SIGNOFF PASS | SIGNOFF FAIL: 22 passed; open slack, clocks, record; ir, drc and electrical failed only on pending rows of the run before, since removed | M6 reserve run, `make signoff-run` |
+| Sign-off in all three modes | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; failed slack (one hold path), electrical (one net's slew), and clocks and record on their pending rows alone | run of 70fb299, `make signoff` |
 
 Figures that touch the SRAMs rest on their typical-only models and are estimates.
 
 ## What is open
 
-- Sign-off. `make signoff` has not run to its end from a clean checkout. The run of
-  70fb299 from a fresh clone routed with 0 violations and passed its ECO stage, and had
-  not passed its sign-off step. In that run the flow took 3 h 12 min to the GDS
-  (synthesis 4 min, floorplan 2 min, placement 13 min, tree 47 min, global route with
-  repair 1 h 7 min, detailed route 50 min, final report and GDS 9 min) at 8 threads.
-  The swap-only ECO stage with its report and GDS takes about 25 min, sign-off about
-  80 min and the project's checks about 1 h 15 min. `runs/signoff.csv` has no row yet.
-- Clock-pin slew on `host_tree_leaf_15_net`, whose routed wire reached 23 registers with
-  75.8 ps of slew at TT (limit 60 ps). The leaf's registers lay in two groups 30 um apart,
-  because the tree grouped leaves by count alone. The tree step now also bounds a leaf's
-  span to 45 um. Routed, the slowest leaf reads 43.7 ps at TT on the flow's extraction
-  (*Clock leaf span*), and sign-off's `clocks` has not read it. The ECO's split of the old leaf,
-  routed alone with the two hold buffers of the same run, stopped twice on the same 50
-  violations (19 in rows along the die's bottom edge on the hold buffers' scan-input
-  nets, the rest around the split leaf), so the stage runs without its routed edits
-  (`ECO_ROUTE = 0`).
-- The swap-only ECO layout has been read by sign-off's `slack` alone. Setup passed by
-  7.5 ps (`m_axi_wready` into `u_host.m_axi_wdata[46]`), and the fill path of
-  `u_xlat.fill_entry[0]` into `u_xlat_way1`, which the earlier ECOs' full routes moved by
-  about 20 ps, is no longer among the worst, with its LVT logic swapped to SLVT. Its
-  five-buffer select chain stays.
+- Sign-off. `make signoff` of 70fb299 from a fresh clone ran through its sign-off step
+  (SIGNOFF FAIL, the two misses below) and was stopped in the project's layout checks
+  (`make clock-tree`, `cell-mix`, `netlist-sims`, `pulse-sim`, `layout-bad`), which have
+  not read this layout. The flow took 3 h 12 min to the GDS at 8 threads (synthesis
+  4 min, floorplan 2 min, placement 13 min, tree 47 min, global route with repair 1 h
+  7 min, detailed route 50 min, final report and GDS 9 min), the swap-only ECO stage
+  about 20 min with its report and GDS, and sign-off 72 min. `runs/signoff.csv` was written by
+  `signoff run --record` in that run.
+- Hold at FF in `capture`: `apb_pwdata[14]` into `u_regs.request_wdata[14]` misses by
+  0.14 ps, on the port budget. The same APB input path had 0.9 ps on the swap-only ECO of
+  the M6 reserve layout. The ECO stage times the flow's mode, whose worst hold at FF was
+  +3.1 ps, so its hold swap saw no miss there. Not yet fixed.
+- Slew at FF: `net19820`, driven by `place19821` (BUFx10, LVT) with 71 loads and 49 to
+  69 fF, reaches 333.5 ps at 22 pins against 320 ps. Where the buffer was added was not
+  traced. Not yet fixed. A swap of its driver to SLVT, which keeps the footprint and the
+  wires, is the first candidate.
+- Clock-pin slew, closed. `host_tree_leaf_15_net` of the M6 reserve run reached 23
+  registers with 75.8 ps at TT, because the tree grouped leaves by count alone and that
+  leaf took two groups 30 um apart. The tree step now also bounds a leaf's span to
+  45 um, and sign-off's `clocks` passes with 43.7 ps (*Clock leaf span*). The ECO's
+  split of the old leaf stopped twice on routing violations, so the stage runs without
+  its routed edits (`ECO_ROUTE = 0`).
 - The ECO stage with full routes: the first ECO's GDS failed the rule deck, because the
   stage wrote its database after its own extraction; the second's full route took the
   fill path to -26.6 ps. The incremental global route takes the wires off every net of a
@@ -110,8 +112,8 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   changed nets alone stopped at 3,068 violations; the swaps now run outside it (*ECO on
   the routed layout with the M6 reserve*).
 - The tree step's two-pass hold repair (99484e5) was taken back out (eb80ddc): no layout
-  had been routed with it, and the base layout, built with one pass at a 20 ps margin,
-  passes hold at sign-off.
+  had been routed with it, and the M6 reserve layout, built with one pass at a 20 ps
+  margin, passed hold at sign-off.
 - The host scan_clk leg balanced at FF was tried on a tree database only.
 - Listed weaknesses of the design, each with a bench case: indirect table accesses
   against back-to-back two-beat packets (fixed in the RTL, case passes), the four-entry
@@ -127,7 +129,7 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   first message's bytes would share a burst with the next message's.
 - Size. About 148,000 synthesized cells against 50,000 planned, with `COALESCE_SLOTS`
   at 6 (*Sizing of the coalescing slots*).
-- CI took 25 minutes on 8aa9bdf from a fresh clone with an empty HOME. Synthesis (5 min),
+- CI took 25 minutes on 8aa9bdf, and 30 minutes on 0223273 beside a sign-off run, from a fresh clone with an empty HOME. Synthesis (5 min),
   the floorplan (3 min), global placement (11 min) and the early sign-off audits (6 min)
   run one after another, and the function checks run beside them.
 
