@@ -156,6 +156,10 @@ export ROUTE_SETUP_ITERATIONS     = 600
 export ROUTE_HOLD_MARGIN          = 10
 export ROUTE_HOLD_BUFFER_PERCENT  = 2
 export ROUTE_HOLD_ITERATIONS      = 400
+# A last slew repair follows setup and hold repair. Its margin of 30% keeps pins under 224 ps on
+# this estimate, which leaves room for the 39% that the routed wire of a 71-load net added on the
+# run of 70fb299 (240.3 ps here, 333.5 ps at FF in sign-off).
+export ROUTE_FINAL_SLEW_MARGIN    = 30
 
 # Stop detailed routing after 30 rounds instead of 64, to end a run that does not converge.
 export DETAILED_ROUTE_END_ITERATION = 30
@@ -173,6 +177,10 @@ export ECO_VT_MARGIN           = 25
 export ECO_HOLD_MARGIN         = 10
 export ECO_HOLD_REPAIR_MARGIN  = 2
 export ECO_HOLD_BUFFER_PERCENT = 1
+# After the stage, each of func, shift and capture gets a hold step of its own (eco_modes.tcl) on
+# the stage's extraction, with threshold-voltage swaps of the paths under ECO_MODE_HOLD_MARGIN ps.
+# That extraction read the APB input path of the 70fb299 run 2.7 ps above sign-off's, hence 5 ps.
+export ECO_MODE_HOLD_MARGIN    = 5
 
 # With ECO_ROUTE = 0 the stage only swaps threshold voltages, which changes no wire. With 1 it
 # also splits slow clock leaves, buffers hold misses and routes the changed nets; a route that
