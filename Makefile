@@ -64,6 +64,9 @@ ECO_IN_ODB  ?= $(RESULTS)/6_final.odb
 ECO_SPEF    ?= $(RESULTS)/6_final.spef
 ECO_SDC     ?= $(RESULTS)/6_final.sdc
 ECO_STAMP   := $(ECO_RESULTS)/eco_inputs.md5
+# After the stage, a hold step in each sign-off mode, functional last, so that its first timing
+# shows what the test modes' swaps did to functional setup.
+ECO_MODES   := shift capture func
 ECO_RUN     := $(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
 	ECO_IN_ODB=$(abspath $(ECO_IN_ODB)) ECO_SPEF=$(abspath $(ECO_SPEF)) \
 	ECO_OUT_ODB=$(abspath $(ECO_RESULTS))/6_1_fill.odb
@@ -73,7 +76,8 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_STAMP): eco-force all
 	mkdir -p $(ECO_RESULTS)
-	md5sum $(ECO_IN_ODB) $(ECO_SPEF) $(ECO_SDC) flow/scripts/eco.tcl flow/constraints/wpe.sdc flow/config.mk > $@.new
+	md5sum $(ECO_IN_ODB) $(ECO_SPEF) $(ECO_SDC) flow/scripts/eco.tcl flow/scripts/eco_swaps.tcl \
+	  flow/scripts/eco_modes.tcl flow/constraints/wpe.sdc flow/config.mk > $@.new
 	cmp -s $@.new $@ || mv $@.new $@
 	rm -f $@.new
 
@@ -82,6 +86,11 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMP)
 	cp $(ECO_SDC) $(ECO_RESULTS)/6_1_fill.sdc
 	$(ECO_RUN)
 	grep -q '^eco: written to' $(ECO_LOGS)/eco.log
+	for mode in $(ECO_MODES); do \
+	  $(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco_modes.tcl RUN_LOG_NAME_STEM=eco_$$mode ECO_MODE=$$mode \
+	    ECO_OUT_ODB=$(abspath $(ECO_RESULTS))/6_1_fill.odb; \
+	  grep -q "^eco $$mode: written to" $(ECO_LOGS)/eco_$$mode.log || exit 1; \
+	done
 
 # The GDS is streamed from the DEF as the stage wrote it. A filter that dropped short end stubs
 # from it took metal that the database holds (3 wires missing from the GDS in sign-off), once the
@@ -166,7 +175,9 @@ picture:
 
 # Sign-off of the routed layout
 # The netlist simulations come from tests/netlist.mk. The run goes on past a failing step, so that
-# every miss is seen, and fails at the end if any step failed.
+# every miss is seen, and fails at the end if any step failed. The clock-tree, cell-mix and netlist
+# checks read the flow's layout and netlist, so they run beside the sign-off command; the pulse
+# simulation reads sign-off's parasitics and follows it, and the checks on bad inputs come last.
 -include tests/netlist.mk
 
 SIGNOFF_OUT  := build/signoff/full
@@ -183,14 +194,23 @@ CORNERS_SEEN := slow fast
 signoff: eco
 	mkdir -p $(LAYOUT_OUT)
 	rm -f $(MISSES)
-	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS=--record || echo "signoff run" >> $(MISSES)
-	$(MAKE) --no-print-directory clock-tree || echo "clock tree" >> $(MISSES)
-	$(MAKE) --no-print-directory cell-mix || echo "cell mix" >> $(MISSES)
-	$(MAKE) --no-print-directory netlist-sims || echo "netlist simulations" >> $(MISSES)
+	$(MAKE) --no-print-directory -j4 --output-sync=target signoff-beside
 	$(MAKE) --no-print-directory pulse-sim || echo "pulse simulation" >> $(MISSES)
 	$(MAKE) --no-print-directory layout-bad || echo "layout checks on bad inputs" >> $(MISSES)
 	@if [ -s $(MISSES) ]; then echo "signoff: failed:"; sed 's/^/  /' $(MISSES); exit 1; fi
 	@echo "signoff: every step passed"
+
+.PHONY: signoff-beside signoff-run-step clock-tree-step cell-mix-step netlist-sims-step
+signoff-beside: signoff-run-step clock-tree-step cell-mix-step netlist-sims-step
+
+signoff-run-step:
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS=--record || echo "signoff run" >> $(MISSES)
+clock-tree-step:
+	$(MAKE) --no-print-directory clock-tree || echo "clock tree" >> $(MISSES)
+cell-mix-step:
+	$(MAKE) --no-print-directory cell-mix || echo "cell mix" >> $(MISSES)
+netlist-sims-step:
+	$(MAKE) --no-print-directory netlist-sims || echo "netlist simulations" >> $(MISSES)
 
 # Inside make signoff the run writes its figures to runs/signoff.csv.
 signoff-run:
