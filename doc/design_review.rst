@@ -271,7 +271,10 @@ row stays open until a routed layout shows it closed.
        detailed route.
      - *Estimates against extraction on the routed layout*, *Setup on the global-route
        estimate*
-     - open. With the M6 reserve the repair took the global-route estimate from -83.0
+     - pass. On the layout of ac58a64 sign-off reads +23.1 ps of setup at SS and no slew
+       or capacitance miss, after a second slew repair at the end of the global-route
+       stage with a 30% margin and threshold-voltage swaps in the ECO stage (*Last slew
+       and hold misses*). With the M6 reserve the repair took the global-route estimate from -83.0
        to -1.5 ps, and sign-off of the routed layout reads -6.7 ps (25 endpoints, TNS
        -78.6 ps) against -300.9 ps, with no slew or capacitance miss (*Routed run with
        the M6 reserve*). The ECO stage works on the residue. Its full route on the
@@ -289,7 +292,9 @@ row stays open until a routed layout shows it closed.
        each SRAM clock comes early against its launching flops. Hold repair again at
        global route on the routed estimate.
      - *Hold at the SRAM inputs and scan inputs*
-     - pass. Sign-off of the routed layout with the M6 reserve reads +1.1 ps at FF and
+     - pass. Sign-off of the layout of ac58a64 reads +1.73 ps at FF (an APB input in ``capture``, after
+       the ECO's hold step of that mode) and +11.5 ps at SS (*Last slew and hold
+       misses*). Sign-off of the routed layout with the M6 reserve reads +1.1 ps at FF and
        +13.5 ps at SS in every mode, with no cap reached at global route, and +0.9 ps
        at FF on the swap-only ECO layout. A tree-step repair of the misses without margin
        first, which ended at +3.06 ps with 3,068 hold cells against 8,595 (*Hold at the

@@ -74,3 +74,8 @@ tree_trial_leaf_span,RTL of 2670e16,tree trial,,,,,,,same placement with TREE_LE
 clean_70fb299_route,RTL of 2670e16,route,-7.4,,3.1,0,0,,make signoff of 70fb299 from a fresh clone at 8 threads up to the GDS: tree step 47 min (setup +0.64 ps; hold -10.95 ps at the 2.5% cap); global route 1 h 7 min without overflow (setup +0.9 ps; hold +5.6 ps); detailed route 50 min at 25.8 GB to 0 violations; setup -7.4 ps at SS on 6 endpoints and hold +3.1 ps at FF in the flow's mode as the ECO stage read the routed layout; slowest clock leaf 43.7 ps at TT on the flow's SPEF (make leaf-report)
 clean_70fb299_eco,RTL of 2670e16,ECO,23.2,,3.1,,,,ECO stage of 70fb299 (ECO_ROUTE = 0) inside make signoff from a fresh clone at 8 threads: 617 cells swapped LVT to SLVT (1 undone) and no hold swap; no net changed; stage's own extraction in the flow's mode: setup +23.2 ps at SS and hold +3.1 ps at FF with 0 failing endpoints; 22 slew violations in the flow's mode not traced
 clean_70fb299_signoff,RTL of 2670e16,sign-off,22.4,,-0.14,,0,,signoff run -j 8 --record inside make signoff of 70fb299 from a fresh clone (72 min): SIGNOFF FAIL with 24 passed; clocks passes every item with clock-pin slew 43.65 ps at TT and fails only its stale pending row; electrical fails on 22 pins of net19820 at 333.5 ps at FF (limit 320); slack fails on one hold path at FF in capture by 0.136 ps (apb_pwdata[14]); IR 1.27%; power 123.0 mW
+clean_70fb299_layout_checks,RTL of 2670e16,sign-off,,,,,,,project checks on the ECO layout of the 70fb299 run (make -k -j4 clock-tree cell-mix netlist-sims pulse-sim layout-bad; 21 min): clock tree 0 failed in every mode and corner (flop skew at SS 35.3 ps core 42.4 ps host 50.5 ps shift); start utilization 51.8% and SLVT 5.4%; netlist simulations pass; pulse simulation 44 of 44 windows at SS and FF; every bad-input case caught
+eco_modes_trial_70fb299,RTL of 2670e16,ECO,23.3,,3.8,,,,mode hold steps (shift then capture then func) on the ECO layout of 70fb299 with the stage's extraction after the path-cell fix: 4 registers swapped in shift and 3 in capture (request_wdata[14] +2.61 to +4.63 ps at FF); func setup +23.3 ps at SS unchanged; the trial before the fix swapped 49 clock and logic cells to LVT in shift and read -9.2 ps of hold at SS
+cont_ac58a64_route,RTL of 2670e16,route,1.8,0.0,5.6,0,0,,build of the 70fb299 fresh clone carried on: final slew repair of 86e3417 replayed in its own session on the global-route database (60 slew violations at the 30% margin; 8 resized; 89 buffers on 52 nets; setup +1.8 ps and hold +5.6 ps on the estimate before and after); then the flow's detailed route 58 min at 26.0 GB to 0 violations
+cont_ac58a64_eco,RTL of 2670e16,ECO,24.1,,2.7,,,,ECO stage of ac58a64 on that layout: 646 cells to SLVT (1 undone) and no hold swap in the flow's mode; own extraction setup +24.1 ps at SS and hold +2.7 ps at FF with 0 failing endpoints and 0 slew violations; mode steps swapped 1 register in shift and 2 in capture (request_wdata[14] +2.45 to +4.44 ps) and none in func
+cont_ac58a64_signoff,RTL of 2670e16,sign-off,23.1,,1.73,,0,,make signoff of ac58a64 on that build (sign-off -j 8 --record in 78 min beside the project checks): SIGNOFF PASS in func shift and capture; setup +23.1 ps at SS; hold +1.73 ps at FF in capture on apb_pwdata[14] and +2.66 ps in func and shift; worst slew 307.4 ps at SS; clock-pin slew 43.69 ps at TT; IR 1.27%; power 123.0 mW; clock tree 0 failed in every mode

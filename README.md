@@ -10,95 +10,101 @@ each queue pair. It is one flat block, `wpe`, in ASAP7, with nine SRAMs and four
 
 ![Routed layout](runs/routed.png)
 
-The picture is the ECO layout of `make signoff` of 70fb299 from a clean checkout (RTL of
-2670e16), drawn by `make picture` with cells in blue, SRAMs in grey and fill left out.
+The picture is the ECO layout of the signed-off run below, drawn by `make picture` with
+cells in blue, SRAMs in grey and fill left out.
 
-**Status: not signed off.** The latest layout is that of `make signoff` of 70fb299 from a
-clean checkout (RTL of 2670e16), whose tree bounds each clock leaf to a 45 um span and
-whose ECO stage swaps threshold voltages only. Its sign-off run ended in SIGNOFF FAIL with
-24 checks passed. Every clock item passed, clock-pin slew included (43.7 ps at TT), and so
-did setup at SS (+22.4 ps). Two misses are left. One hold path misses by 0.14 ps at FF in
-`capture` (`apb_pwdata[14]` into `u_regs.request_wdata[14]`), and 22 pins on one net,
-driven by a BUFx10 with 71 loads, reach 333.5 ps of slew at FF against 320 ps. `clocks`
-and `record` failed only on their pending rows, which are now removed (*Clock leaf span*).
-The project's own layout checks had not run on this layout, and `runs/signoff.csv` holds
-the figures that this run recorded.
+**Status: SIGNOFF PASS, on a continued clean-checkout build; not yet from a fresh clone
+of its commit.** `make signoff` of ac58a64 (RTL of 2670e16) ran as one target and ended
+with SIGNOFF PASS in `func`, `shift` and `capture`, and every project check passed in
+the same target. Its build is that of a fresh clone of 70fb299 with an empty `build/`,
+carried on in the same clone: the last step of the global-route stage (a second slew
+repair) and everything after it were redone with the flow of ac58a64, whose earlier
+stages are those of 70fb299 (*Last slew and hold misses*). A `make signoff` of the
+same commit from a fresh clone has not finished, so release 1.0 is not made. Setup at SS
+is +23.1 ps, hold +1.73 ps at FF, the worst slew 307.4 ps against 320 ps. The figures
+below come from that run unless a row names another.
 
 ## Status by class
-
-Figures come from the sign-off run of the clean-checkout layout of 70fb299 unless a row
-names another run.
 
 | Class | State | Figure | Record |
 |---|---|---|---|
 | Floorplan and outline | closed | 286.362 x 190.890 um (54,663.6 um2, aspect 1.500), starting utilization 51.8% | *Floorplan and outline* |
-| Clock trees | closed | `clocks` passes, clock-pin slew 43.7 ps at TT (limit 60 ps) | *Clock leaf span* |
-| Setup at SS | closed | +22.4 ps in `func` and `capture` | *Clock leaf span* |
-| Hold at SS, TT and FF | open | -0.14 ps at FF in `capture` on one APB input; +3.8 ps at FF in `func` and `shift` | *Clock leaf span* |
-| Slew, capacitance, fanout | open | 22 pins on one net at 333.5 ps at FF (limit 320 ps); capacitance passes | *Clock leaf span* |
-| Static IR drop | closed | 1.27% (limit 3%, an estimate) | *Clock leaf span* |
-| DRC | closed | no marker beyond the rules that stock blocks break (116 of 580 windows) | *Clock leaf span* |
-| RTL comparison | closed | `rtl` passes on the routed netlist | *Clock leaf span* |
+| Clock trees | closed | `clocks` passes, clock-pin slew 43.7 ps at TT (limit 60 ps); `make clock-tree` 0 failed in every mode | *Clock leaf span*, *Last slew and hold misses* |
+| Setup at SS | closed | +23.1 ps in `func` and `capture` | *Last slew and hold misses* |
+| Hold at SS, TT and FF | closed | +1.73 ps at FF in `capture`, +2.66 ps in `func` and `shift`; +4.8 ps at TT, +11.5 ps at SS | same |
+| Slew, capacitance, fanout | closed | worst slew 307.4 ps at SS (limit 320 ps); capacitance 15.9 fF (limit 23.04 fF) | same |
+| Static IR drop | closed | 1.27% VSS, 1.17% VDD (limit 3%, an estimate) | same |
+| DRC | closed | `drc` passes: markers only on the 16 rules that stock blocks break (deck on 116 of 580 windows) | same |
+| RTL comparison | closed | `rtl` passes on the routed netlist | same |
 
 ## Targets and results
 
-Each row names its run. "Run of 70fb299" is `make signoff` of that commit from a fresh
-clone (RTL of 2670e16), through its ECO stage and its sign-off run, recorded in *Clock
-leaf span*. "M6 reserve run" is the routed run of the flow of 116e5aa (RTL of 2670e16),
-recorded in *Routed run with the M6 reserve*. "Run of c10d0d1" is recorded in *Routed
-run of the closure flow*.
+Each row names its run. "Signed-off run" is `make signoff` of ac58a64 on the continued
+clean-checkout build described above, recorded in *Last slew and hold misses*. "Run of
+70fb299" is `make signoff` of that commit from a fresh clone, recorded in *Clock leaf
+span*. "M6 reserve run" is the routed run of the flow of 116e5aa (RTL of 2670e16),
+recorded in *Routed run with the M6 reserve*.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Ingress throughput (`ingress_beat_pct`) | at least 99.9 | 99.96 | run of 70fb299, sign-off `bench` |
+| Ingress throughput (`ingress_beat_pct`) | at least 99.9 | 99.96 | signed-off run, sign-off `bench` |
 | Commit latency (`commit_latency_max_cycles`) | at most 8 | 8 | same |
-| Bench | every run passes | 18 of 18 items | same |
+| Bench | every run passes | every run passes | same |
 | RTL coverage, lines and branches | 90% | 98.63% and 98.23% | same |
 | Mutants, all modules and control | 85% and 70% | 93.3% and 90.0% | same |
 | Synthesized cells | size check 300,000 | 147,529 | same |
 | Outline | die at most 54,664 um2, aspect 1.49 to 1.51 | 286.362 x 190.890 um, 54,663.6 um2, 1.500 | same |
-| Starting utilization | 52% | 51.8% | run of c10d0d1, `2_start_utilization.rpt` |
+| Starting utilization | 52% | 51.8% | signed-off run, `make cell-mix` |
 | Floorplan check | 0 failed | 0 failed, 0 open | run of 7482c29 |
-| Crossings and structure | pass | pass (13 of 13, 7 of 7) | run of 70fb299 |
+| Crossings and structure | pass | pass | signed-off run |
 | RTL comparison (`rtl`) | every item passes | pass | same |
-| Clocks (`clocks`) | every item passes | pass but for the pending row, since removed | same |
+| Clocks (`clocks`) | every item passes | pass | same |
 | Clock-pin slew at TT | at most 60 ps | 43.7 ps | same |
-| Insertion, pin through controller, SS | under 350 ps | `func` 344.9 ps, `shift` 326.6 ps | M6 reserve run, `make clock-tree` |
-| Skew over the registers | at most 80 ps | `core_clk` 38.4 ps, `host_clk` 37.9 ps, `shift` 46.8 ps at SS and 59.4 ps at FF | same |
-| Detailed route | no violation | 0 violations | run of 70fb299 |
-| Setup, SS, routed | 0 | +22.4 ps in `func` and `capture` | run of 70fb299, sign-off `slack` |
-| Hold, routed | 0 | -0.14 ps at FF in `capture` (1 of 46,999 endpoints); +3.8 ps at FF in `func` and `shift`, +10.1 ps and more at SS | same |
-| Slew and capacitance | 320 ps, 23.04 fF | 22 pins at 333.5 ps at FF on one net (5 over at SS, 3 at TT, by under 0.5 ps); capacitance passes | run of 70fb299, sign-off `electrical` |
-| Static IR drop (estimate) | 3% per rail | 1.27% on the worse rail | run of 70fb299, sign-off `ir` |
-| DRC | no marker | none beyond the rules that stock blocks break (116 of 580 windows) | run of 70fb299, sign-off `drc` |
-| SLVT share | at most 25% | 5.1% (utilization 53.8% at the end) | M6 reserve run, `make cell-mix` |
-| Power at TT (estimate) | | 123.0 mW at the workload | run of 70fb299, sign-off `power` |
-| Capture pulse simulation with delays | every window passes | 44 of 44 at SS and at FF; shortest core phase 440.8 ps of 470.5 ps at SS | M6 reserve run, `make pulse-sim` |
-| Scan shift, four-state and capture simulations of the netlist | pass | pass | M6 reserve run, `make netlist-sims` |
-| Bad-input cases of the layout checks | each check fails | each failed | M6 reserve run, `make layout-bad` |
+| Port registers' spread at FF | `clocks` limit | 7.0 of 47.05 ps (`core_clk`), 12.1 of 44.4 ps (`host_clk`) | same |
+| Insertion, pin through controller, SS | under 350 ps | latest flop 340.6 ps (`func`, `capture`), 329.2 ps (`shift`) | signed-off run, `make clock-tree` |
+| Skew over the registers | at most 80 ps | SS: `core_clk` 37.1 ps, `host_clk` 42.4 ps, `shift` 50.0 ps; FF: 31.0, 34.7, 58.1 ps | same |
+| Detailed route | no violation | 0 violations | signed-off run |
+| Setup, SS, routed | 0 | +23.1 ps in `func` and `capture` | signed-off run, sign-off `slack` |
+| Hold, routed | 0 | +1.73 ps at FF in `capture`, +2.66 ps in `func` and `shift`; +4.8 ps at TT; +11.5 ps at SS | same |
+| Slew and capacitance | 320 ps, 23.04 fF | 307.4 ps at SS, 303.6 ps at FF; 15.9 fF | signed-off run, sign-off `electrical` |
+| Static IR drop (estimate) | 3% per rail | 1.27% VSS, 1.17% VDD | signed-off run, sign-off `ir` |
+| DRC and LVS | pass | pass | signed-off run |
+| SLVT share | at most 25% | 5.5% (utilization 53.8% at the end) | signed-off run, `make cell-mix` |
+| Power at TT (estimate) | | 123.0 mW at the workload | signed-off run, sign-off `power` |
+| Capture pulse simulation with delays | every window passes | 44 of 44 at SS and at FF; shortest core phase 441.4 ps of 470.5 ps at SS (29.1 ps of distortion), host 417.7 ps of 444.0 ps | signed-off run, `make pulse-sim` |
+| Scan shift, four-state and capture simulations of the netlist | pass | pass | signed-off run, `make netlist-sims` |
+| Bad-input cases of the layout checks | each check fails | each failed | signed-off run, `make layout-bad` |
 | Hand-off views | every view read back | pass | M6 reserve run, `make views` |
-| Sign-off in all three modes | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; failed slack (one hold path), electrical (one net's slew), and clocks and record on their pending rows alone | run of 70fb299, `make signoff` |
+| Sign-off in all three modes | SIGNOFF PASS | SIGNOFF PASS | signed-off run, `make signoff` |
 
 Figures that touch the SRAMs rest on their typical-only models and are estimates.
 
 ## What is open
 
-- Sign-off. `make signoff` of 70fb299 from a fresh clone ran through its sign-off step
-  (SIGNOFF FAIL, the two misses below) and was stopped in the project's layout checks
-  (`make clock-tree`, `cell-mix`, `netlist-sims`, `pulse-sim`, `layout-bad`), which have
-  not read this layout. The flow took 3 h 12 min to the GDS at 8 threads (synthesis
-  4 min, floorplan 2 min, placement 13 min, tree 47 min, global route with repair 1 h
-  7 min, detailed route 50 min, final report and GDS 9 min), the swap-only ECO stage
-  about 20 min with its report and GDS, and sign-off 72 min. `runs/signoff.csv` was written by
-  `signoff run --record` in that run.
-- Hold at FF in `capture`: `apb_pwdata[14]` into `u_regs.request_wdata[14]` misses by
-  0.14 ps, on the port budget. The same APB input path had 0.9 ps on the swap-only ECO of
-  the M6 reserve layout. The ECO stage times the flow's mode, whose worst hold at FF was
-  +3.1 ps, so its hold swap saw no miss there. Not yet fixed.
-- Slew at FF: `net19820`, driven by `place19821` (BUFx10, LVT) with 71 loads and 49 to
-  69 fF, reaches 333.5 ps at 22 pins against 320 ps. Where the buffer was added was not
-  traced. Not yet fixed. A swap of its driver to SLVT, which keeps the footprint and the
-  wires, is the first candidate.
+- A `make signoff` of ac58a64 from a fresh clone with an empty `build/`. The signed-off
+  run reused the stages of a fresh clone of 70fb299 up to global route; the fresh clone
+  of ac58a64 runs the second slew repair inside the global-route stage, where the
+  estimate differs from the separate session's by 0.9 ps, so its layout will differ and
+  its sign-off is still to be read. It had not finished when these figures were written.
+  Release 1.0 waits for it.
+- Margins at sign-off are small: +1.73 ps of hold at FF on the APB input path in
+  `capture`, +2.66 ps on scan connections at FF, and slew within 12.6 ps of its limit.
+  The ECO's own extraction reads the APB path 2.7 ps above sign-off's; the mode steps'
+  5 ps margin is set from that gap.
+- Last two misses, closed (*Last slew and hold misses*). The slew of `net19820`, 71 loads
+  spread over 17 x 23 um, read 240.3 ps on the global-route estimate and 333.5 ps at FF
+  on sign-off's extraction; the global-route stage now ends with a second slew repair
+  with a 30% margin. The hold of `apb_pwdata[14]` in `capture` is seen only with the
+  mode's APB budgets on `scan_clk`; an ECO step in each sign-off mode now swaps such
+  capturing registers to the flavour that needs less hold. The first trial of that step
+  showed that the ECO counted a path's cells from its clock source, so clock buffers
+  were taken for logic; they are now counted from the start point.
+- Run times at 8 threads: from the global-route database to the GDS 1 h 8 min
+  (detailed route 58 min at 26.0 GB); then `make signoff` 2 h 36 min: the ECO stage
+  with its mode steps, report and GDS 33 min, the sign-off command with the project's
+  clock-tree, cell-mix and netlist checks beside it 78 min, the pulse simulation and the
+  bad-input checks 45 min. The flow to the GDS took 3 h 12 min in the run of 70fb299.
+  `runs/signoff.csv` was written by `signoff run --record` in the signed-off run.
 - Clock-pin slew, closed. `host_tree_leaf_15_net` of the M6 reserve run reached 23
   registers with 75.8 ps at TT, because the tree grouped leaves by count alone and that
   leaf took two groups 30 um apart. The tree step now also bounds a leaf's span to
@@ -143,8 +149,8 @@ the project's sign-off and is required. Debian's `rumur` is needed for `make mod
 |---|---|
 | `make check` | the test command run by CI: function checks, flow through global placement, early sign-off run, floorplan check |
 | `make` | the flow from synthesis to GDS |
-| `make eco` | the ECO stage on the routed database: threshold-voltage swaps for setup and hold, which change no wire, a split of a slow clock leaf and buffers for the hold misses left, routed alone, and the final report and GDS of the `eco` flow variant, which sign-off reads (`ECO_ROUTE=0` keeps the swaps only) |
-| `make signoff` | everything from a clean checkout: the flow, the ECO stage, the whole sign-off run in all three modes with its figures written to `runs/signoff.csv`, and the project's own layout and netlist checks |
+| `make eco` | the ECO stage on the routed database: threshold-voltage swaps for setup and hold in the flow's mode, then a hold step in each sign-off mode (`shift`, `capture`, `func`), none of which changes a wire, and the final report and GDS of the `eco` flow variant, which sign-off reads (`ECO_ROUTE=1` adds clock-leaf splits and hold buffers, routed alone; it is off) |
+| `make signoff` | everything from a clean checkout: the flow, the ECO stage, the whole sign-off run in all three modes with its figures written to `runs/signoff.csv`, the project's clock-tree, cell-mix and netlist checks beside it, then the pulse simulation and the checks on bad inputs |
 | `make pulse-sim` | the capture pulse simulation of the routed netlist with delays from sign-off's parasitics at SS and FF (part of `make signoff`) |
 | `make pin-order` | `doc/pin_order.rst` from the routed database |
 | `make views` | the hand-off views: GDS, netlist, LEF, Liberty and SPEF at each corner, the SDC of each mode and the pin list |
