@@ -226,6 +226,11 @@ distortion, shortest host phase 417.7 ps of 444.0 ps. ``make layout-bad``: every
 input was caught. ``make signoff`` ended with ``signoff: every step passed`` after 2 h
 36 min.
 
+``make views`` then ran in the same build (22 min) and wrote and read back the GDS, the
+netlist, the LEF, Liberty and SPEF at SS and FF, and the SDC of each mode::
+
+  views: GDS, netlist, LEF, Liberty and SPEF at each corner and the SDC of each mode in build/views, each read back
+
 What was not checked
 --------------------
 

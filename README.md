@@ -74,7 +74,7 @@ recorded in *Routed run with the M6 reserve*.
 | Capture pulse simulation with delays | every window passes | 44 of 44 at SS and at FF; shortest core phase 441.4 ps of 470.5 ps at SS (29.1 ps of distortion), host 417.7 ps of 444.0 ps | signed-off run, `make pulse-sim` |
 | Scan shift, four-state and capture simulations of the netlist | pass | pass | signed-off run, `make netlist-sims` |
 | Bad-input cases of the layout checks | each check fails | each failed | signed-off run, `make layout-bad` |
-| Hand-off views | every view read back | pass | M6 reserve run, `make views` |
+| Hand-off views | every view read back | pass: GDS, netlist, LEF, Liberty and SPEF at SS and FF, SDC of each mode (22 min) | signed-off run, `make views` after `make signoff` |
 | Sign-off in all three modes | SIGNOFF PASS | SIGNOFF PASS | signed-off run, `make signoff` |
 
 Figures that touch the SRAMs rest on their typical-only models and are estimates.
