@@ -135,7 +135,8 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   first message's bytes would share a burst with the next message's.
 - Size. About 148,000 synthesized cells against 50,000 planned, with `COALESCE_SLOTS`
   at 6 (*Sizing of the coalescing slots*).
-- CI took 25 minutes on 8aa9bdf, and 30 minutes on 0223273 beside a sign-off run, from a fresh clone with an empty HOME. Synthesis (5 min),
+- CI took 25 minutes on 8aa9bdf alone, and 40 minutes on af4eccc beside a flow run and
+  `make views`, from a fresh clone with an empty HOME. Synthesis (5 min),
   the floorplan (3 min), global placement (11 min) and the early sign-off audits (6 min)
   run one after another, and the function checks run beside them.
 
