@@ -236,8 +236,12 @@ What was not checked
 
 - The tail of the global-route hook ran in a session of its own, not inside the stage,
   and its estimate differs from the stage's by 0.9 ps of setup. A fresh clone of the
-  fixed flow runs the tail inside the stage, so its layout differs from this one; that
-  run had not finished at the time of this record.
+  fixed flow runs the tail inside the stage, so its layout differs from this one. A
+  fresh clone of ac58a64 (empty ``build/``, 8 threads) repeated the stage's figures up
+  to hold repair exactly (setup +0.9 ps, hold +5.6 ps), and its final slew repair found
+  the same 60 violations but inserted 106 buffers on 60 nets, ending at setup +0.9 ps
+  and hold +3.5 ps on the estimate. That run was in its detailed route at the time of
+  this record.
 - The mode steps ran on the stage's extraction, not on sign-off's; TT is not read there.
 - A swap in the ``shift`` step is checked against ``shift`` setup only; the ``func`` step
   reads functional setup afterwards but does not undo an earlier step's swap.

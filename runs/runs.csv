@@ -79,3 +79,4 @@ eco_modes_trial_70fb299,RTL of 2670e16,ECO,23.3,,3.8,,,,mode hold steps (shift t
 cont_ac58a64_route,RTL of 2670e16,route,1.8,0.0,5.6,0,0,,build of the 70fb299 fresh clone carried on: final slew repair of 86e3417 replayed in its own session on the global-route database (60 slew violations at the 30% margin; 8 resized; 89 buffers on 52 nets; setup +1.8 ps and hold +5.6 ps on the estimate before and after); then the flow's detailed route 58 min at 26.0 GB to 0 violations
 cont_ac58a64_eco,RTL of 2670e16,ECO,24.1,,2.7,,,,ECO stage of ac58a64 on that layout: 646 cells to SLVT (1 undone) and no hold swap in the flow's mode; own extraction setup +24.1 ps at SS and hold +2.7 ps at FF with 0 failing endpoints and 0 slew violations; mode steps swapped 1 register in shift and 2 in capture (request_wdata[14] +2.45 to +4.44 ps) and none in func
 cont_ac58a64_signoff,RTL of 2670e16,sign-off,23.1,,1.73,,0,,make signoff of ac58a64 on that build (sign-off -j 8 --record in 78 min beside the project checks): SIGNOFF PASS in func shift and capture; setup +23.1 ps at SS; hold +1.73 ps at FF in capture on apb_pwdata[14] and +2.66 ps in func and shift; worst slew 307.4 ps at SS; clock-pin slew 43.69 ps at TT; IR 1.27%; power 123.0 mW; clock tree 0 failed in every mode
+fresh_ac58a64_grt,RTL of 2670e16,global route,0.9,0.0,3.5,0,,,make signoff of ac58a64 from a fresh clone at 8 threads (not finished): global-route stage repeats the 70fb299 figures up to hold repair (setup +0.9 ps; hold +5.6 ps) and its final slew repair finds 60 violations and inserts 106 buffers on 60 nets (setup +0.9 ps; hold +3.5 ps on the estimate); detailed route running

@@ -85,7 +85,10 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   run reused the stages of a fresh clone of 70fb299 up to global route; the fresh clone
   of ac58a64 runs the second slew repair inside the global-route stage, where the
   estimate differs from the separate session's by 0.9 ps, so its layout will differ and
-  its sign-off is still to be read. It had not finished when these figures were written.
+  its sign-off is still to be read. It had reached its detailed route when these figures
+  were written; its global-route stage matched the earlier run's figures up to hold
+  repair, and its final slew repair put 106 buffers on 60 nets (hold +3.5 ps on the
+  estimate).
   Release 1.0 waits for it.
 - Margins at sign-off are small: +1.73 ps of hold at FF on the APB input path in
   `capture`, +2.66 ps on scan connections at FF, and slew within 12.6 ps of its limit.
