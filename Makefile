@@ -6,8 +6,8 @@ RESULTS   := $(WORK_HOME)/results/asap7/wpe/base
 LOGS      := $(WORK_HOME)/logs/asap7/wpe/base
 REPORTS   := $(WORK_HOME)/reports/asap7/wpe/base
 
-# Keep DFFHQx4 out of synthesis, because it has no scan twin.
-# The platform overwrites DONT_USE_CELLS in its config, so the list must come from the command line.
+# Keep DFFHQx4 out of synthesis, because it has no scan twin. The list is passed on the command
+# line, because the platform overwrites DONT_USE_CELLS in its config.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/stages.mk \
@@ -19,8 +19,8 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/stages
 .PHONY: clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish
 
 # Flow stages
-# The default goal builds the flow up to the GDS. The ECO on the routed block follows as its own
-# target, and sign-off reads the ECO's layout.
+# The default goal stops at the flow's GDS. The ECO on the routed block is a target of its own, and
+# sign-off reads its layout.
 all: final gds
 
 synth floorplan place cts route gds:
@@ -64,8 +64,8 @@ ECO_IN_ODB  ?= $(RESULTS)/6_final.odb
 ECO_SPEF    ?= $(RESULTS)/6_final.spef
 ECO_SDC     ?= $(RESULTS)/6_final.sdc
 ECO_STAMP   := $(ECO_RESULTS)/eco_inputs.md5
-# After the stage, a hold step in each sign-off mode, functional last, so that its first timing
-# shows what the test modes' swaps did to functional setup.
+# Run a hold step in each sign-off mode after the stage, func last, so that its first timing shows
+# what the test modes' swaps did to functional setup.
 ECO_MODES   := shift capture func
 ECO_RUN     := $(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
 	ECO_IN_ODB=$(abspath $(ECO_IN_ODB)) ECO_SPEF=$(abspath $(ECO_SPEF)) \
@@ -92,9 +92,9 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMP)
 	  grep -q "^eco $$mode: written to" $(ECO_LOGS)/eco_$$mode.log || exit 1; \
 	done
 
-# The GDS is streamed from the DEF as the stage wrote it. A filter that dropped short end stubs
-# from it took metal that the database holds (3 wires missing from the GDS in sign-off), once the
-# database was written ahead of the extraction.
+# Stream the GDS from the DEF as the stage wrote it. Once the database was written ahead of the
+# extraction, a filter that dropped short end stubs took metal that the database holds (3 wires
+# missing from the GDS in sign-off).
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
@@ -110,7 +110,6 @@ clean-flow:
 	rm -rf $(WORK_HOME)
 
 # CI checks
-# Each sign-off run writes to its own folder, and the floorplan check reads the placed database.
 SIGNOFF_JOBS    ?= 8
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 PLACED_ODB      := $(RESULTS)/3_3_place_gp.odb
@@ -174,10 +173,10 @@ picture:
 	python3 flow/scripts/picture.py $(REPORTS)/picture.txt runs/routed.png
 
 # Sign-off of the routed layout
-# The netlist simulations come from tests/netlist.mk. The run goes on past a failing step, so that
-# every miss is seen, and fails at the end if any step failed. The clock-tree, cell-mix and netlist
-# checks read the flow's layout and netlist, so they run beside the sign-off command; the pulse
-# simulation reads sign-off's parasitics and follows it, and the checks on bad inputs come last.
+# Every step runs even after a failure, so that every miss is seen, and the target fails at the end
+# if any step failed. The clock-tree, cell-mix and netlist checks read the flow's layout and
+# netlist, so they run beside the sign-off command. The pulse simulation reads sign-off's
+# parasitics and follows it, and the checks on bad inputs come last.
 -include tests/netlist.mk
 
 SIGNOFF_OUT  := build/signoff/full
@@ -255,7 +254,7 @@ leaf-report:
 # simulation on a broken copy of the final netlist.
 layout-bad: clock-tree-bad cell-mix-bad netlist-sims-bad
 
-# One core flop is moved onto the tree's root net, ahead of every buffer.
+# Move one core flop onto the tree's root net, ahead of every buffer
 clock-tree-bad:
 	mkdir -p build/cases
 	$(ORFS) run RUN_SCRIPT=tests/cases/layout/early_flop.tcl RUN_LOG_NAME_STEM=case_early_flop \
@@ -268,7 +267,7 @@ clock-tree-bad:
 	grep -q '^clock tree: [1-9][0-9]* failed' $(LOGS)/case_clock_tree.log
 	@echo "clock-tree-bad: the early flop was caught"
 
-# A third of the cells are swapped to their SLVT twins.
+# Swap a third of the cells to their SLVT twins
 cell-mix-bad:
 	mkdir -p build/cases
 	$(ORFS) run RUN_SCRIPT=tests/cases/layout/slvt_swap.tcl RUN_LOG_NAME_STEM=case_slvt_swap \
@@ -280,13 +279,12 @@ cell-mix-bad:
 	@echo "cell-mix-bad: the SLVT excess was caught"
 
 # Estimates against extraction
-# Each database is timed over the same paths and clock pins, the routed one on its extraction, the
-# tree database on the placement estimate and the global-route database on its own estimate. The
-# global-route estimate is repeated with layer values fitted on the routed lengths, fitted on the
-# global-route lengths, and scaled to the extracted path resistance. The placement estimate is
-# repeated with the clock wire of the routed layer mix.
-# The flow's final SPEF serves as the reference, because its extraction uses the same rules and via
-# resistances as sign-off.
+# Time the same paths and clock pins on the routed database with its extraction, on the tree
+# database with the placement estimate and on the global-route database with its own estimate.
+# Repeat the global-route estimate with layer values fitted on the routed lengths, fitted on the
+# global-route lengths and scaled to the extracted path resistance, and the placement estimate with
+# the clock wire of the routed layer mix. The flow's final SPEF is the reference, because its
+# extraction uses the same rules and via resistances as sign-off.
 CORR_DIR    := build/correlation
 CORR_CORES  ?= 2
 CORR_ROUTED ?= $(FINAL_ODB)

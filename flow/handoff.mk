@@ -1,15 +1,15 @@
-# Hand-off: pulse simulation, views and pin order
+# Hand-off targets
 
-# Sign-off's parasitics have one file for each corner, named SS, FF and TT.
+# Sign-off writes one parasitics file per corner (SS, FF and TT)
 SIGNOFF_SPEF    ?= $(SIGNOFF_OUT)/parasitics
 spef_of          = $(abspath $(SIGNOFF_SPEF))/$$([ $(1) = slow ] && echo SS || echo FF).spef
 PYTHON_EXE      ?= python3
 HANDOFF_THREADS ?= 2
 
 # Capture pulse simulation with annotated delays
-# Each corner's delays come from its own session on the routed database and sign-off's
-# parasitics. The flow's run target keeps no exit status, so the session's verdict is read
-# from its log.
+# Each corner's delays are written by a separate OpenROAD run on the routed database and
+# sign-off's parasitics. The flow's run target keeps no exit status, so each verdict is read from
+# the run's log.
 PULSE_ODB     ?= $(FINAL_ODB)
 PULSE_OUT     ?= build/pulse
 PULSE_CORNERS := slow fast
@@ -33,7 +33,7 @@ pulse-sim: pulse-delays
 	[ $$failed -eq 0 ]
 	@echo "pulse-sim: every capture window passed at $(PULSE_CORNERS)"
 
-# The simulation must fail on the open clock gate of the capture check, with delays annotated.
+# Check that the annotated simulation fails on the open clock gate of the capture check
 pulse-sim-bad:
 	tests/cases/capture/gate_open.sh $(PULSE_OUT)/slow/wpe.v $(PULSE_OUT)/bad/wpe.v
 	! tests/pulse/run.sh $(PULSE_OUT)/slow slow $(PULSE_OUT)/bad/sim $(PULSE_OUT)/bad/wpe.v > $(PULSE_OUT)/bad.log 2>&1
@@ -44,8 +44,8 @@ pulse-sim-bad:
 layout-bad: pulse-sim-bad
 
 # Hand-off views
-# The views are built from the database and parasitics that sign-off reads, so they follow
-# make signoff. Each timing model and each mode's constraints has a session of its own.
+# Build the views after make signoff, from the database and parasitics that it reads. Each timing
+# model and each mode's constraints are written by a separate OpenROAD run.
 VIEW_DIR  ?= build/views
 VIEW_ODB  ?= $(FINAL_ODB)
 VIEW_GDS  ?= $(FINAL_GDS)
@@ -76,8 +76,6 @@ views-write:
 	cp $(VIEW_GDS) $(VIEW_DIR)/wpe.gds
 
 # Read back every view
-# OpenROAD reads the abstract, OpenSTA links each timing model with each mode's constraints, the
-# netlist is timed with the parasitics and constraints, and KLayout reads the GDS.
 views-read:
 	$(ORFS) run RUN_SCRIPT=tests/views/lef.tcl RUN_LOG_NAME_STEM=views_read_lef VIEW_DIR=$(abspath $(VIEW_DIR))
 	grep -q '^views: read-back of wpe.lef done' $(LOGS)/views_read_lef.log

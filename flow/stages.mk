@@ -1,6 +1,6 @@
 # Stage dependencies on the hook scripts
 
-# Each stage is redone when a script that it sources changes, and every later stage follows it.
+# Redo a stage, and every later one, when a script that it sources changes
 $(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil: flow/scripts/synth_memories.tcl
 $(RESULTS_DIR)/2_1_floorplan.odb: flow/scripts/outline.tcl flow/scripts/scan_swap.tcl
 $(RESULTS_DIR)/2_3_floorplan_tapcell.odb: flow/scripts/controllers.tcl

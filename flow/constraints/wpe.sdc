@@ -2,7 +2,7 @@
 
 source /opt/signoff/sdc.tcl
 
-# Mode
+# Sign-off mode
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -19,16 +19,17 @@ create_clock -name core_clk -period 941 [get_ports core_clk]
 create_clock -name host_clk -period 888 [get_ports host_clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
-# Declare scan_clk outside function only
-# In function scan_clk reaches no register, and a declared clock there would only add unused paths.
+# Declare scan_clk only in the modes in which it reaches registers
 if {$mode ne "func"} {
   create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 }
 
+# Uncertainty
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# Hold stays at 10 ps in shift, because a 300 ps hold margin would cost about ten delay cells per scan connection.
+# Widen setup uncertainty on scan_clk for shift. Hold stays at 10 ps, because a 300 ps hold
+# margin would cost about ten delay cells per scan connection.
 if {$mode in {shift flow}} {
   set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 }
@@ -51,7 +52,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAMs have only a typical view, so their derate is doubled.
+# Double the derate of the SRAMs, which have only a typical view
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeregfile_128x64}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
@@ -79,7 +80,7 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports test_scan_en]
 }
 
-# Clocks of the ports
+# Port clocks of the mode
 set core_side core_clk
 set host_side host_clk
 set apb_side pclk
@@ -129,22 +130,22 @@ proc registers_matching {clock patterns} {
   return $found
 }
 
-# core_clk: stream, translation and event ports
+# Ports on core_clk
 set core_outside [at_mean_arrival $core_side]
 port_budget $core_outside 425 s_axis_*
 port_budget $core_outside 470 xlat_*
 port_budget $core_outside 470 evt_*
 
-# host_clk: host write port
+# Ports on host_clk
 set host_outside [at_mean_arrival $host_side]
 port_budget $host_outside 480 m_axi_*
 
-# pclk: APB
+# Ports on pclk
 set apb_outside [at_mean_arrival $apb_side]
 port_budget $apb_outside 4000 apb_*
 
-# scan_clk: test controls and chains
-# The tester drives and samples on scan_clk with 4 ns each way, as for APB.
+# Test ports on scan_clk
+# The tester drives and samples them with 4 ns each way, as for APB.
 if {$mode in {shift flow}} {
   set scan_outside [at_mean_arrival scan_clk]
   port_budget $scan_outside 4000 test_scan_in*
@@ -195,14 +196,13 @@ if {$mode in {func capture}} {
 if {$mode ne "shift"} {
   set apb_clock $apb_side
 
-  # core_clk: crossings in
+  # Crossings into core_clk
   # Every synchronizer is a wpe_sync, whose flops are the only registers named stage.
   set core_syncs [registers_matching core_clk *.stage*]
   if {[llength $core_syncs]} {
-    # Gray pointers, FIFO reset status, handshake requests and reset status reach the core domain
-    # through synchronizers. The bound from host_clk is the shorter host_clk period, to keep the
-    # bits of one Gray pointer within a source cycle of each other. The bits from pclk are single
-    # handshake and status lines.
+    # Bound every synchronizer input by the destination period, or from host_clk by the shorter
+    # host_clk period, so that the bits of one Gray pointer stay within a source cycle of each
+    # other. The lines from pclk are single handshake and status bits.
     set_max_delay -ignore_clock_latency [expr {min($period(host_clk), $period(core_clk))}] -from [get_clocks host_clk] -to $core_syncs
     set_max_delay -ignore_clock_latency $period(core_clk) -from [get_clocks $apb_clock] -to $core_syncs
     set_false_path -hold -from [get_clocks [list host_clk $apb_clock]] -to $core_syncs
@@ -210,8 +210,7 @@ if {$mode ne "shift"} {
 
   set apb_request [registers_matching pclk {u_regs.request_* u_regs.ind_data* u_regs.ind_index* u_regs.ind_table* u_regs.ind_write*}]
   if {[llength $apb_request]} {
-    # The APB request fields are held from before the request line rises until the reply is seen,
-    # towards the core and the host domain alike.
+    # The APB request fields are held from before the request line rises until the reply is seen.
     set_max_delay -ignore_clock_latency $period(core_clk) -from $apb_request -to [get_clocks core_clk]
     set_false_path -hold -from $apb_request -to [get_clocks core_clk]
   }
@@ -224,11 +223,11 @@ if {$mode ne "shift"} {
     set_false_path -hold -from $return_words -to [get_clocks core_clk]
   }
 
-  # host_clk: crossings in
+  # Crossings into host_clk
   set host_syncs [registers_matching host_clk *.stage*]
   if {[llength $host_syncs]} {
-    # The same signals reach the host domain through synchronizers. The bound from core_clk is again
-    # the shorter host_clk period, for the same Gray pointer skew.
+    # Bound these as the core_clk synchronizers. From core_clk the bound is again the shorter
+    # host_clk period, for the same Gray pointer skew.
     set_max_delay -ignore_clock_latency [expr {min($period(core_clk), $period(host_clk))}] -from [get_clocks core_clk] -to $host_syncs
     set_max_delay -ignore_clock_latency $period(host_clk) -from [get_clocks $apb_clock] -to $host_syncs
     set_false_path -hold -from [get_clocks [list core_clk $apb_clock]] -to $host_syncs
@@ -242,8 +241,8 @@ if {$mode ne "shift"} {
 
   set commit_words [registers_matching core_clk u_commit_fifo.storage*]
   if {[llength $commit_words]} {
-    # A commit FIFO word is written before its pointer moves, and it is read only after the pointer
-    # has passed the synchronizer.
+    # A commit FIFO word, like a return FIFO word, is written before its pointer moves and read
+    # only after the pointer has been synchronized.
     set_max_delay -ignore_clock_latency $period(host_clk) -from $commit_words -to [get_clocks host_clk]
     set_false_path -hold -from $commit_words -to [get_clocks host_clk]
   }
@@ -256,7 +255,7 @@ if {$mode ne "shift"} {
     set_false_path -hold -from $records -to [get_clocks host_clk]
   }
 
-  # pclk: crossings in
+  # Crossings into pclk
   set apb_syncs [registers_matching pclk *.stage*]
   if {[llength $apb_syncs]} {
     # Replies and reset status enter the APB domain through synchronizers.
@@ -267,7 +266,8 @@ if {$mode ne "shift"} {
   # Synthesis names the core reply register after the indirect write data port that it also drives.
   set replies [concat [registers_matching core_clk {u_regs.core_data* u_regs.ind_req_wdata*}] [registers_matching host_clk u_regs.host_data*]]
   if {[llength $replies]} {
-    # Read data is held in the replying domain from before the acknowledge rises until the request falls.
+    # Read data is held in the replying domain from before the acknowledge rises until the request
+    # falls.
     set_max_delay -ignore_clock_latency $period($apb_clock) -from $replies -to [get_clocks $apb_clock]
     set_false_path -hold -from $replies -to [get_clocks $apb_clock]
   }

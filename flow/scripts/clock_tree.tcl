@@ -38,8 +38,8 @@ proc centre {box} {
 }
 
 # Split sinks into groups by halving at the median of the longer side
-# A group ends at no more than size sinks, and at a span (width plus height of its pins' box) of
-# no more than span um, which bounds the leaf's wire and so its slew. A span of 0 sets no bound.
+# A group holds at most size sinks within a span (width plus height of its pins' box) of span um,
+# which bounds the leaf's wire and so its slew. A span of 0 sets no bound.
 proc leaf_groups {entries size span} {
   set xs [lmap entry $entries {lindex $entry 1}]
   set ys [lmap entry $entries {lindex $entry 2}]
@@ -57,9 +57,9 @@ proc leaf_groups {entries size span} {
 }
 
 # Build one domain's tree
-# An H-tree of trunk buffers covers the bounding box of the domain's clock pins, four branches a
-# level, down to the taps. Each tap drives leaf buffers, each of which clocks a group of nearby
-# registers. Branches without registers are left out. The root buffer stands beside the controller.
+# An H-tree of trunk buffers covers the box of the domain's clock pins, four branches a level, down
+# to the taps. Each tap drives leaf buffers over groups of nearby registers, and branches without
+# registers are left out.
 proc build_tree {root prefix levels} {
   set block [ord::get_db_block]
   set trunk_buffer $::env(TREE_TRUNK_BUFFER)
@@ -135,7 +135,7 @@ proc build_tree {root prefix levels} {
   }
 
   # Group the registers of each tap under leaf buffers
-  # A tap is sized by its count of leaves, so that a tap with few leaves is not faster than the rest.
+  # Size each tap by its count of leaves, so that a tap with few leaves is not faster than the rest.
   set leaves 0
   foreach branch $branches {
     lassign $branch box outputs members
@@ -172,11 +172,10 @@ build_tree core_clk_int core_tree $::env(TREE_CORE_LEVELS)
 build_tree host_clk_int host_tree $::env(TREE_HOST_LEVELS)
 
 # Hang the SRAM clock pins above the leaves
-# Each SRAM clock pin gets its own buffer, because the pin takes 25 fF. The buffer is placed beside
-# the nearest trunk buffer TREE_CORE_SRAM_STAGES or TREE_HOST_SRAM_STAGES levels above the leaves
-# and drives the wire to the SRAM itself, which keeps the trunk nets as short as their H. The SRAM
-# clock then arrives earlier than its registers' clocks, and its 50 ps hold is met without delay
-# cells.
+# Give each SRAM clock pin its own buffer, because the pin takes 25 fF. The buffer stands beside the
+# nearest trunk buffer TREE_*_SRAM_STAGES levels above the leaves and drives the wire to the SRAM,
+# which keeps the trunk nets as short as their H. The SRAM clock then arrives before its registers'
+# clocks, and its 50 ps hold is met without delay cells.
 array set prefix_of {core_clk_int core_tree host_clk_int host_tree}
 array set level_of [list \
   core_tree [expr {$::env(TREE_CORE_LEVELS) + 1 - $::env(TREE_CORE_SRAM_STAGES)}] \

@@ -78,8 +78,8 @@ proc place_legal {inst} {
 }
 
 # Buffer the clock ports
-# Each clock port drives one buffer beside its pin, so that the PLL leg is short and the port sees
-# a single load. The port buffering of the flow and of the tree step both pass over a port buffered here.
+# Give each clock port one buffer beside its pin, so that the PLL leg is short and the port sees a
+# single load. The port buffering of the flow and of the tree step pass over these ports.
 set port_buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]
 set placed {}
 foreach port {core_clk scan_clk host_clk pclk} {

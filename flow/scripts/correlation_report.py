@@ -263,7 +263,7 @@ def main():
                         [steps[name][key]["slew_ps"] for name in traced])
         say(table(rows, ["role", "pin"] + [f"arrival {n}" for n in traced] + [f"slew {n}" for n in traced]))
 
-    # Error against distance from the die's lower left corner, in bands of x
+    # Arrival error in bands of x
     say("\nArrival error against x position (mean over the sinks in each band, ps)\n")
     xs = [float(ref_sinks[p]["x_um"]) for p in pins]
     edges = numpy.linspace(min(xs), max(xs) + 1e-6, 6)
@@ -531,6 +531,7 @@ def main():
             with open(arguments.calibrated, "w") as stream:
                 stream.write("# Layer values for the global-route estimate, fitted by flow/scripts/correlation_report.py\n")
                 stream.write("\n".join(calibrated_lines) + "\n")
+
     # Scale the fitted resistance by a run's shortfall in path resistance
     # The global-route estimate leaves out the detailed route's jogs and pin-access vias, so with
     # the fitted values its driver-to-load resistance falls short by a near-constant factor.

@@ -1,6 +1,4 @@
-# Clock, setup and hold ECO on the routed block
-# The stage splits slow clock leaves, swaps threshold voltages on the paths near setup and hold,
-# buffers the hold misses left, and routes the changed nets alone.
+# ECO on the routed block
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -33,8 +31,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # without a parasitics source, and a net touched by repair would be timed on wire load models that
 # leave the wire out (EST-0027).
 # Remove the fill before the estimate, because removing it later leaves the estimator with invalid
-# nets and repair stops (EST-0104). The same SPEF serves both corners, since one set of extraction
-# rules is used.
+# nets and repair stops (EST-0104). One SPEF serves both corners, since there is one set of
+# extraction rules.
 remove_fillers
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
@@ -58,8 +56,8 @@ part_done "reading and first timing"
 # Record every cell and the pins of every signal net
 # A cell that keeps its master and place is locked during legalization, and a net whose pins
 # changed or moved loses its wires.
-# A cell's threshold voltage is left out of its master's name here, since the flavors of a cell
-# share its outline and pins, so a swap changes neither the cell's place nor its nets' wires.
+# Leave the threshold voltage out of the master's name. The flavours of a cell share its outline and
+# pins, and a swap changes neither its place nor its nets' wires.
 proc footprint {inst} {
   set master [[$inst getMaster] getName]
   regsub {_ASAP7_75t_(R|L|SL)$} $master {} master
@@ -121,11 +119,11 @@ proc legalize_changed {} {
 
 # The edits that change nets run only with ECO_ROUTE, since their nets are routed again.
 if {$::env(ECO_ROUTE)} {
-  # Edits that change nets go inside an incremental global route
+  # Open an incremental global route for the edits that change nets
   # The incremental global route takes the wires off every net of a cell whose master changes
-  # inside it, the swaps below included: a session on the base layout kept the wires of a cell
-  # swapped outside it and lost those of a cell swapped inside it. The second ECO had lost the wires
-  # of 1,524 nets that way. The swaps therefore run between the two routed edits.
+  # inside it, swaps included. On the base layout it kept the wires of a cell swapped outside it
+  # and lost those of a cell swapped inside it, and the second ECO lost the wires of 1,524 nets
+  # that way. The swaps therefore run between the two routed edits.
   global_route -start_incremental
 
   # Split slow clock leaves
@@ -168,28 +166,25 @@ if {$::env(ECO_ROUTE)} {
 }
 
 # Keep the routed nets
-# Past the split clock leaves, the stage changes no net but for the few hold buffers below, so the
-# rest of the block keeps its route and its parasitics. On the layout with the M6 reserve, a full
-# route on the guides moved the routed delay of long nets that no edit touched by about 20 ps, and
-# a setup and slew repair on the routed block changed 2,084 nets, whose route alone stopped at 3,068
-# violations after 30 rounds. Threshold-voltage swaps keep each cell's outline and pins.
+# Apart from the split clock leaves and the few hold buffers below, the stage changes no net, so the
+# block keeps its route and parasitics. On the layout with the M6 reserve a full route on the guides
+# moved the delay of long nets that no edit touched by about 20 ps, and a setup and slew repair on
+# the routed block changed 2,084 nets, whose route alone stopped at 3,068 violations after 30
+# rounds.
 source flow/scripts/eco_swaps.tcl
 
 # Speed up the paths within ECO_VT_MARGIN of setup
-# The logic goes to SLVT where the hold slack through the cell stays at ECO_HOLD_MARGIN or more. The
-# margin is for the changed nets, which are timed on placement estimates until they are routed. The
-# stage reads setup below sign-off: -17.6 ps at SS on the layout with the M6 reserve, where sign-off
-# read -6.7 ps.
+# Move the logic to SLVT where hold through the cell keeps ECO_HOLD_MARGIN. The stage reads setup
+# below sign-off (-17.6 ps at SS on the layout with the M6 reserve, where sign-off read -6.7 ps).
 swap_paths max $::env(ECO_VT_MARGIN) L SL slack_min $::env(ECO_HOLD_MARGIN) "setup swap"
 part_done "setup swap"
 report_state "after setup swap"
 
 # Slow down the paths under ECO_HOLD_REPAIR_MARGIN of hold
-# SLVT logic goes to LVT, the slowest threshold voltage that the flow reads, where the setup slack
-# through the cell stays at ECO_VT_MARGIN or more. The split leaves move registers' clocks later,
-# which takes hold from the paths into them. On the
-# layout with the M6 reserve the stage read 1.2 ps of hold at FF where sign-off read 1.1 ps, so a
-# small margin serves.
+# Move SLVT logic to LVT, the slowest threshold voltage that the flow reads, where setup through
+# the cell keeps ECO_VT_MARGIN. The split leaves move registers' clocks later, which takes hold from
+# the paths into them. On the layout with the M6 reserve the stage read 1.2 ps of hold at FF where
+# sign-off read 1.1 ps, so a small margin serves.
 swap_paths min $::env(ECO_HOLD_REPAIR_MARGIN) SL L slack_max $::env(ECO_VT_MARGIN) "hold swap"
 part_done "hold swap"
 
@@ -250,11 +245,11 @@ if {$::env(ECO_ROUTE)} {
 
   # Route the changed nets
   # A pin without an access point can stop the router (DRT-1231) on a net that no edit touched, and
-  # a changed net can be left shorted to routed nets that the router does not take up: the route of
+  # a changed net can be left shorted to routed nets that the router does not take up. The route of
   # 652386e to 547c512 stayed at 50 violations from its third round to its thirtieth, all on the
-  # changed nets, the scan enables freed for access and their neighbours. Either way the nets named
-  # in the error or the violations lose their wires, and the route runs again, up to
-  # ECO_ROUTE_ATTEMPTS times, each with at most ECO_ROUTE_ITERATIONS rounds.
+  # changed nets, the scan enables freed for access and their neighbours. Either way, unroute the
+  # nets named in the error or the violations and route again, up to ECO_ROUTE_ATTEMPTS times of
+  # at most ECO_ROUTE_ITERATIONS rounds.
   set route_args [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
   append_env_var route_args dbProcessNode -db_process_node 1
   append_env_var route_args OR_SEED -or_seed 1

@@ -1,16 +1,14 @@
-# Hold of one sign-off mode, after the ECO stage
-# The ECO stage times the flow's mode, in which the test controls are free and the APB ports are
-# budgeted against pclk alone. In capture and shift the APB registers run on scan_clk, and the ports
-# are budgeted against that clock's mean arrival, so their hold is seen only here: sign-off of the
-# run of 70fb299 read -0.136 ps at FF in capture on apb_pwdata[14] into
-# u_regs.request_wdata[14]$_DFFE_PP_, where the stage had read +3.1 ps in the flow's mode.
-# The step reads the stage's database and its own extraction in ECO_MODE at both corners, and
-# swaps threshold voltages only, so that no wire changes and the extraction stays valid.
-# Paths under ECO_MODE_HOLD_MARGIN are treated. The stage's extraction read that path at +2.6 ps in
-# capture at FF, 2.7 ps above sign-off's, so the margin is larger than the stage's own.
+# Hold step of one sign-off mode
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Time the stage's database in ECO_MODE on its extraction
+# The ECO stage times the flow mode, in which the APB ports are budgeted against pclk alone. In
+# shift and capture the APB registers run on scan_clk and the ports are budgeted against its mean
+# arrival, so their hold is seen only here. Sign-off of the run of 70fb299 read -0.136 ps at FF in
+# capture on apb_pwdata[14] into u_regs.request_wdata[14]$_DFFE_PP_, where the stage had read
+# +3.1 ps in the flow mode.
 read_db $::env(ECO_OUT_ODB)
 set mode $::env(ECO_MODE)
 set ::env(SIGNOFF_MODE) $mode
@@ -21,6 +19,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
 }
+
+# Load the threshold-voltage swaps, which change no wire and so keep the extraction valid
 source flow/scripts/eco_swaps.tcl
 
 proc report_hold {when} {
@@ -36,10 +36,12 @@ proc report_hold {when} {
 }
 report_hold "before the swaps"
 
-# Slow down the data paths under ECO_MODE_HOLD_MARGIN of hold, as the stage does in the flow's mode
+# Slow down the data paths under ECO_MODE_HOLD_MARGIN of hold
+# The margin is larger than the stage's own, because the stage's extraction read the APB input path
+# at +2.6 ps in capture at FF, 2.7 ps above sign-off's reading.
 swap_paths min $::env(ECO_MODE_HOLD_MARGIN) SL L slack_max $::env(ECO_VT_MARGIN) "$mode hold swap"
 
-# Swap the capturing register where its other flavor needs less hold
+# Swap the capturing register where its other flavour needs less hold
 # An input path has no launching logic to slow, and its cells may be LVT already. The SLVT
 # register of the probe on the 70fb299 layout needed 1.9 ps less hold at FF. A swap is kept only if
 # the endpoint's hold slack rises and the hold slack at the register's outputs stays at
@@ -54,6 +56,7 @@ proc output_hold {inst} {
   }
   return $worst
 }
+
 # Register names hold brackets, which the database keeps escaped, so the cell is found by the timer.
 proc swap_register {name master} {
   [sta::sta_to_db_inst [get_cells $name]] swapMaster [[ord::get_db] findMaster $master]

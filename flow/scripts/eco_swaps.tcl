@@ -1,6 +1,4 @@
 # Threshold-voltage swaps of the ECO stage
-# The ECO stage and its per-mode hold step share these procedures. A swap keeps the cell's outline
-# and pins, so it changes no wire.
 
 proc is_register {cell} {
   foreach arcs [$cell timing_arc_sets] {
@@ -11,13 +9,12 @@ proc is_register {cell} {
   return 0
 }
 
-# The cells that drive the data of a path, from its start point to its end point
+# Data cells of a path, after its start point
 # The path's pins begin at its clock source, since clocks are propagated, and a port's path begins
-# with the clock path of the port budget's reference register, so the data part begins after the
-# start point. Counting from the first port instead took the clock buffers of those paths for
-# logic: a hold step in shift on the ECO layout of 70fb299 swapped 49 cells to LVT, the core tree's
-# root, trunk and leaf buffers, the APB tree and the clock controllers' select cells among them,
-# and the APB input paths went from +9.9 to -9.2 ps of hold at SS.
+# with the clock path of its budget's reference register. Counting from the first port instead took
+# the clock buffers of those paths for logic. A hold step in shift on the ECO layout of 70fb299 then
+# swapped 49 cells to LVT, among them the core tree's root, trunk and leaf buffers, the APB tree and
+# the controllers' select cells, and the APB input paths went from +9.9 to -9.2 ps of hold at SS.
 proc data_instances {path_end} {
   set start [get_full_name [get_property $path_end startpoint]]
   set started 0
@@ -37,19 +34,20 @@ proc data_instances {path_end} {
   return $instances
 }
 
-# Swap the logic of the paths under a slack to another threshold voltage
-# Each round finds the paths first, because a swap rebuilds the timing graph around the cell, which
-# the path objects point into. All candidates are swapped, and then each swap that leaves the
-# worst slack of the other kind through the cell under its limit is undone and not tried again.
-# Check is the other kind's slack property and limit in ps.
-# A swap goes through the database, which the timer follows. The resizer's replace_cell would mark
-# the cell's nets for a new estimate, so that the resizer's next step timed them on placement
-# estimates in place of their routed parasitics: after 711 swaps it read -788.2 ps at SS with 10
-# failing endpoints, and hold repair then buffered 2 scan inputs at -16.5 ps.
+# Swap a cell's master in the database, which the timer follows
+# The resizer's replace_cell would mark the cell's nets for a new estimate, and its next step would
+# time them on placement estimates in place of their routed parasitics. After 711 such swaps it
+# read -788.2 ps at SS with 10 failing endpoints, and hold repair then buffered 2 scan inputs at
+# -16.5 ps.
 proc swap_master {name master} {
   set inst [[ord::get_db_block] findInst $name]
   $inst swapMaster [[ord::get_db] findMaster $master]
 }
+
+# Swap the logic of the paths under a slack to another threshold voltage
+# Each round finds the paths first, because a swap rebuilds the timing graph that the path objects
+# point into. Every candidate is swapped, and each swap that leaves the other kind's slack (check,
+# check_limit in ps) through the cell under its limit is undone and not tried again.
 proc swap_paths {delay limit from to check check_limit label} {
   set swapped 0
   set undone [dict create]

@@ -24,7 +24,8 @@ proc find_macro {master pattern} {
 }
 
 # Round a location down to the 48 nm grid that place_macro snaps to
-# place_macro rounds to the nearest grid point, which put the north-edge macros 36 nm above the core.
+# place_macro rounds to the nearest grid point, which put the north-edge macros 36 nm above the
+# core.
 proc snap_down {value} {
   return [expr {floor($value * 1000.0 / 48.0) * 48.0 / 1000.0}]
 }
@@ -48,7 +49,8 @@ lassign [master_size fakeram_256x128] ram_width way_height
 lassign [master_size fakeregfile_128x64] buf_width buf_height
 
 # Place the decision hub
-# The translation ways and context SRAMs face each other across the hub channel, ways north and context south.
+# The translation ways and context SRAMs face each other across the hub channel, ways north and
+# context south.
 set hub [expr {0.12 * $width}]
 set west_x [expr {$x0 + 0.25 * $width}]
 set east_x [expr {$west_x + $ram_width + $hub}]
@@ -63,7 +65,8 @@ set key_x [expr {$east_x + $ram_width + 0.07 * $width}]
 put_macro fakeram_256x128 *u_key_sram* $key_x $north_y R0
 
 # Place the buffer stacks
-# One stack stands on the south edge and one on the north, with a channel of at least 10 um between them.
+# One stack stands on the south edge and one on the north, with a channel of at least 10 um
+# between them.
 set south_x [expr {max($x0 + 0.70 * $width, $key_x + $ram_width + 2 * $halo)}]
 set channel [expr {max(10.8, 0.06 * $width)}]
 set north_x [expr {$south_x + $buf_width + $channel}]
@@ -133,7 +136,7 @@ foreach a $macros {
 puts "floorplan: $blocked narrow gaps between macros blocked"
 
 # Block the top level's M7 tracks
-# The top level routes on every third M7 track over the whole outline, so those tracks are obstructed here.
+# The top level routes on every third M7 track over the whole outline.
 set m7 [$tech findLayer M7]
 set die [$block getDieArea]
 set half [expr {[$m7 getWidth] / 2}]

@@ -1,11 +1,6 @@
-# Clock leaves: size, span and slew
-# For each leaf net of the core and host trees, the report gives its register count, the span of
-# its clock pins (width plus height of their bounding box), the distance from the leaf buffer to
-# the farthest pin, and the worst slew at its pins at TT, sign-off's slew corner. The leaves are
-# listed from the slowest. A routed database is read with its SPEF. A placed one is read on the
-# average of M2 to M5 for the clock wire, since the leaf nets route as signals there, unlike the
-# trunk nets on M6 and M7.
+# Clock leaf report
 
+# Load TT, sign-off's slew corner
 foreach lib [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
@@ -18,12 +13,18 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(WPE_SDC)
 set_propagated_clock [all_clocks]
+
+# Estimate a placed database's clock wire on M2 to M5
+# Leaf nets route there as signals, unlike the trunk nets on M6 and M7.
 if {!$routed} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layers {M2 M3 M4 M5}
   estimate_parasitics -placement
 }
 
+# Measure each leaf of the core and host trees
+# The span is the width plus height of the box around the leaf's clock pins, and the reach is the
+# distance from the leaf buffer to its farthest pin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set rows {}
@@ -67,6 +68,7 @@ if {[llength $rows] == 0} {
   error "leaf: no leaf nets found"
 }
 
+# Write the leaves, slowest first
 set report [open $::env(LEAF_REPORT) w]
 puts $report [format "# Clock leaves of %s, %s, TT" [file tail $::env(LEAF_ODB)] \
   [expr {$routed ? "extracted" : "placement estimate"}]]

@@ -102,7 +102,8 @@ foreach name {VDD VSS} {
 source flow/scripts/grid_check.tcl
 
 # Check the grid, the macros and the taps
-# Cells are not placed yet, so only fixed instances are checked here, and every cell after placement.
+# Cells are not placed yet, so only fixed instances are checked here. The supply check after
+# placement covers every cell.
 foreach name {VDD VSS} {
   check_power_grid -net $name -floorplanning
 }

@@ -124,6 +124,7 @@ if {[llength $hold] > 0} {
   puts "timing: $line"
   puts $report $line
 }
+
 # Count threshold flavours and utilization
 # Taps are counted as cells, macros only in the utilization.
 set block [ord::get_db_block]

@@ -9,12 +9,12 @@ set ::clock_tree_built 1
 source $::env(WPE_SDC)
 estimate_parasitics -placement
 
+# Balance the scan_clk legs
 source flow/scripts/scan_legs.tcl
 
 # Repair setup, within a pass cap
 # Cap the passes to bound the run time. On an RTL that missed setup by 519 ps, repair gained about
-# 100 ps at 5 to 25 s a move and did not stop at -max_iterations. The -repair_tns value sets the
-# share of failing endpoints that repair works on beyond the worst.
+# 100 ps at 5 to 25 s a move and did not stop at -max_iterations.
 source $::env(WPE_SDC)
 estimate_parasitics -placement
 report_worst_slack -max

@@ -65,13 +65,13 @@ reroute_changed
 report_slack "after hold repair"
 
 # Repair slew once more, on the netlist that detailed routing will get
-# The first slew repair runs before setup and hold repair, which resize and swap cells after it,
-# and the routed wire of a net whose loads spread out reads more slew than this estimate. On the
-# run of 70fb299, net19820 (71 loads over 17 x 23 um, driven from one corner) read 240.3 ps here,
-# with 25.0 fF of wire, and 333.5 ps at FF on sign-off's extraction, with 25.3 fF of wire and 110 ps
-# of wire delay over 136 um of M2 to M4: 39% more, against a limit of 320 ps. Setup repair had moved
-# 20 of its loads to SLVT, whose inputs load the net more. ROUTE_FINAL_SLEW_MARGIN keeps every pin
-# below the limit divided by that ratio.
+# Setup and hold repair resize and swap cells after the first slew repair, and the routed wire of
+# a net whose loads spread out reads more slew than this estimate. On the run of 70fb299, net19820
+# (71 loads over 17 x 23 um, driven from one corner) read 240.3 ps here with 25.0 fF of wire, and
+# 333.5 ps at FF on sign-off's extraction with 25.3 fF of wire and 110 ps of wire delay over 136 um
+# of M2 to M4. That is 39% more, against a limit of 320 ps. Setup repair had moved 20 of its loads
+# to SLVT, whose inputs load the net more. ROUTE_FINAL_SLEW_MARGIN keeps every pin below the limit
+# divided by that ratio.
 repair_design -slew_margin $::env(ROUTE_FINAL_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 reroute_changed
 report_slack "after the final slew repair"

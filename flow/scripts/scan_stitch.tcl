@@ -32,8 +32,8 @@ proc domain_of {net roots} {
 }
 
 # Sort scan flops by clock domain
-# A flop belongs to the controller or clock mux that drives its clock, through any buffers or inverters.
-# Each clock net is traced once, since it has thousands of flops.
+# A flop belongs to the controller or clock mux that drives its clock, through any buffers or
+# inverters. Each clock net is traced once, since it has thousands of flops.
 set roots {}
 foreach {domain root} $::env(SCAN_DOMAINS) {
   dict set roots $domain $root

@@ -7,9 +7,9 @@ set db [ord::get_db]
 set scan_enable [[$block findBTerm test_scan_en] getNet]
 
 # Swap every functional flop
-# DFFHQN and SDFH both drive QN from the stored bit, so the swap keeps the function as it is.
-# The controllers' flops keep their plain flops, and so does every wpe_sync instance, whose registers
-# synthesis names stage and q. The reset synchronizers are built on wpe_sync.
+# DFFHQN and SDFH both drive QN from the stored bit, so the swap keeps the function. The
+# controllers' flops stay plain, and so do the wpe_sync flops, which synthesis names stage and q.
+# The reset synchronizers are built on wpe_sync.
 set exclude {^u_occ_|\.(stage|q)(\\?\[|\$)}
 set swapped 0
 set kept 0
@@ -41,7 +41,8 @@ puts "scan: $swapped flops swapped to scan flops, $kept kept"
 
 # Read the constraints again
 # The swap destroys and recreates each flop, so every exception that named one has lost it and
-# would be written out with an empty list. Clearing the timer and reading the file again rebinds them.
+# would be written out with an empty list. Clearing the timer and reading the file again rebinds
+# them.
 sta::clear_sta
 read_sdc $::env(WPE_SDC)
 puts "scan: constraints read again from $::env(WPE_SDC)"

@@ -66,7 +66,7 @@ def main():
             if line.rstrip() != " )":
                 continue
 
-            # Keep a cell block of a listed instance, and the top block's wires into listed instances
+            # Keep the cell blocks of listed instances and the top block's wires into them
             instance = next(entry for entry in block if entry.strip().startswith("(INSTANCE"))
             name = instance.strip()[len("(INSTANCE"):-1].strip()
             if name:

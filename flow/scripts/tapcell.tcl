@@ -1,7 +1,8 @@
 # Well taps and row ends
 
-# Insert taps 25 um apart in a checkerboard, so every cell lies within 13 um of a tap on both its wells.
-# Rows are cut back by the halo around each macro, and every row piece beside a macro ends in a tap.
+# Insert taps 25 um apart in a checkerboard, so that every cell lies within 13 um of a tap on both
+# its wells. Rows are cut back by the halo around each macro, and every row piece beside a macro
+# ends in a tap.
 tapcell \
   -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \

@@ -60,7 +60,7 @@ foreach net {core_clk_int host_clk_int apb_clk_int} {
 
 # Measure every clock of the mode at its sinks
 # Insertion runs from the clock port through the controller to each clock pin. Flops and SRAMs
-# are also given apart.
+# are also reported apart.
 switch $mode {
   func    { set clocks {core_clk host_clk pclk} }
   shift   { set clocks {scan_clk} }

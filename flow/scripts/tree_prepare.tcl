@@ -24,9 +24,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "tree: [llength $::sram_clock_pins] SRAM clock pins taken off before the tree"
 
 # Buffer the ports that switch
-# The flow's port buffering leaves out the clock ports, and the scan ports are joined to their chains
-# after it. Each such port gets one buffer beside its pin, which the tree step legalizes. Ports
-# without a load and outputs tied to a constant are left as they are.
+# The flow's port buffering leaves out the clock ports, and the scan ports are joined to their
+# chains after it. Give each such port one buffer beside its pin, which the tree step legalizes.
+# Ports without a load and outputs tied to a constant are left as they are.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]

@@ -2,7 +2,8 @@
 
 # Load one corner with the sign-off parasitics
 # A timing model written with several corners loaded takes the slow clock-to-output at the fast
-# corner too, and constraints read twice add up, so each corner and mode has its own session.
+# corner too, and constraints read twice add up, so each corner and mode is written by a separate
+# OpenROAD run.
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 set out $::env(VIEW_DIR)
@@ -13,7 +14,7 @@ read_db $::env(VIEW_ODB)
 read_spef $::env(VIEW_SPEF)
 file mkdir $out
 
-# Timing model session
+# Write the timing model
 # The port driver would be counted into every arc of the timing model, so the model is written
 # from the constraints without it, and the integrator's own driver applies.
 if {$::env(VIEW_KIND) eq "model"} {
@@ -31,8 +32,8 @@ if {$::env(VIEW_KIND) eq "model"} {
     write_abstract_lef -bloat_occupied_layers $out/wpe.lef
 
     # Open the top level's M7 tracks in the abstract
-    # The abstract covers every occupied layer whole, which would close the tracks that the top level
-    # owns. The M7 cover is replaced by one rectangle over each pair of the block's own tracks.
+    # The abstract covers every occupied layer whole, which would close the tracks that the top
+    # level owns. Replace the M7 cover by one rectangle over each pair of the block's own tracks.
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set units [$block getDbUnitsPerMicron]
@@ -60,7 +61,7 @@ if {$::env(VIEW_KIND) eq "model"} {
   }
 }
 
-# Constraints session
+# Write the constraints
 # The SDC is written as sign-off reads it, with the port driver and with the port budgets resolved
 # against this corner's mean clock arrival.
 if {$::env(VIEW_KIND) eq "constraints"} {
