@@ -174,9 +174,9 @@ picture:
 
 # Sign-off of the routed layout
 # Every step runs even after a failure, so that every miss is seen, and the target fails at the end
-# if any step failed. The clock-tree, cell-mix and netlist checks read the flow's layout and
-# netlist, so they run beside the sign-off command. The pulse simulation reads sign-off's
-# parasitics and follows it, and the checks on bad inputs come last.
+# if any step failed. The clock-tree, cell-mix and netlist checks and their bad-input cases read the
+# flow's layout and netlist, so they run beside the sign-off command. The pulse simulation and the
+# hand-off views read sign-off's parasitics and follow it.
 -include tests/netlist.mk
 
 SIGNOFF_OUT  := build/signoff/full
@@ -187,29 +187,44 @@ FINAL_GDS    := $(ECO_RESULTS)/6_final.gds
 MISSES       := $(LAYOUT_OUT)/misses
 MODES        := func shift capture
 CORNERS_SEEN := slow fast
+RELEASE      ?=
 
-.PHONY: signoff signoff-run clock-tree cell-mix netlist-sims layout-bad clock-tree-bad cell-mix-bad
+.PHONY: signoff release signoff-run clock-tree cell-mix netlist-sims layout-bad clock-tree-bad cell-mix-bad
 
 signoff: eco
 	mkdir -p $(LAYOUT_OUT)
 	rm -f $(MISSES)
 	$(MAKE) --no-print-directory -j4 --output-sync=target signoff-beside
-	$(MAKE) --no-print-directory pulse-sim || echo "pulse simulation" >> $(MISSES)
-	$(MAKE) --no-print-directory layout-bad || echo "layout checks on bad inputs" >> $(MISSES)
+	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-after
 	@if [ -s $(MISSES) ]; then echo "signoff: failed:"; sed 's/^/  /' $(MISSES); exit 1; fi
 	@echo "signoff: every step passed"
 
-.PHONY: signoff-beside signoff-run-step clock-tree-step cell-mix-step netlist-sims-step
-signoff-beside: signoff-run-step clock-tree-step cell-mix-step netlist-sims-step
+# Apply the release bars, under which a pending item fails, and build the views
+release:
+	$(MAKE) --no-print-directory signoff RELEASE=1
+
+.PHONY: signoff-beside signoff-after signoff-run-step clock-tree-step cell-mix-step netlist-sims-step
+.PHONY: layout-bad-step pulse-step views-step
+signoff-beside: signoff-run-step clock-tree-step cell-mix-step netlist-sims-step layout-bad-step
+signoff-after: pulse-step $(if $(RELEASE),views-step)
 
 signoff-run-step:
-	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS=--record || echo "signoff run" >> $(MISSES)
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS="--record$(if $(RELEASE), --release)" \
+	  || echo "signoff run" >> $(MISSES)
 clock-tree-step:
 	$(MAKE) --no-print-directory clock-tree || echo "clock tree" >> $(MISSES)
 cell-mix-step:
 	$(MAKE) --no-print-directory cell-mix || echo "cell mix" >> $(MISSES)
 netlist-sims-step:
 	$(MAKE) --no-print-directory netlist-sims || echo "netlist simulations" >> $(MISSES)
+layout-bad-step:
+	$(MAKE) --no-print-directory -k clock-tree-bad cell-mix-bad netlist-sims-bad \
+	  || echo "layout checks on bad inputs" >> $(MISSES)
+pulse-step:
+	$(MAKE) --no-print-directory pulse-sim || echo "pulse simulation" >> $(MISSES)
+	$(MAKE) --no-print-directory pulse-sim-bad || echo "pulse simulation on its bad input" >> $(MISSES)
+views-step:
+	$(MAKE) --no-print-directory views || echo "views" >> $(MISSES)
 
 # Inside make signoff the run writes its figures to runs/signoff.csv.
 signoff-run:
