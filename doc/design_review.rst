@@ -2,15 +2,15 @@
 Marquetry-WPE design review
 =============================
 
-The plan was reviewed before any design work, with each fault shown by a failing case
-and each accepted. A second review gave six further cases, which bind where they
-change an earlier fix. The findings of the two ordering models are listed in
-*Marquetry-WPE specification*, section Ordering models.
+The plan was reviewed before any design work, and every fault was shown by a failing
+case and accepted. A second review gave six further cases, which take precedence where
+they change an earlier fix.
 
-The bench runs named below are the ``+test=`` runs of the top-level testbench. The
-result column is filled from the run that closes each row. Bench results are from the
-RTL at commit dd8491d, and the model results are those given in the specification,
-section Ordering models.
+Bench runs named below are ``+test=`` runs of the top-level testbench, and the Result
+column comes from the run that closes each row. The bench rows were first closed on
+the RTL of commit dd8491d, and `Testbench results`_ gives the latest bench results.
+The findings and results of the two ordering models are given in
+*Marquetry-WPE specification*, section Ordering models.
 
 First review
 ============
@@ -34,8 +34,8 @@ First review
      - ``xlat``
      - pass
    * - R2
-     - A 2,048-byte Only at VA offset 0x10 releases five writes. With one descriptor a
-       push the last entered the crossing at cycle 10, while the figure read 6.
+     - A 2,048-byte Only at VA offset 0x10 releases five writes. With one descriptor per
+       push, the last entered the crossing at cycle 10 while the figure read 6.
      - high
      - Closed writes become write records. A commit pushes one entry naming up to
        five records, and the figure is taken at that push.
@@ -117,7 +117,11 @@ First review
      - 20 ps pin to controller, 55 ps SLVT controller and 250 ps SLVT tree, 341 ps with
        derate. Clock pins beside the controllers.
      - ``make tree-trial`` in every mode, and the clock-tree script of ``make signoff``
-     - open. The routed layout of 7998425 reads 499.9 ps on ``core_clk``, 392.3 ps on
+     - pass. In the ``make signoff`` run of ac58a64, ``make clock-tree`` reports
+       0 failed in every mode and corner on the ECO layout, with the latest flop at
+       340.6 ps in ``func`` and 329.2 ps in ``shift`` at SS (*Last slew and hold
+       misses*). The
+       routed layout of 7998425 had read 499.9 ps on ``core_clk``, 392.3 ps on
        ``host_clk`` and 496.9 ps in ``shift`` at SS (*Second whole sign-off run*),
        against 478.2 ps on ``core_clk`` for c1dbae0.
    * - R12
@@ -128,10 +132,12 @@ First review
        within 30 ps of the core path, and report skew in ``shift`` over all scanned
        flops.
      - ``make tree-trial`` in ``shift``, and the clock-tree script of ``make signoff``
-     - open. The legs are balanced after the tree (mean arrival at SS of 430.5 ps for
-       the host, 434.5 ps for APB and 438.0 ps for the core), but skew over all scanned
-       flops was 132.5 ps at SS and 97.7 ps at FF on the routed layout of 7998425, over
-       the 80 ps limit.
+     - pass. In the ``make signoff`` run of ac58a64, skew over all scanned flops in
+       ``shift`` reads 50.0 ps at SS and 58.1 ps at FF on the ECO layout
+       (``make clock-tree``, *Last slew and hold misses*). On the routed layout of
+       7998425 the legs were balanced after the tree (mean arrival at SS of 430.5 ps
+       for the host, 434.5 ps for APB and 438.0 ps for the core), but the skew read
+       132.5 ps at SS and 97.7 ps at FF (*Second whole sign-off run*).
    * - R13
      - A 2,048-byte packet of QP 1 missed and parked 65 rows. The next maximum packet
        of QP 2 stalled for the whole ATU round trip.
@@ -207,10 +213,9 @@ Review of the first full pass
 =============================
 
 These findings come from reading the flow scripts, the run records and the README after
-the run recorded in *Second whole sign-off run*. None of them was run when it was
-raised. Each row gives the case as read, the fix, and the run that now covers it.
-Figures are from the routed run with the M6 reserve unless a row names another run. A
-row stays open until a routed layout shows it closed.
+the run recorded in *Second whole sign-off run*, and none had been run when it was
+raised. Figures are from the routed run with the M6 reserve unless a row names another
+run. A row stays open until a routed layout shows it closed.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +232,7 @@ row stays open until a routed layout shows it closed.
        held the routed clock on M5 and above. Insertion read 404 to 446 ps at the tree
        and 499.9 ps routed, and the worst routed setup path carried 105.9 ps of skew.
      - high
-     - Own trunk nets estimated and routed on M6 and M7 (``set_wire_rc -clock -layers``,
+     - Trunk nets estimated and routed on M6 and M7 (``set_wire_rc -clock -layers``,
        ``set_routing_layers -clock M6-M7``). Leaf nets route as signals.
      - *Estimates against extraction on the routed layout*, *Clock trees of the core
        and host domains*, *Core trunk round way0 at global route*
@@ -274,16 +279,16 @@ row stays open until a routed layout shows it closed.
      - pass. On the layout of ac58a64 sign-off reads +23.1 ps of setup at SS and no slew
        or capacitance miss, after a second slew repair at the end of the global-route
        stage with a 30% margin and threshold-voltage swaps in the ECO stage (*Last slew
-       and hold misses*). With the M6 reserve the repair took the global-route estimate from -83.0
-       to -1.5 ps, and sign-off of the routed layout reads -6.7 ps (25 endpoints, TNS
-       -78.6 ps) against -300.9 ps, with no slew or capacitance miss (*Routed run with
-       the M6 reserve*). The ECO stage works on the residue. Its full route on the
-       guides moved the fill select's long nets, which no edit touched, by about 20 ps
-       (-4.8 ps and -26.6 ps on the same path in two ECOs). The incremental global route
-       had taken the wires off the nets of every swapped cell. With the swaps outside it
-       and no net changed, sign-off's ``slack`` reads +7.5 ps at SS and +0.9 ps of hold
-       at FF on the swap-only ECO layout; the other checks have not read it (*ECO on the
-       routed layout with the M6 reserve*).
+       and hold misses*). With the M6 reserve the repair took the global-route estimate
+       from -83.0 to -1.5 ps, and sign-off of the routed layout reads -6.7 ps (25
+       endpoints, TNS -78.6 ps) against -300.9 ps, with no slew or capacitance miss
+       (*Routed run with the M6 reserve*). The ECO stage works on the residue. Its full
+       route on the guides moved the fill select's long nets, which no edit touched, by
+       about 20 ps (-4.8 ps and -26.6 ps on the same path in two ECOs). The incremental
+       global route had taken the wires off the nets of every swapped cell. With the
+       swaps outside it and no net changed, sign-off's ``slack`` reads +7.5 ps at SS and
+       +0.9 ps of hold at FF on the swap-only ECO layout, which the other checks have
+       not read (*ECO on the routed layout with the M6 reserve*).
    * - C5
      - Hold repair stopped at its 2.5% cap with -26 to -44 ps left, mostly into the write
        data of ``u_buf_sram1``, and -12 ps on scan inputs.
@@ -292,13 +297,14 @@ row stays open until a routed layout shows it closed.
        each SRAM clock comes early against its launching flops. Hold repair again at
        global route on the routed estimate.
      - *Hold at the SRAM inputs and scan inputs*
-     - pass. Sign-off of the layout of ac58a64 reads +1.73 ps at FF (an APB input in ``capture``, after
-       the ECO's hold step of that mode) and +11.5 ps at SS (*Last slew and hold
-       misses*). Sign-off of the routed layout with the M6 reserve reads +1.1 ps at FF and
-       +13.5 ps at SS in every mode, with no cap reached at global route, and +0.9 ps
-       at FF on the swap-only ECO layout. A tree-step repair of the misses without margin
-       first, which ended at +3.06 ps with 3,068 hold cells against 8,595 (*Hold at the
-       SRAM inputs and scan inputs*), ran to global route only and was taken back out.
+     - pass. Sign-off of the layout of ac58a64 reads +1.73 ps at FF (an APB input in
+       ``capture``, after the ECO's hold step of that mode) and +11.5 ps at SS (*Last
+       slew and hold misses*). Sign-off of the routed layout with the M6 reserve reads
+       +1.1 ps at FF and +13.5 ps at SS in every mode, with no cap reached at global
+       route, and +0.9 ps at FF on the swap-only ECO layout. A tree-step repair of the
+       misses without margin first, which ended at +3.06 ps with 3,068 hold cells
+       against 8,595 (*Hold at the SRAM inputs and scan inputs*), ran to global route
+       only and was taken back out.
    * - C6
      - Gray pointers from ``host_clk`` to ``core_clk`` were bounded by 941 ps, longer than
        the source's 888 ps period.
@@ -315,8 +321,8 @@ row stays open until a routed layout shows it closed.
      - Settings in the flow, lane 0 of ``u_ingress.last_keep`` a constant. The -80.9 ps
        was traced to header paths and placement variance, not to the settings.
      - *RTL comparison of the netlist*, ``rtl`` check
-     - pass on the routed netlist of c10d0d1, 71,041 of 71,067 compare points proved,
-       the rest on random runs.
+     - pass on the routed netlist of c10d0d1. 71,041 of 71,067 compare points are
+       proved and the rest pass on random runs.
    * - C8
      - ``host_clk`` fell from -0.1 to -34.2 ps at placement, ``m_axi_wready`` into
        ``u_host.m_axi_wdata``.
@@ -325,7 +331,7 @@ row stays open until a routed layout shows it closed.
        (``wpe_late_enable``), so synthesis cannot bury it.
      - *Write ready into the host port registers*
      - pass on the swap-only ECO layout, read by ``slack`` alone. It passed at placement
-       (``host_clk`` +2.3 ps); routed with the M6 reserve, ``m_axi_wready`` into
+       (``host_clk`` +2.3 ps). Routed with the M6 reserve, ``m_axi_wready`` into
        ``u_host.m_axi_wdata`` was the worst setup miss at SS (-6.7 ps), and with its
        logic swapped to SLVT it is the worst path at +7.5 ps (*ECO on the routed layout
        with the M6 reserve*).
@@ -334,7 +340,12 @@ Testbench results
 =================
 
 Results are from the sign-off function checks (``design``, ``bench``, ``coverage``,
-``mutants``) on the RTL and bench of 46fa29a, which the head keeps.
+``mutants``) on the RTL and bench of 46fa29a. The head keeps that RTL. The bench has
+changed once since, when commit 2063df4 added a case to the ``coalesce`` run
+(``idle_join_case``) in which a Middle joins its write in the cycle in which the
+write's idle close is picked. The ``make signoff`` run of ac58a64 ran the head's bench
+and passed every run, with ``ingress_beat_pct`` at 99.96 and
+``commit_latency_max_cycles`` at 8 (*Last slew and hold misses*).
 
 .. list-table::
    :header-rows: 1

@@ -2,14 +2,14 @@
 Marquetry-WPE integration notes
 =================================
 
-``wpe`` is a hard block with its own clock controllers, its own power grid up to M9
+``wpe`` is a hard block with two on-chip clock controllers, a power grid up to M9,
 and a routing obstruction on M7 that leaves every third track to you. The chip places
-two copies, one per 200G port, from the same views. The two copies share nothing. Each
+two copies, one per 200G port, from the same views. The copies share nothing, and each
 has its own clocks, resets, APB window, translation port and event port.
 
-The block is not signed off yet. Figures marked with a run below come from the routed
-layout with the M6 reserve (*Routed run with the M6 reserve*), the base layout on which
-the ECO stage works. They will be replaced by those of the final layout.
+The block is not signed off yet. Figures that name a run come from the routed layout
+with the M6 reserve (*Routed run with the M6 reserve*), which is the base layout of the
+ECO stage, and will be replaced by those of the final layout.
 
 Clocks
 ======
@@ -43,9 +43,9 @@ The three functional clocks are asynchronous to each other and to ``scan_clk``. 
 PLL clock passes through its controller before reaching any register. The block has
 no clock output and no divided clock at its boundary.
 
-The specification holds the insertion delay from the clock pin through the controller
-to every register under 350 ps, to match the neighbours' trees, and the skew within a
-domain to 80 ps, in every mode. The routed layout meets both.
+To match the neighbours' trees, the specification holds the insertion delay from the
+clock pin through the controller to every register under 350 ps, and the skew within a
+domain to 80 ps, in every mode. The routed layout meets both limits.
 
 .. list-table:: Insertion and skew over the registers, routed layout with the M6 reserve (*Routed run with the M6 reserve*)
    :header-rows: 1
@@ -77,18 +77,18 @@ domain to 80 ps, in every mode. The routed layout meets both.
      - 46.8
      - 59.4
 
-In ``capture`` the core and host registers sit on the same trees as in ``func``. The
-SRAM clock pins come earlier than the registers by design, down to 248.3 ps on
+In ``capture`` the core and host registers are on the same trees as in ``func``. The
+SRAM clock pins are deliberately earlier than the registers, down to 248.3 ps on
 ``core_clk`` and 248.0 ps on ``host_clk`` at SS. The routed trees arrive within 7.4 ps of
-their placement estimate. Balance your trees to the routed figures above.
+their placement estimate. You should balance your trees to the routed figures above.
 
 Ports
 =====
 
 Every port is registered next to its pin. A budget is the part of the period used
-outside the block, counted from the mean clock arrival at the block's port registers,
-and it applies to inputs and outputs alike, so you can budget your side of each
-interface against the same arrival.
+outside the block, counted from the mean clock arrival at the block's port registers.
+It applies to inputs and outputs alike, so you can budget your side of each interface
+against the same arrival.
 
 .. list-table::
    :header-rows: 1
@@ -146,25 +146,29 @@ interface against the same arrival.
      - Reset controller
 
 ``test_mode``, ``test_scan_en`` and the two pulse counts are static within each mode,
-and ``test_occ_trigger`` is asynchronous. Their use is given in *Marquetry-WPE test
-control*. The position of every pin is listed in *Marquetry-WPE pin order*, generated
-from the routed layout of c10d0d1. ``core_clk`` and ``scan_clk`` stand in the middle of
-the south edge, at 143.2 and 144.2 um from the west corner (50% of the width).
-``host_clk`` stands at 247.2 um (86%) and ``pclk`` at 106.3 um on the north edge.
+and ``test_occ_trigger`` is asynchronous. *Marquetry-WPE test control* describes how
+the tester drives them.
+
+*Marquetry-WPE pin order* lists the position of every pin and is generated from the
+routed layout of c10d0d1. ``core_clk`` and ``scan_clk`` are in the middle of the south
+edge, at 143.2 and 144.2 um from the west corner (50% of the width). ``host_clk`` is at
+247.2 um (86%), and ``pclk`` at 106.3 um on the north edge.
 
 Routing over the block
 ======================
 
-Inside the outline the block routes on M1 to M7 and leaves every third M7 track to
-you, over the whole outline. M7 is vertical, with a pitch of 64 nm and its first track
-16 nm from the block's west edge. The tracks that you own are the first and every third
-one after it (x = 0.016 + 0.192 k um from the west edge, 1,492 tracks). The LEF shows
-the other M7 tracks as obstructions. You can route the MAC-to-host buses across the
-block on the tracks you own.
+The outline is a 3:2 rectangle of 286.362 by 190.890 um, set at RTL freeze. Its size
+is derived in *Marquetry-WPE specification*, section Sizes and margins.
 
-Place each copy so that its M7 tracks fall on the chip's M7 grid, and so that its own
-tracks are the ones your buses use. Two copies in the same orientation own the same
-tracks when their x origins differ by a multiple of 0.192 um.
+Inside the outline the block routes on M1 to M7 and leaves every third M7 track to
+you. M7 is vertical, with a pitch of 64 nm and its first track 16 nm from the block's
+west edge. Your tracks are the first and every third one after it (x = 0.016 +
+0.192 k um from the west edge, 1,492 tracks), and the LEF shows the other M7 tracks as
+obstructions. You can route the MAC-to-host buses across the block on your tracks.
+
+Place each copy so that its M7 tracks fall on the chip's M7 grid and your tracks are
+the ones your buses use. Two copies in the same orientation leave you the same tracks
+when their x origins differ by a multiple of 0.192 um.
 
 .. list-table:: Orientations
    :header-rows: 1
@@ -173,44 +177,42 @@ tracks when their x origins differ by a multiple of 0.192 um.
    * - Orientation
      - Effect
    * - R0
-     - Pin sides as specified and the M7 pattern above. Both copies should take it.
+     - Pin sides as specified and the M7 pattern above. Both copies should be placed
+       in R0.
    * - MX
-     - The M7 tracks are unchanged, but the north and south pins trade edges, so APB,
-       translation and events face the test side. This breaks the pin sides.
+     - The M7 tracks are unchanged, but the north and south pins trade edges, which
+       breaks the pin sides (APB, translation and events face the test side).
    * - MY
-     - The stream and host ports trade edges, which breaks the pin sides. The die is
-       286.362 um wide, not a whole number of tracks, so the mirrored tracks sit 6 nm
-       west of the unmirrored grid, and the copy must be moved by that amount to stay
-       on it. The tracks you own then lie at x = 0.074 + 0.192 k um from the mirrored
-       copy's west edge.
+     - The stream and host ports trade edges, which breaks the pin sides. The die
+       width is not a whole number of tracks, so the mirrored tracks sit 6 nm west of
+       the unmirrored grid, and the copy must be moved by 6 nm to stay on it. Your
+       tracks then lie at x = 0.074 + 0.192 k um from the mirrored copy's west edge.
    * - R180
-     - Both of the above. This breaks the pin sides.
-
-The outline is a 3:2 rectangle of 286.362 by 190.890 um, set at RTL freeze. Its size is
-derived in *Marquetry-WPE specification*, section Sizes and margins.
+     - Both of the above, which breaks the pin sides.
 
 Power
 =====
 
-The block's grid uses M1 and M2 rails, straps on M5 and M6, M8 straps 1.6 um wide with
+The block's grid has M1 and M2 rails, straps on M5 and M6, M8 straps 1.6 um wide with
 VSS and VDD in turn every 5.4 um, and M9 straps 1.6 um wide at a 21.6 um pitch per net.
-The supply pins are the M9 straps, 13 for VDD and 13 for VSS. You join your grid to
-them on M9, or from above. M7 carries only the block's single vias, on its own tracks.
+The supply pins are the M9 straps, 13 for VDD and 13 for VSS, and you join your grid
+to them on M9 or from above. M7 carries only the block's single vias, on the tracks
+that the block keeps.
 
-The static IR-drop limit is 3% per rail, with the supply applied at the M9 pins and each
-SRAM taken as 3 mW. Your drop down to those pins adds to the block's, so the chip
-budget must leave the block its 3%. The routed layout reads 1.18% on VDD and 1.28% on
-VSS, an estimate on the typical-only SRAM models.
+The static IR-drop limit is 3% per rail (21 mV of 0.7 V), with the supply applied at
+the M9 pins and each SRAM taken as 3 mW. Your drop down to those pins adds to the
+block's, so the chip budget must leave the block its 3%. The routed layout reads 1.18%
+on VDD and 1.28% on VSS, an estimate on the typical-only SRAM models.
 
-Power at TT, with the activity of the testbench's sustained workload at the signed-off
-periods, is 122.8 mW for one copy. It is an estimate, since it rests on the
-typical-only SRAM models and the 3 mW taken for each SRAM.
+At TT, with the activity of the testbench's sustained workload at the signed-off
+periods, one copy draws 122.8 mW. This is an estimate, because it rests on the
+typical-only SRAM models and on the SRAM power taken for the IR-drop limit.
 
 Resets
 ======
 
 ``rst_core_n``, ``rst_host_n`` and ``rst_apb_n`` are active low and asynchronous to
-every clock. Each may be asserted alone, and the other domains keep working. To clear
+every clock. Each can be asserted alone while the other domains keep working. To clear
 everything, including the state that survives a reset of one domain, you assert all
 three together, overlapping. In ``test_mode`` the tester drives the internal resets
 directly.
@@ -232,26 +234,27 @@ directly.
 
 The clocks must run during a reset. The lengths are derived in *Marquetry-WPE
 specification*, section Resets. After ``rst_core_n`` rises, ``s_axis_tready`` stays low
-for at least 259 ``core_clk`` cycles while the context memories are cleared.
+for at least 259 ``core_clk`` cycles while the contexts, keys and translation ways are
+cleared.
 
-After a core reset the stream source must start again at beat 0 of a packet. The
-block takes the first beat it accepts as beat 0, so it cannot tell the rest of a packet
-cut by its own reset from a new packet.
+After a core reset the stream source must restart at beat 0 of a packet. The block
+takes the first beat it accepts as beat 0, and it cannot tell the rest of a packet cut
+by its own reset from a new packet.
 
-A host reset withdraws an AW that is waiting for ``m_axi_awready``. Your interconnect
-must therefore accept ``m_axi_awvalid`` falling without a handshake while
-``rst_host_n`` is asserted. W beats owed to AWs that were accepted still follow after
-the reset, with WSTRB 0.
+A host reset withdraws an AW that is waiting for ``m_axi_awready``, so your
+interconnect must accept ``m_axi_awvalid`` falling without a handshake while
+``rst_host_n`` is asserted. W beats owed to AWs already accepted still follow after the
+reset, with WSTRB 0.
 
 Views
 =====
 
-The views are built by ``make views`` from the routed database and the parasitics that
-sign-off reads, after ``make signoff``. They are written to ``build/views`` and are not
-kept in the repository. The same target reads each view back: OpenROAD reads the LEF,
-OpenSTA links each timing model with the boundary part of each mode's constraints,
-the netlist is timed with each SPEF and each mode's constraints, and KLayout reads the
-GDS. A view that cannot be read fails the target.
+``make views`` builds the views after ``make signoff``, from the routed database and
+the parasitics that sign-off reads, and writes them to ``build/views``. They are not
+kept in the repository. The same target reads every view back and fails if one cannot
+be read. OpenROAD reads the LEF, OpenSTA links each timing model with the boundary part
+of each mode's constraints, OpenROAD times the netlist with the SS parasitics in every
+mode and with the FF parasitics in ``func``, and KLayout reads the GDS.
 
 .. list-table::
    :header-rows: 1
@@ -265,10 +268,10 @@ GDS. A view that cannot be read fails the target.
      - Abstract with the pins, the M7 obstruction pattern and the M9 supply pins. Read it
        after the kit's technology LEF.
    * - ``wpe_slow.lib``, ``wpe_fast.lib``
-     - Timing models at SS and FF in the ``func`` mode, each written in a session of its
-       own from the constraints without a port driver, so your own driver applies
+     - Timing models at SS and FF in ``func``, each written in a separate session.
+       They leave out the port driver, so that your driver applies.
    * - ``wpe.v``
-     - Final netlist with scan, physical-only cells left out
+     - Final netlist with scan, without physical-only cells
    * - ``wpe_slow.spef``, ``wpe_fast.spef``
      - Sign-off's extracted parasitics. The kit has one set of extraction rules, so the
        two files hold the same values and differ only in the corner they serve.

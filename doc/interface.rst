@@ -2,10 +2,13 @@
 Marquetry-WPE interface
 =========================
 
-This document gives what you can see at the ports and registers of ``wpe``, with
-every encoding and every outcome where two requests meet. The design behind it is in
-*Marquetry-WPE specification*, which also gives the budget of every port (section
-Ports). A port is named by its prefix, and every port is registered next to its pin.
+The block ``wpe`` takes RoCEv2 RDMA WRITE packets on the packet stream and writes
+their payload to host memory on the host write port. It asks the address translation
+port for pages that it does not hold and reports sequence errors on the event port.
+Registers, counters and indirect access to the tables are on APB. Every port is
+registered next to its pin, and a group of ports is named here by its prefix. The
+design and the budget of every port are given in *Marquetry-WPE specification*
+(section Ports).
 
 Ports
 =====
@@ -310,7 +313,7 @@ Test control
      - 8
      - Scan chain outputs, 0 in the RTL and stitched in the layout
 
-Their use is given in *Marquetry-WPE test control*. In ``func`` you hold every
+Their use is given in *Marquetry-WPE test control*. In ``func`` you must hold every
 ``test_`` input at 0.
 
 Packets
@@ -384,8 +387,9 @@ and once beat 0 is admitted the packet never waits for records.
 Packet checks
 -------------
 
-A packet is checked in the order of the table. The first check that fails decides
-its outcome. Every drop discards the payload.
+A packet is checked in the order of the table, and the first check that fails
+decides its outcome. Every drop discards the payload. The stages are those of the
+header pipeline (*Marquetry-WPE specification*, section Header pipeline).
 
 .. list-table::
    :header-rows: 1
@@ -444,10 +448,10 @@ its outcome. Every drop discards the payload.
      - Written to host memory
      - COMMITTED
 
-Here ``d`` is (PSN - expected PSN) mod 2\ :sup:`24`. Every header that reaches D is
-counted in RX_PACKETS. An accepted packet clears the gap flag and advances the
-expected PSN by one. A sequence-error event carries the QP and the expected PSN, and
-sets the gap flag. While the flag is set, further gaps are dropped without an event.
+Here ``d`` is (PSN - expected PSN) mod 2\ :sup:`24`. An accepted packet clears the gap
+flag and advances the expected PSN by one. A sequence-error event carries the QP and
+the expected PSN, and sets the gap flag. While the flag is set, further gaps are
+dropped without an event.
 
 The packet right behind a key failure of its QP is judged against the context left
 by the failure. A retry with the failed packet's PSN is therefore judged normally, and
@@ -482,14 +486,13 @@ Rollback
 --------
 
 When an accepted packet fails its ICRC, or a translation fault answers it, its QP is
-rolled back. The packet and every younger packet of its QP are dropped, and so is every
-header of that QP at H, D or K when the rollback is written. The context returns to
-the failed packet's PSN, VA, remaining length and message state. One event with the
+rolled back. The packet and every younger packet of its QP are dropped, and so is
+every header of that QP at H, D or K when the rollback is written. The context returns
+to the failed packet's PSN, VA, remaining length and message state. One event with the
 failed packet's PSN is reported if a younger accepted packet or such a header existed,
 and the gap flag is set. Otherwise no event is reported and the gap flag is cleared.
-ROLLBACKS counts each rollback that writes the context. The ICRC result of a packet
-already dropped is ignored and not counted. A fault rolls back the oldest failed packet
-of each QP, one rollback at a time.
+The ICRC result of a packet already dropped is ignored and not counted. A fault rolls
+back the oldest failed packet of each QP, one rollback at a time.
 
 Tables
 ======
@@ -583,18 +586,22 @@ Sequence-error events
 =====================
 
 Events wait in a queue of four. ``evt_valid`` stays high with its fields stable until
-``evt_ready``. When the queue is full, a new event is lost and EVENTS_LOST counts it,
-and SEQ_EVENTS counts every event raised. The gap flag is set whether the event is
-queued or lost, so a lost event is not raised again for the same expected PSN.
+``evt_ready``. When the queue is full, a new event is lost. The gap flag is set
+whether the event is queued or lost, so a lost event is not raised again for the same
+expected PSN.
 
 Host writes
 ===========
 
-Each write record leaves as one INCR burst of 32-byte beats (AWSIZE 5) with one ID,
-so writes complete in order. ``m_axi_awaddr`` is the physical address of the first
-32-byte row, and ``m_axi_awlen`` is the row count less one. A burst stays within one
-512-byte window and therefore within one 4 KB page. ``m_axi_wstrb`` marks the bytes of
-the record, from its first byte in the first beat to its last byte in the last beat.
+Each write record leaves as one burst of 32-byte beats, one beat for each row.
+AWBURST, AWSIZE and AWID are not ports of the block, and the block assumes an INCR
+burst, a size of 32 bytes and a single ID, so that writes complete in order. The chip
+level must therefore drive AWBURST to INCR (1), AWSIZE to 5 and AWID to one fixed
+value for every burst of the block. ``m_axi_awaddr`` is the physical address of the
+first 32-byte row, and ``m_axi_awlen`` is the row count less one. A burst stays within
+one 512-byte window and therefore within one 4 KB page. ``m_axi_wstrb`` marks the
+bytes of the record, from its first byte in the first beat to its last byte in the
+last beat.
 
 AWVALID rises 2 host cycles after a commit entry is taken from the crossing, and AW
 runs at most two bursts ahead of W. Consecutive bursts stream with no idle W cycle when
@@ -614,11 +621,11 @@ request until its response, and at most 16 requests are outstanding. The block m
 misses on the same key index and VPN into one request, except after an invalidation
 (see `Where requests meet`_).
 
-Responses may return in any order. ``xlat_rsp_ready`` is high outside a core reset.
-A fill answers every packet waiting on the tag and enters the cache. A fault answers
-them as described under Rollback, fills nothing, and counts XLAT_FAULT. A response to a
-tag that is not busy, or to a tag issued before a core reset, is discarded and counted
-in XLAT_STALE. XLAT_MISS counts every request accepted on ``xlat_req_``.
+Responses may return in any order. ``xlat_rsp_ready`` is high outside a core reset. A
+fill answers every packet waiting on the tag and enters the cache. A fault answers
+them as described under `Rollback`_, fills nothing, and is counted in XLAT_FAULT. A
+response to a tag that is not busy, or to a tag issued before a core reset, is
+discarded and counted in XLAT_STALE.
 
 Registers
 =========
@@ -631,7 +638,7 @@ raised, and the reply takes 4 ``pclk`` cycles to return. An access to a domain i
 reset completes with ``apb_pslverr`` (a write is ignored and a read returns 0). An
 unmapped address, or one with bits 1:0 not zero, completes at once with
 ``apb_pslverr``. A write to a read-only register completes without error and is
-ignored. ``apb_pready`` is low while ``rst_apb_n`` is asserted.
+ignored.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -779,9 +786,7 @@ crossing since it was last read. The latency of an entry is counted in core cycl
 the ``tlast`` handshake of the packet whose commit released it, or whose own last row
 closed it, to the push. Entries released by any other close (time-out, eviction,
 pressure) are not measured. A value from 256 to 511 reads as 255. The count is kept
-modulo 512, so a latency of 512 cycles or more reads as its remainder. A read returns
-the value and clears it, and a measurement in the cycle of the read counts towards
-the next read.
+modulo 512, and a latency of 512 cycles or more reads as its remainder.
 
 Indirect access
 ---------------
@@ -877,10 +882,10 @@ Fault against waiting packets
 -----------------------------
 
 A fault answers every packet waiting on its tag, of any QP, in one broadcast, and a
-header compared against the miss table in that cycle takes it too. The oldest failed
-packet of each QP is then rolled back, one rollback at a time. A packet that misses on
-the page after the broadcast sends a new request. A fill is broadcast in the same way,
-and answers every waiting packet in that cycle.
+header compared against the miss table in that cycle takes it too. Each QP is then
+rolled back as described under `Rollback`_. A packet that misses on the page after the
+broadcast sends a new request. A fill is broadcast in the same way, and answers every
+waiting packet in that cycle.
 
 Resets against transfers
 ------------------------
@@ -926,8 +931,8 @@ Resets against transfers
      - Completes with ``pslverr`` while that domain is in reset.
      - An access that starts up to 3 cycles of the domain clock plus 4 ``pclk``
        cycles after the domain's internal reset ends can still complete with
-       ``pslverr``. Later
-       accesses complete normally. An indirect access waits for the sweep.
+       ``pslverr``. Later accesses complete normally. An indirect access waits for the
+       sweep.
 
-The minimum length of each reset, and what each clears, are given in
-*Marquetry-WPE specification*, section Resets.
+The minimum length of each reset and what it clears are given in *Marquetry-WPE
+specification*, section Resets.

@@ -25,11 +25,11 @@ The data flows west to east through the block:
    packet in it has passed its ICRC, in PSN order within each QP.
 #. The host unit reads the buffer on the host clock and issues the AXI4 bursts.
 
-Registers, counters and indirect access to the tables sit behind APB. Everything you
-can see at the ports and registers, with every encoding, is given in the
-*Marquetry-WPE interface* document. This document gives the design behind it.
+Registers, counters and indirect access to the tables sit behind APB. The ports and
+registers, with every encoding, are given in *Marquetry-WPE interface*, and this
+document gives the design behind them.
 
-The block is hardened once, flat, as the level ``wpe`` in ASAP7 at 1.0625 GHz.
+The block is hardened once, flat, as the level ``wpe`` in ASAP7.
 
 .. list-table:: Units
    :header-rows: 1
@@ -69,7 +69,7 @@ The block is hardened once, flat, as the level ``wpe`` in ASAP7 at 1.0625 GHz.
      - AXI4 write master, buffer reads, return of rows and records
    * - Registers
      - ``wpe_regs``
-     - pclk
+     - pclk, core, host
      - APB slave, counters, indirect table access
    * - Clocking
      - ``wpe_occ``, ``wpe_clock_mux``, ``wpe_clock_gate``, ``wpe_sync``,
@@ -80,8 +80,7 @@ The block is hardened once, flat, as the level ``wpe`` in ASAP7 at 1.0625 GHz.
 SRAMs, clock gates, clock muxes and synchronizers are only instantiated through these
 wrappers. The sizing parameter ``COALESCE_SLOTS`` (6 to 12, planned 8) sets the number
 of open write slots. It is fixed once, after the first synthesis, at the value whose
-cell count is nearest 50,000. Every value from 6 to 12 gives well over 50,000 cells, and
-the count rises with the slots, so ``COALESCE_SLOTS`` is 6.
+cell count is nearest 50,000, which is 6 (see `Cells and area`_).
 
 Clocks and modes
 ================
@@ -142,7 +141,7 @@ uncertainty is 10 ps in every mode, because a 300 ps hold margin on every scan
 connection would cost about ten delay cells a flop. Setup is timed at SS (0.63 V,
 100 C) and hold at SS and FF, with 5% OCV on cells and nets and 10% on the SRAMs,
 which have only a typical view. The controllers and their test-control ports are
-described for the DFT lead in *Marquetry-WPE test control*.
+described for DFT in *Marquetry-WPE test control*.
 
 Ports
 =====
@@ -204,7 +203,7 @@ in *Marquetry-WPE interface*, section Ports.
 
 The scan chains are timed against ``scan_clk`` in ``shift``. Outside ``shift`` their
 pins only need to settle within a cycle, because the tester uses them in ``shift``
-alone. ``test_mode`` and ``test_scan_en`` are static within each mode, and their 4 ns
+alone. ``test_mode`` and ``test_scan_en`` are static within each mode, and their
 budget applies in the flow's combined timing of ``func`` and ``shift``.
 
 Resets
@@ -214,7 +213,7 @@ Each domain has an active-low reset port (``rst_core_n``, ``rst_host_n``,
 ``rst_apb_n``), asynchronous to every clock. A three-stage synchronizer in each domain
 releases a synchronous, active-high internal reset. Functional flops use synchronous
 reset because ASAP7 scan flops have no asynchronous reset. In ``test_mode`` the
-synchronizers are bypassed, so the tester drives reset directly.
+synchronizers are bypassed and the tester drives reset directly.
 
 A reset of one domain alone leaves the others consistent, under these rules:
 
@@ -259,11 +258,12 @@ A reset of one domain alone leaves the others consistent, under these rules:
 
 The minimum lengths below cover the three synchronizer stages of the domain itself and
 the exchange with each peer. The register handshake sees a core or host reset through
-a three-stage synchronizer on ``pclk``. ``pclk`` is the slowest peer, so this sets the
-length of the core and host resets (4 ``pclk`` cycles, 40 ns, in the worst phase).
-The freeze exchange of an asynchronous FIFO clears the pointers 7 cycles of the
-resetting clock after its internal reset, and 14 to 15 cycles when the peer's clock is
-three times slower. Its port is ready again 5 to 6 of its own cycles after the release.
+a three-stage synchronizer on ``pclk``. Because ``pclk`` is the slowest peer, this
+sets the length of the core and host resets (4 ``pclk`` cycles, 40 ns, in the worst
+phase). The freeze exchange of an asynchronous FIFO clears the pointers 7 cycles of
+the resetting clock after its internal reset, and 14 to 15 cycles when the peer's
+clock is three times slower. Its port is ready again 5 to 6 cycles of its clock after
+the release.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -288,7 +288,7 @@ three times slower. Its port is ready again 5 to 6 of its own cycles after the r
        asserted in the core and host domains through a three-stage synchronizer
 
 After ``rst_core_n`` rises, ``s_axis_tready`` stays low for the synchronizer delay
-and the 256-cycle sweep, 259 cycles or more.
+and the sweep, 259 cycles or more.
 
 Header pipeline
 ===============
@@ -309,7 +309,7 @@ and the context write-back of a header is made in the cycle after K (W).
      - When
      - Work
    * - I
-     - Beat 0 accepted
+     - Beat 0 leaves the ingress head register
      - ``s_axis_tuser`` gives the QP. Both context SRAMs are read, for every beat 0,
        including packets that are dropped later.
    * - H
@@ -346,21 +346,21 @@ a new packet is not held for the buffer.
 
 A header that has been read at I keeps its context in a register until D. Every
 context write issued while it waits (write-back at W, rollback, APB write) to its QP
-also updates that register. The source may hold ``s_axis_tvalid`` low between beat 0
-and the header beat for any time, so this is the only way the registered context stays
-current. The in-flight entry of the header at K then covers the one write that is not
-yet issued, and no older entry is needed.
+also updates that register. Because the source may hold ``s_axis_tvalid`` low between
+beat 0 and the header beat for any time, this is the only way the registered context
+stays current. The in-flight entry of the header at K then covers the one write that
+is not yet issued, and no older entry is needed.
 
 Decisions at D
 --------------
 
 The header at D is judged against the final state of the header of its QP that was at
 K in the previous cycle, if there is one, or else its registered context. The checks
-and their counters are listed in the *Marquetry-WPE interface* document under Packet
-checks. In short, a disabled QP drops the packet, a PSN equal to the expected one
-accepts it, a PSN ahead of it is a gap and a PSN behind it is a duplicate. A gap is
-reported once, as a sequence-error event with the expected PSN, until a packet is
-accepted or the QP is rolled back.
+and their counters are listed in *Marquetry-WPE interface*, section Packet checks. In
+short, a disabled QP drops the packet, a PSN equal to the expected one accepts it, a
+PSN ahead of it is a gap and a PSN behind it is a duplicate. A gap is reported once,
+as a sequence-error event with the expected PSN, until a packet is accepted or the QP
+is rolled back.
 
 The lookups leave at H, before the key result of a header of the same QP at K is
 known. For them, the header at H takes the state from before the K header when both
@@ -385,8 +385,8 @@ and the expected PSN not advanced.
 Rollback
 --------
 
-The ICRC result of a packet arrives 4 cycles after its ``tlast`` handshake. Acceptance
-at D is therefore speculative. The commit unit keeps a snapshot of the context before
+The ICRC result of a packet arrives after its ``tlast`` handshake (see `Latency`_), so
+acceptance at D is speculative. The commit unit keeps a snapshot of the context before
 each accepted packet, one for each packet table entry. If an accepted packet fails its
 ICRC, its QP is rolled back:
 
@@ -395,9 +395,9 @@ ICRC, its QP is rolled back:
   count as sequence drops, and the one at H is not judged against the rolled-back
   context. Their payload is discarded.
 * The context returns to the failed packet's PSN, VA, remaining length and message
-  state, and the enable bit is not touched. The event and the gap flag follow the
-  *Marquetry-WPE interface* document, section Rollback. When no event is reported the
-  gap flag is cleared, so the next gap reports the restored PSN.
+  state, and the enable bit is not touched. The event and the gap flag follow
+  *Marquetry-WPE interface*, section Rollback. When no event is reported the gap flag
+  is cleared, so the next gap reports the restored PSN.
 * The rollback is written 3 cycles after the ICRC result at the earliest (pick,
   snapshot read, write). It replaces the W write-back of a header of the same QP, or
   else waits for a cycle with no write at W and an empty write buffer.
@@ -415,27 +415,24 @@ Translation misses and faults
 -----------------------------
 
 The miss table holds 16 entries, one per ATU tag, merged by the key index and the VPN.
-An entry lives from its request until its answer, even if every packet waiting on it
-has been dropped. An answered entry stays until its fill is written into the cache, in
-a cycle with no header at H, and a header that misses on that page meanwhile takes the
-answer from the entry. A fill replaces an invalid way, or else the LRU way.
-
-An answered entry is written into the cache by a fill engine in cycles with no lookup
-read and no header beat at H, and its answer is then broadcast to every packet waiting
-on it. The entry stays in the miss table through the broadcast cycle, so a header
-compared in that cycle takes the answer too. A fill goes to an invalid way (way 0 when
-both are invalid), or else to the LRU way, and a hit or a fill makes the other way
-LRU.
+An entry is kept from its request until its answer is written into the cache, even if
+every packet waiting on it has been dropped. A fill engine writes the answer in a
+cycle with no lookup read and no header beat at H, and broadcasts it to every packet
+waiting on the entry. Until then, a header that misses on that page takes the answer
+from the entry. The entry stays in the miss table through the broadcast cycle, so a
+header compared in that cycle takes the answer too. A fill goes to an invalid way (way
+0 when both are invalid), or else to the LRU way, and a hit or a fill makes the other
+way LRU.
 
 A fault answer fills nothing. Its broadcast marks every waiting packet as failed, and
 the commit unit then rolls back the oldest failed packet of each QP, one rollback at a
 time, as for an ICRC failure. A later miss on that page sends a new request.
 
 An indirect write to a translation set marks every pending miss of that set as
-stale, including one that is being allocated in that cycle.
-A stale entry still answers the packets already waiting on it, but its fill is kept
-out of the cache and no new miss merges into it. A later miss on the same page
-allocates a new entry and a new request.
+stale, including one that is being allocated in that cycle. A stale entry still
+answers the packets already waiting on it, but its fill is kept out of the cache and
+no new miss merges into it. A later miss on the same page allocates a new entry and
+a new request.
 
 Commit
 ------
@@ -463,7 +460,7 @@ rows, records and the buffer write).
 A slot is one open write. It holds a QP, a 512-byte aligned window, its byte range
 and its row map. A packet that continues a slot's message at the slot's end address
 joins it. Otherwise it takes a free slot or evicts the least recently used one. A
-write record is allocated when a write opens, so open writes count among the 16
+write record is allocated when a write opens, and open writes count among the 16
 records. When the write closes its slot is freed at once, and the record waits for
 its packets to commit. A write closes:
 
@@ -501,12 +498,18 @@ retransmission starts a new write. Payload geometry comes from the packet's VA, 
 and offset. A truncated packet writes rows up to its length, always fails its ICRC
 and is discarded.
 
-``s_axis_tready`` falls only when the free map is empty. Rows held by packets behind a
-translation miss are not capped, because the miss is answered without help from the
-stream and committed writes drain without help from the core. The ingress does not
-accept beat 0 of a new packet while any unit raises its admission hold. Each unit
-counts the packets between beat 0 and K and raises its hold early enough that every
-one of them still finds its resources:
+``s_axis_tready`` is a register in the ingress. It is low during a core reset and the
+sweep and while CONTROL.ENABLE is 0, and otherwise it falls once the ingress head
+register and its skid entry are both taken (see *Marquetry-WPE interface*, section
+Flow control). The head register holds beat 0 of a new packet, and does not pass it to
+stage I, while any unit raises its admission hold or a bubble is due. The stream can
+therefore stop with rows free, for example when write records run out. At any beat the
+head register also stops while the coalescer's 6-beat payload queue is full. The queue
+fills when the row stage stalls, and an empty free map stops the stream in this way.
+Rows held by packets behind a translation miss are not capped, because the miss is
+answered without help from the stream and committed writes drain without help from the
+core. Each unit counts the packets between beat 0 and K and raises its hold early
+enough that every one of them still finds its resources:
 
 .. list-table:: Admission holds
    :header-rows: 1
@@ -516,7 +519,8 @@ one of them still finds its resources:
      - Holds while
    * - Key and translation
      - Free tags are fewer than 2 for each such packet, plus 1 for a second page at
-       W, plus 2. It also holds after an APB table access has waited 16 cycles.
+       W, plus 2. It also holds once an APB table access has waited 16 cycles, until
+       the access is done.
    * - Commit
      - Free packet table entries are fewer than 1 for each such packet, plus 1.
    * - Coalescer
@@ -575,13 +579,13 @@ A packet's claim changes as it moves through the block:
      - One less. A row that opens a record keeps that one at the row stage until it
        takes the record.
 
-The bound is safe rather than exact. The BTH pad is not taken off, and an IPv6 opcode
-arrives in beat 1, so an IPv6 RETH and ImmDt count as payload. A payload up to 23
-bytes short of a step in the table can therefore be held for one record more than it
-takes. Only the low 12 bits of the length are compared, because a longer packet is
-above any MTU and is dropped at H before it takes a record. From the decision on the
-claim is exact, except that a packet whose first row joins an open write gives that
-claim back without taking a record.
+The bound is conservative. The BTH pad is not taken off, and an IPv6 opcode arrives in
+beat 1, which makes an IPv6 RETH and ImmDt count as payload. A payload up to 23 bytes
+short of a step in the table can therefore be held for one record more than it takes.
+Only the low 12 bits of the length are compared, because a longer packet is above any
+MTU and is dropped at H before it takes a record. From the decision on, the claim is
+exact, except that a packet whose first row joins an open write gives that claim back
+without taking a record.
 
 Every admitted packet finds its records, because the free records are never fewer
 than the claims:
@@ -601,10 +605,10 @@ than the claims:
 
 A core reset clears every claim together with the packets that hold them: the
 ingress's beat-0 and header claims, the decision queue, the aligner, the row stage and
-the registered count. The free count returns to 16 and the spare count to 0, so beat 0
-waits for the first count after the reset as well as for the sweep. A packet dropped
-at H gives its claim back at its header beat, and one dropped at D or K gets a
-decision that claims nothing. A discarded packet in the aligner gives back its
+the registered count. The free count returns to 16 and the spare count to 0, and beat 0
+therefore waits for the first count after the reset as well as for the sweep. A
+packet dropped at H gives its claim back at its header beat, and one dropped at D or K
+gets a decision that claims nothing. A discarded packet in the aligner gives back its
 remaining claim at once, while a discarded decision that still waits in the queue
 keeps its claim until it leaves. A host reset alone returns records to the free count
 and changes no claim.
@@ -644,16 +648,18 @@ Memories
      - 8.36 x 33.6 um
      - Payload buffer, written on ``core_clk`` and read on ``host_clk``
 
-Every SRAM is single-ported except the buffer. Read data is valid in the cycle after
-the read only. The project writes the model of ``fakeregfile_128x64``, because the
-kit's model has the wrong ports. APB access to the key table and the translation ways
-takes a cycle with no lookup read. The lookup ports are taken by every header beat at
-H, including the header of a packet that the ingress drops there. After such a request
-has waited 16 cycles, the key and translation unit raises its admission hold until the
-access is done. An APB context access reads in a cycle with no packet read and an
-empty write buffer, takes the first or second following cycle with no header at H, and
-writes at W. A request waits at most 16 cycles, after which the ingress holds the next
-beat 0 for one cycle (see the *Marquetry-WPE interface* document, Indirect access).
+Every SRAM is single-ported except the buffer, and read data is valid only in the
+cycle after the read. The project writes the model of ``fakeregfile_128x64``, because
+the kit's model has the wrong ports.
+
+APB access to the key table and the translation ways takes a cycle with no lookup
+read. The lookup ports are taken by every header beat at H, including the header of a
+packet that the ingress drops there, so a long wait raises the admission hold of the
+key and translation unit (see `Data path and coalescing`_). An APB context access
+reads in a cycle with no packet read and an empty write buffer, takes the first or
+second following cycle with no header at H, and writes at W. A request waits at most
+16 cycles, after which the ingress holds the next beat 0 for one cycle (see
+*Marquetry-WPE interface*, section Indirect access).
 
 Crossings
 =========
@@ -698,9 +704,9 @@ Crossings
 Crossings are not timed at speed. Each is bounded by ``set_max_delay
 -ignore_clock_latency`` at the destination period or less, with ``set_false_path
 -hold``. A Gray pointer is bounded by the shorter of its source and destination
-periods (888 ps both ways between core_clk and host_clk), so that two bits of one
-pointer can never arrive a whole source cycle apart. No
-scan chain ends on a synchronizer's first stage.
+periods (888 ps both ways between ``core_clk`` and ``host_clk``), so that two bits of
+one pointer cannot arrive a whole source cycle apart. No scan chain ends on a
+synchronizer's first stage.
 
 Sizes and margins
 =================
@@ -708,28 +714,41 @@ Sizes and margins
 Cells and area
 --------------
 
-The block has about 12,000 flops and 35,000 gates before clock and hold buffers. At
-0.36 um2 a scan flop and about 0.1 um2 a gate this is about 7,800 um2, and 8,000 to
-9,000 um2 once buffers are added. The nine macros take 6,740 um2 (table above). The
-outline is set from 52% starting utilization, counted as cells and macros over the
-core:
+The outline is derived from the synthesized netlist at 52% starting utilization.
+Starting utilization is counted before the floorplan removes synthesis buffers and
+before taps. It is the area of every cell, with each flop counted at the area of the
+scan flop that replaces it, plus the nine macros (6,741.5 um2, table above), over the
+core. The die has an aspect of 3:2 and the core is 2.16 um in from each edge, so the
+die height :math:`h` follows from the counted area:
 
 .. math::
 
-   A_{core} = \frac{8{,}100 + 6{,}740}{0.52} \approx 28{,}500\ \mu m^2,
-   \qquad 1.5\,h^2 = A_{core} \Rightarrow 207 \times 138\ \mu m
+   A_{core} = \frac{A_{cells} + A_{macros}}{0.52},
+   \qquad (1.5\,h - 4.32)(h - 4.32) = A_{core}
 
-The outline was fixed at RTL freeze (7998425). The die is 286.362 x 190.890 um
-(54,663.6 um2) around a core of 282.042 x 186.570 um, 2.16 um in from each edge. It
-was derived from 52% starting utilization at 3:2, and the flow has kept it since.
+The outline was fixed at RTL freeze (7998425), whose synthesis gave 148,756 cells
+(*Placement of the frozen RTL*). Its count read 52.0%, which puts the cells at about
+20,620 um2:
 
-Starting utilization is counted on the synthesized netlist, before the floorplan
-removes synthesis buffers and before taps. It is the area of every cell, with each
-flop counted at the area of the scan flop that replaces it, plus the nine macros, over
-the core. This count read 52.0% for the freeze RTL. The floorplan step writes it for the
-current netlist and prints beside it the outline that 52% would give. The same
-netlist counted at the floorplan, after buffer removal and with taps, reads about two
-points lower.
+.. math::
+
+   A_{core} = \frac{20{,}620 + 6{,}741.5}{0.52} \approx 52{,}620\ \mu m^2
+   \Rightarrow h \approx 190.9\ \mu m
+
+This gave the die of 286.362 x 190.890 um (54,663.6 um2) around a core of 282.042 x
+186.570 um (52,620.6 um2). The flow sets this outline directly and has kept it since.
+The floorplan step writes the count for the current netlist and prints beside it the
+outline that 52% would give. In the run of 4cac836 it read 51.8%, and 52% would have
+given a die of 285.867 x 190.578 um (*Floorplan and outline*). The netlist of the
+signed-off run (RTL of 2670e16, 147,529 cells in its sign-off figures) also counts
+51.8% (*Last slew and hold misses*). A netlist counted at the floorplan, after buffer
+removal and with taps, reads about two points lower.
+
+The first estimate, made before any synthesis, was about 12,000 flops and 35,000 gates
+before clock and hold buffers. At 0.36 um2 a scan flop and about 0.1 um2 a gate this
+gave 8,000 to 9,000 um2 of cells with buffers, and a core of about 28,500 um2 (207 x
+138 um). The first synthesis gave 181,231 cells and 26,047 flops (*First placement of
+the block*), far above that estimate.
 
 The count of open slots was expected to move the size most, at about 200 flops a slot.
 In synthesis the slots turned out to be a small part of the block, because a slot's
@@ -749,20 +768,20 @@ packet table do not depend on the slot count:
      - 158,135
      - 22,401
 
-Both counts are from the same RTL (the flow's synthesis settings, before scan
-insertion). ``COALESCE_SLOTS`` is set to 6, the value nearest 50,000 cells.
+Both counts are from the RTL of b1caee5, synthesized with the flow's settings before
+scan insertion (*Sizing of the coalescing slots*). Every value from 6 to 12 gives well
+over 50,000 cells, and the count rises with the slots, so 6 is the nearest.
 
 Buffer rows and records
 -----------------------
 
 An unaligned 2,048-byte payload covers 65 rows of 32 bytes and at most five 512-byte
-windows. The 128 rows therefore hold one maximum packet with 63 rows to spare, which is
-enough for the next packet to start while the previous one drains. Two maximum packets
-do not fit at once. A record is taken when a write opens, so ``COALESCE_SLOTS`` of the
-16 records can be held by open writes. At 6 slots this leaves 10 records for closed
-writes, which covers the five writes of one maximum packet and the writes closed
-during one ICRC wait. The commit entry names up to five records in 3 + 5 x 4 = 23
-bits.
+windows. The 128 rows therefore hold one maximum packet with 63 rows to spare, which
+is enough for the next packet to start while the previous one drains. Two maximum
+packets do not fit at once. Open writes can hold ``COALESCE_SLOTS`` of the 16 records.
+At 6 slots this leaves 10 records for closed writes, which covers the five writes of
+one maximum packet and the writes closed during one ICRC wait. The commit entry names
+up to five records in 3 + 5 x 4 = 23 bits.
 
 Decision loop
 -------------
@@ -794,8 +813,8 @@ The two ways' outputs, the in-flight table and the decision logic are placed tog
 Latency
 -------
 
-The bound is 8 core cycles from the ``tlast`` handshake to the push of the commit
-entry that releases the packet's writes, on a translation hit without contention.
+The latency target (see `Performance targets`_) is spent as follows on a translation
+hit without contention.
 
 .. list-table:: Latency budget
    :header-rows: 1
@@ -823,16 +842,15 @@ Host drain against ingest
 -------------------------
 
 The stream delivers one 32-byte beat per core cycle, 34.0 GB/s (272 Gb/s). The host
-port moves one 32-byte beat per host cycle, 36.0 GB/s, and the host unit streams the W
-beats of consecutive bursts with no idle cycle. A maximum packet of a continuing
+port moves one 32-byte beat per host cycle, 36.0 GB/s. A maximum packet of a continuing
 message (66 beats with headers and ICRC) arrives in 62.1 ns. Its 2,048 bytes leave as
-four full windows of 16 beats, 68 host cycles or 60.4 ns, so the host keeps a 2.8%
+four full windows of 16 beats, 68 host cycles or 60.4 ns, and the host keeps a 2.8%
 margin.
 
 The worst case is an unmerged, unaligned 2,048-byte packet, which leaves as five bursts
-of 65 beats in 65 host cycles (57.8 ns), 4.3 ns less than the packet's arrival. With
-one idle W cycle per burst it would take 70 host cycles (62.2 ns), 0.1 ns more than the
-arrival, which is why the bursts must stream back to back.
+with 65 beats in all, in 65 host cycles (57.8 ns), 4.3 ns less than the packet's
+arrival. With one idle W cycle per burst it would take 70 host cycles (62.2 ns), 0.1 ns
+more than the arrival, so the bursts must stream back to back.
 
 Power grid
 ----------
@@ -971,13 +989,15 @@ turned to face its logic.
    * - Centre east
      - Commit and coalescer. The buffer stands in two stacks of two (67.2 um each),
        pins west, one against the south edge and one against the north, offset in x
-       by a channel of at least 10 um. Each leaves about 66 um of full-height routing
+       by a channel of at least 10 um. Each leaves about 115 um of full-height routing
        beside it.
    * - East edge
      - Host unit, next to the ``m_axi_`` pins.
 
-Four buffer macros stacked would be 134.4 um, 138.4 um with halos, against a 137.7 um
-core, so the buffer is split in two stacks. Read data and crossing signals pass over
+The buffer was split into two stacks when the estimated core was 137.7 um tall,
+because four buffer macros stacked (134.4 um, 138.4 um with halos) did not fit in it.
+The fixed core is 186.570 um tall, and a stack of two (67.2 um) with its 2.16 um halos
+leaves about 115 um of that height beside it. Read data and crossing signals pass over
 the 8.4 um buffer macros on M6, the only horizontal signal layer above their M1 to M4
 obstruction. The global router keeps 10% of M6 in reserve, against 25% on the other
 layers, because with the full reserve the wires that cross way0 overflowed M6 and the
@@ -985,10 +1005,9 @@ router took the core trunk round the macro.
 
 Signals route on M2 to M7. The top level owns every third M7 track over the whole
 outline, which the floorplan models as routing obstructions. M8 and M9 carry the power
-grid, with M1 and M2 rails and straps on M5 and M6, as sized in Power grid above. The
-static IR-drop limit is 3% per rail with each SRAM taken as 3 mW. SLVT cells may be at
-most 25% of the instances. Pin sides and the top level's tracks are listed in
-*Marquetry-WPE integration notes*.
+grid, with M1 and M2 rails and straps on M5 and M6, as sized in `Power grid`_. SLVT
+cells may be at most 25% of the instances. Pin sides and the top level's tracks are
+listed in *Marquetry-WPE integration notes*.
 
 Clocking
 ========
@@ -1001,7 +1020,7 @@ Clock sources
 -------------
 
 Each tree starts at the output of its controller or mux, which is placed beside its
-clock pin. The PLL pins feed only the controllers, so they get no tree.
+clock pin. The PLL pins feed only the controllers and get no tree.
 
 .. list-table:: Tree roots (placement of the head RTL)
    :header-rows: 1
@@ -1053,15 +1072,16 @@ The core and host trees are built by ``flow/scripts/clock_tree.tcl``. A root buf
 beside the controller drives the wire to the centre of the registers' bounding box.
 From there an H-tree of BUFx24 buffers splits the box into four quarters at every
 level. Each branch point has two buffers, one for the west pair of quarters and one
-for the east pair, so that each net carries half of the H. Against one buffer for the
-whole H, this took 7 ps off the latest core register in the trial. The last level are
-the taps. Each tap drives BUFx16f leaf buffers. A leaf clocks at most 40 registers,
-whose clock pins span at most 45 um (width plus height of their box). The registers
-are grouped by halving the tap's registers at the median of the longer side until both
-bounds hold, and each leaf buffer is placed at the centre of its group. A tap is sized by its number of leaves (BUFx4 up to 2 leaves, BUFx8 up to
-4, BUFx12 up to 8, BUFx16f up to 12, BUFx24 above), so that a lightly loaded tap is
-not faster than the rest. Branches without registers are left out. The APB tree is
-small and is built by the tree builder.
+for the east pair, so that each net carries half of the H. Compared with one buffer
+for the whole H, this took 7 ps off the latest core register in the trial. The taps
+form the last level, and each tap drives BUFx16f leaf buffers. A leaf clocks at most
+40 registers, whose clock pins span at most 45 um (width plus height of their box).
+The registers are grouped by halving the tap's registers at the median of the longer
+side until both bounds hold, and each leaf buffer is placed at the centre of its
+group. A tap is sized by its number of leaves (BUFx4 up to 2 leaves, BUFx8 up to 4,
+BUFx12 up to 8, BUFx16f up to 12, BUFx24 above), so that a lightly loaded tap is not
+faster than the rest. Branches without registers are left out. The APB tree is small
+and is built by the tree builder.
 
 .. list-table:: Core tree
    :header-rows: 1
@@ -1103,16 +1123,16 @@ The span bound is for the host tree, whose taps cover boxes of about 45 x 43 um.
 nets route as signals on M2 to M5, at about 30 ohm and 0.17 fF a micron, so a leaf's
 slew grows with its wire more than with its clock pins (up to 20 fF). On the tree trial
 without the bound, a host leaf of 31 registers in two rows 30 um apart (span 59.8 um)
-read 61.6 ps of slew at TT on the placement estimate, against the 60 ps limit, and the
+read 61.6 ps of slew at TT on the placement estimate, over the limit, and the
 same leaf read 75.8 ps on the routed layout with the M6 reserve. Every leaf within
 45 um read at most 32.3 ps, and 742 of 749 leaves were already that compact. With the
 bound, the 7 wide leaves split into 24, and the slowest leaf of either tree reads
 32.3 ps (``make leaf-report`` on the tree trial, *Clock leaf span*).
 
 The trunk nets, which drive no register, are estimated and routed on M6 (horizontal)
-and M7 (vertical). ``tree_prepare.tcl`` sets both, ``set_wire_rc -clock -layers {M6
-M7}`` and ``set_routing_layers -clock M6-M7``, and the database keeps the routing
-range for the global router, which applies it to exactly those nets. Leaf nets are
+and M7 (vertical). ``tree_prepare.tcl`` sets both (``set_wire_rc -clock -layers {M6
+M7}`` and ``set_routing_layers -clock M6-M7``), and the database keeps the routing
+range for the global router, which applies it to those nets alone. Leaf nets are
 estimated and routed as signals. M7 keeps two of every three tracks after the top
 level's obstruction, which is ample for the trunk.
 
@@ -1171,17 +1191,17 @@ SRAM clocks
 
 Each SRAM clock pin (25 fF) has its own BUFx16f beside a trunk buffer above the taps,
 which drives the wire to the SRAM. Its clock therefore comes earlier than that of the
-registers that feed it. The kit's SRAMs need 50 ps of hold at every corner, and the
-hold uncertainty is 10 ps. A scan flop's clock to QN at FF is 35 to 42 ps, so a flop
+registers that feed it. The kit's SRAMs need 50 ps of hold at every corner, on top of
+the hold uncertainty. A scan flop's clock to QN at FF is 35 to 42 ps, so a flop
 that feeds an SRAM input directly misses hold by about 25 ps when both clocks arrive
 together, and by 44 ps in the routed layout with OCV. The SRAM clock must therefore be
 about 45 ps early at FF, which is about 65 ps at SS, because a tree stage at SS takes
 about 1.4 times its FF delay. Three stages less one buffer give that on the core tree
 (``TREE_CORE_SRAM_STAGES`` = 3, on a level-1 branch).
 
-The early clock costs the same amount of setup on every path into an SRAM (write data,
-address and enables), about 65 ps at SS, and gives it back to every path out of an
-SRAM, including the decision loop at stage D, which starts at the translation ways.
+The early clock costs the same amount of setup at SS on every path into an SRAM (write
+data, address and enables), and gives it back to every path out of an SRAM, including
+the decision loop at stage D, which starts at the translation ways.
 
 .. list-table:: SRAM clocks ahead of their domain's mean register arrival (tree trial, ps)
    :header-rows: 1
@@ -1204,7 +1224,7 @@ SRAM, including the decision loop at stage D, which starts at the translation wa
      - -20 to 8
 
 The SRAMs far from a level-1 branch point (the key table, the second way and the host
-read clocks) get little or none of the offset yet, because their own buffer drives up
+read clocks) get little or none of the offset yet, because their buffer drives up
 to 100 um of wire. Skew is judged over the registers, and the SRAM clocks are reported
 apart.
 
@@ -1238,8 +1258,8 @@ Ordering models
 
 Two Murphi models check the ordering rules above. ``make model`` runs them with rumur
 (Debian package ``rumur``) outside CI, and fails a model that runs past five minutes.
-The times below were measured on two threads of a shared machine. Each
-model is at the smallest size at which requests collide, and checks ownership, data,
+The times below were measured on two threads of a shared machine. Each model is at
+the smallest size at which requests collide, and checks ownership, data,
 order and freedom from deadlock (every packet is written or dropped from every
 reachable state).
 
@@ -1316,10 +1336,13 @@ by running the model without it. The last column gives how the RTL meets the cas
      - A read at I, an APB write-back at K and a fault rollback fell in one cycle and
        overflowed a one-entry write buffer.
      - Two-entry write buffer, beat 0 held while it is not empty.
-     - Resolved differently and open. The RTL has four entries, no beat-0 hold, and
-       lets a rollback or an APB access start only with an empty buffer. The model
-       still checks the two-entry buffer with the hold, no check covers the four-entry
-       scheme, and a write pushed into a full buffer would be lost without a flag.
+     - Resolved differently. The RTL has four entries, no beat-0 hold, and lets a
+       rollback or an APB access start only with an empty buffer. The model still
+       checks the two-entry buffer with the hold. The four-entry scheme is covered by
+       the bench case ``write_buffer_case`` of the ``apb`` run (``tb/wpe_tb.sv``),
+       which fills the buffer with a rollback, an APB write and two write-backs while
+       one-beat packets read in every cycle, and checks every context afterwards. A
+       write pushed into a full buffer would be lost without a flag.
    * - 5
      - A duplicate Middle packet was at H when a fault rolled its QP back. It matched
        the restored PSN at D and would have been written at the VA after it.
@@ -1341,6 +1364,6 @@ fall below one already reported as a gap, so a gap is reported once for each exp
 PSN, not once between acceptances. The RTL does this, because a rollback sets or clears
 the gap flag with its own event. In the pipeline model a one-entry write buffer with
 the beat-0 hold still overflows, while a two-entry buffer without the hold does not at
-three packets. The hold came from an access count that a three-packet model cannot
-reach: a run of ICRC failures on two-beat packets of alternating QPs needs three SRAM
-accesses every two cycles. In the RTL a rollback waits for an empty buffer instead.
+three packets. The hold was planned for a run of ICRC failures on two-beat packets of
+alternating QPs, which needs three SRAM accesses every two cycles, and a three-packet
+model cannot reach that run. In the RTL a rollback waits for an empty buffer instead.

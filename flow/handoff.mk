@@ -98,7 +98,7 @@ views-read:
 
 # Pin order from the routed database
 # Name the layout's RTL commit in PIN_SOURCE when the file is regenerated.
-PIN_SOURCE ?= the flow's final layout
+PIN_SOURCE ?= the ECO stage
 
 .PHONY: pin-order
 pin-order:
