@@ -151,8 +151,8 @@ the tester drives them.
 
 *Marquetry-WPE pin order* lists the position of every pin and is generated from the
 routed layout of c10d0d1. ``core_clk`` and ``scan_clk`` are in the middle of the south
-edge, at 143.2 and 144.2 um from the west corner (50% of the width). ``host_clk`` is at
-247.2 um (86%), and ``pclk`` at 106.3 um on the north edge.
+edge, at 143.1 and 144.1 um from the west corner (50% of the width). ``host_clk`` is at
+247.1 um (86%), and ``pclk`` at 106.3 um on the north edge.
 
 Routing over the block
 ======================
@@ -160,7 +160,7 @@ Routing over the block
 The outline is a 3:2 rectangle of 286.362 by 190.890 um, set at RTL freeze. Its size
 is derived in *Marquetry-WPE specification*, section Sizes and margins.
 
-Inside the outline the block routes on M1 to M7 and leaves every third M7 track to
+Inside the outline the block routes signals on M2 to M7 and leaves every third M7 track to
 you. M7 is vertical, with a pitch of 64 nm and its first track 16 nm from the block's
 west edge. Your tracks are the first and every third one after it (x = 0.016 +
 0.192 k um from the west edge, 1,492 tracks), and the LEF shows the other M7 tracks as

@@ -1033,13 +1033,13 @@ clock pin. The PLL pins feed only the controllers and get no tree.
      - SRAM clocks
      - Register extent (um)
    * - ``core_clk``
-     - south, x = 106.3 um
+     - south, x = 143.1 um
      - ``core_clk_int``
      - 21,466
      - 9
      - 282 x 184, the whole core
    * - ``host_clk``
-     - south, x = 247.2 um
+     - south, x = 247.1 um
      - ``host_clk_int``
      - 1,320
      - 4
@@ -1051,7 +1051,7 @@ clock pin. The PLL pins feed only the controllers and get no tree.
      - 0
      - 50 x 73
    * - ``scan_clk``
-     - south, x = 107.2 um
+     - south, x = 144.1 um
      - the three roots above
      - 23,021 scanned
      - 9
