@@ -13,16 +13,13 @@ each queue pair. It is one flat block, `wpe`, in ASAP7, with nine SRAMs and four
 The picture is the ECO layout of the signed-off run below, drawn by `make picture` with
 cells in blue, SRAMs in grey and fill left out.
 
-**Status: SIGNOFF PASS, on a continued clean-checkout build; not yet from a fresh clone
-of its commit.** `make signoff` of ac58a64 (RTL of 2670e16) ran as one target and ended
-with SIGNOFF PASS in `func`, `shift` and `capture`, and every project check passed in
-the same target. Its build is that of a fresh clone of 70fb299 with an empty `build/`,
-carried on in the same clone: the last step of the global-route stage (a second slew
-repair) and everything after it were redone with the flow of ac58a64, whose earlier
-stages are those of 70fb299 (*Last slew and hold misses*). A `make signoff` of the
-same commit from a fresh clone has not finished, so release 1.0 is not made. Setup at SS
-is +23.1 ps, hold +1.73 ps at FF, the worst slew 307.4 ps against 320 ps. The figures
-below come from that run unless a row names another.
+**Status: SIGNOFF PASS, not yet released.** `make signoff` of ac58a64 ended in SIGNOFF
+PASS in `func`, `shift` and `capture`, and every project check passed in the same
+target. Its build began as a fresh clone of 70fb299 and was carried on from global
+route (*Last slew and hold misses*), so the release waits for `make release` of one
+commit from a fresh clone with an empty `build/`. That run, of d0c19bc, had not finished
+when these figures were written. The figures below come from the signed-off run unless
+a row names another.
 
 ## Status by class
 
@@ -81,67 +78,43 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
 
 ## What is open
 
-- A `make signoff` of ac58a64 from a fresh clone with an empty `build/`. The signed-off
-  run reused the stages of a fresh clone of 70fb299 up to global route; the fresh clone
-  of ac58a64 runs the second slew repair inside the global-route stage, where the
-  estimate differs from the separate session's by 0.9 ps, so its layout will differ and
-  its sign-off is still to be read. It had reached its detailed route when these figures
-  were written; its global-route stage matched the earlier run's figures up to hold
-  repair, and its final slew repair put 106 buffers on 60 nets (hold +3.5 ps on the
-  estimate).
-  Release 1.0 waits for it.
-- Margins at sign-off are small: +1.73 ps of hold at FF on the APB input path in
-  `capture`, +2.66 ps on scan connections at FF, and slew within 12.6 ps of its limit.
-  The ECO's own extraction reads the APB path 2.7 ps above sign-off's; the mode steps'
-  5 ps margin is set from that gap.
-- Last two misses, closed (*Last slew and hold misses*). The slew of `net19820`, 71 loads
-  spread over 17 x 23 um, read 240.3 ps on the global-route estimate and 333.5 ps at FF
-  on sign-off's extraction; the global-route stage now ends with a second slew repair
-  with a 30% margin. The hold of `apb_pwdata[14]` in `capture` is seen only with the
-  mode's APB budgets on `scan_clk`; an ECO step in each sign-off mode now swaps such
-  capturing registers to the flavour that needs less hold. The first trial of that step
-  showed that the ECO counted a path's cells from its clock source, so clock buffers
-  were taken for logic; they are now counted from the start point.
-- Run times at 8 threads: from the global-route database to the GDS 1 h 8 min
-  (detailed route 58 min at 26.0 GB); then `make signoff` 2 h 36 min: the ECO stage
-  with its mode steps, report and GDS 33 min, the sign-off command with the project's
-  clock-tree, cell-mix and netlist checks beside it 78 min, the pulse simulation and the
-  bad-input checks 45 min. The flow to the GDS took 3 h 12 min in the run of 70fb299.
-  `runs/signoff.csv` was written by `signoff run --record` in the signed-off run.
-- Clock-pin slew, closed. `host_tree_leaf_15_net` of the M6 reserve run reached 23
-  registers with 75.8 ps at TT, because the tree grouped leaves by count alone and that
-  leaf took two groups 30 um apart. The tree step now also bounds a leaf's span to
-  45 um, and sign-off's `clocks` passes with 43.7 ps (*Clock leaf span*). The ECO's
-  split of the old leaf stopped twice on routing violations, so the stage runs without
-  its routed edits (`ECO_ROUTE = 0`).
-- The ECO stage with full routes: the first ECO's GDS failed the rule deck, because the
-  stage wrote its database after its own extraction; the second's full route took the
-  fill path to -26.6 ps. The incremental global route takes the wires off every net of a
-  cell swapped inside it, which is why those routes lost 1,524 nets and the route of the
-  changed nets alone stopped at 3,068 violations; the swaps now run outside it (*ECO on
-  the routed layout with the M6 reserve*).
-- The tree step's two-pass hold repair (99484e5) was taken back out (eb80ddc): no layout
-  had been routed with it, and the M6 reserve layout, built with one pass at a 20 ps
-  margin, passed hold at sign-off.
-- The host scan_clk leg balanced at FF was tried on a tree database only.
-- Listed weaknesses of the design, each with a bench case: indirect table accesses
-  against back-to-back two-beat packets (fixed in the RTL, case passes), the four-entry
-  context write buffer filled (case passes), `s_axis_tready` falling with rows free when
-  write records run out (case passes), and packets without payload (fixed in the RTL,
-  case passes). A further case was found while the last was being fixed. A packet of the
-  same QP that starts in the cycle in which its write's background close is picked still
-  joins the write, and the close is dropped. For the idle close the write then closes
-  `IDLE_TIMEOUT` cycles after that packet, and the bench case `idle_join_case` passes
-  (the longest close measured was 37 core cycles against its bound of 48). The close that
-  a Last without payload requests has the same one-cycle window. Back-to-back packets of
-  one QP do not reach it, so no bench case covers it, and if a join did happen there the
-  first message's bytes would share a burst with the next message's.
-- Size. About 148,000 synthesized cells against 50,000 planned, with `COALESCE_SLOTS`
-  at 6 (*Sizing of the coalescing slots*).
-- CI took 25 minutes on 8aa9bdf alone, and 40 minutes on af4eccc beside a flow run and
-  `make views`, from a fresh clone with an empty HOME. Synthesis (5 min),
-  the floorplan (3 min), global placement (11 min) and the early sign-off audits (6 min)
-  run one after another, and the function checks run beside them.
+- **Release run.** `make release` of d0c19bc runs from a fresh clone with an empty
+  `build/` at 8 threads. It is `make signoff` with the sign-off command's release bars,
+  under which a pending item fails, and with the hand-off views built and read back
+  after sign-off. The pending list is empty at that commit. Its stages up to the tree
+  repeat those of the fresh clones of 70fb299 and ac58a64 (after the tree setup +0.64 ps,
+  hold -10.95 ps at the 2.5% buffer cap). Its global-route stage repeats that of ac58a64
+  (after hold repair setup +0.9 ps and hold +5.6 ps, then 106 buffers on 60 nets in the
+  final slew repair, hold +3.5 ps on the estimate). Its layout therefore differs from the
+  signed-off one, which had 89 buffers on 52 nets at that step, and its sign-off is still
+  to be read. Commits after d0c19bc change documents and run records only.
+- **Margins at sign-off are small.** Hold is +1.73 ps at FF on the APB input path in
+  `capture` and +2.66 ps on scan connections at FF, and slew is within 12.6 ps of its
+  limit. The ECO's own extraction reads the APB path 2.7 ps above sign-off's, and the
+  mode steps' 5 ps margin is set from that gap.
+- **Run time.** A fresh build to the GDS took 3 h 12 min in the run of 70fb299 and
+  4 h 30 min or more in the release run beside CI, and `make signoff` 2 h 36 min in the
+  signed-off run. A cold start therefore takes over 6 hours. The stages keep content
+  stamps, so a build that is carried on redoes only the stages whose inputs changed.
+- **Size.** About 148,000 synthesized cells against 50,000 planned, with
+  `COALESCE_SLOTS` at 6 (*Sizing of the coalescing slots*).
+- **Design weakness without a bench case.** A packet of the same QP that starts in the
+  cycle in which its write's background close is picked still joins the write, and the
+  close is dropped. For the idle close the write then closes `IDLE_TIMEOUT` cycles after
+  that packet, and the bench case `idle_join_case` passes (the longest close measured was
+  37 core cycles against its bound of 48). The close that a Last without payload requests
+  has the same one-cycle window. Back-to-back packets of one QP do not reach it, so no
+  bench case covers it, and if a join did happen there the first message's bytes would
+  share a burst with the next message's. The other listed weaknesses (indirect table
+  accesses against back-to-back two-beat packets, the full four-entry context write
+  buffer, `s_axis_tready` falling with rows free when write records run out, packets
+  without payload) each have a passing bench case.
+- **Trials not carried into the flow.** The host `scan_clk` leg balanced at FF was tried
+  on a tree database only. The ECO stage's routed edits (clock-leaf splits and hold
+  buffers, `ECO_ROUTE=1`) stopped twice on routing violations and are off
+  (*ECO on the routed layout with the M6 reserve*, *Clock leaf span*).
+- **CI** took 38 minutes on d0c19bc from a fresh clone with an empty HOME, beside the
+  release run.
 
 ## Using the repository
 
@@ -154,10 +127,11 @@ the project's sign-off and is required. Debian's `rumur` is needed for `make mod
 | `make check` | the test command run by CI: function checks, flow through global placement, early sign-off run, floorplan check |
 | `make` | the flow from synthesis to GDS |
 | `make eco` | the ECO stage on the routed database: threshold-voltage swaps for setup and hold in the flow's mode, then a hold step in each sign-off mode (`shift`, `capture`, `func`), none of which changes a wire, and the final report and GDS of the `eco` flow variant, which sign-off reads (`ECO_ROUTE=1` adds clock-leaf splits and hold buffers, routed alone; it is off) |
-| `make signoff` | everything from a clean checkout: the flow, the ECO stage, the whole sign-off run in all three modes with its figures written to `runs/signoff.csv`, the project's clock-tree, cell-mix and netlist checks beside it, then the pulse simulation and the checks on bad inputs |
+| `make signoff` | everything from a clean checkout: the flow, the ECO stage, the whole sign-off run in all three modes with its figures written to `runs/signoff.csv`, and beside it the project's clock-tree, cell-mix and netlist checks with their bad-input cases, then the pulse simulation and its bad-input case |
+| `make release` | `make signoff` under the sign-off command's release bars, with the hand-off views built and read back after it |
 | `make pulse-sim` | the capture pulse simulation of the routed netlist with delays from sign-off's parasitics at SS and FF (part of `make signoff`) |
 | `make pin-order` | `doc/pin_order.rst` from the routed database |
-| `make views` | the hand-off views: GDS, netlist, LEF, Liberty and SPEF at each corner, the SDC of each mode and the pin list |
+| `make views` | the hand-off views: GDS, netlist, LEF, Liberty and SPEF at each corner and the SDC of each mode, each read back |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, each restarting from the stage before it |
 | `make placed-timing`, `make tree-trial` | timing at placement, and the clock tree trial |
 | `make leaf-report LEAF_ODB=... LEAF_SPEF=...` | each clock leaf's registers, span, reach and worst slew at TT, from the routed database by default |
