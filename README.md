@@ -17,9 +17,9 @@ cells in blue, SRAMs in grey and fill left out.
 PASS in `func`, `shift` and `capture`, and every project check passed in the same
 target. Its build began as a fresh clone of 70fb299 and was carried on from global
 route (*Last slew and hold misses*), so the release waits for `make release` of one
-commit from a fresh clone with an empty `build/`. That run, of d0c19bc, had not finished
-when these figures were written. The figures below come from the signed-off run unless
-a row names another.
+commit from a fresh clone with an empty `build/`. That run, of d0c19bc, had passed its
+ECO stage and was in sign-off when these figures were written. The figures below come
+from the signed-off run unless a row names another.
 
 ## Status by class
 
@@ -79,23 +79,35 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
 ## What is open
 
 - **Release run.** `make release` of d0c19bc runs from a fresh clone with an empty
-  `build/` at 8 threads. It is `make signoff` with the sign-off command's release bars,
-  under which a pending item fails, and with the hand-off views built and read back
-  after sign-off. The pending list is empty at that commit. Its stages up to the tree
-  repeat those of the fresh clones of 70fb299 and ac58a64 (after the tree setup +0.64 ps,
-  hold -10.95 ps at the 2.5% buffer cap). Its global-route stage repeats that of ac58a64
-  (after hold repair setup +0.9 ps and hold +5.6 ps, then 106 buffers on 60 nets in the
-  final slew repair, hold +3.5 ps on the estimate). Its layout therefore differs from the
-  signed-off one, which had 89 buffers on 52 nets at that step, and its sign-off is still
-  to be read. Commits after d0c19bc change documents and run records only.
+  `build/` at 8 threads (rows `rel_d0c19bc_route` and `rel_d0c19bc_eco` of
+  `runs/runs.csv`). It is `make signoff` under the sign-off command's release bars, under
+  which a pending item fails, with the hand-off views built and read back after
+  sign-off. The pending list is empty at that commit. Commits after d0c19bc change
+  documents and run records only.
+  - The stages up to the tree repeat those of the fresh clone of 70fb299 (setup
+    +0.64 ps, hold -10.95 ps at the 2.5% buffer cap), and the global-route stage repeats
+    that of the unfinished fresh clone of ac58a64. Its final slew repair put 106 buffers
+    on 60 nets, where the signed-off build put 89 on 52, so the layouts differ.
+  - Detailed route ended with 0 violations (1 h 14 min, 26.0 GB). The GDS was written
+    4 h 40 min after the start.
+  - The ECO stage swapped 644 cells to SLVT and read setup +19.0 ps at SS and hold
+    +2.2 ps at FF on its own extraction, in the flow's mode. The mode steps swapped one
+    capturing register in `shift` and two in `capture`.
+  - Sign-off of this layout has not been read. Release 1.0 waits for it.
+- **ECO timing after a swap, not traced.** In the release run the ECO stage read a worst
+  setup of -815.4 ps after its setup swap with 0 failing endpoints, and the `shift` mode
+  step read -498.4 ps after swapping one register. The stage's timing after its own
+  extraction read +19.0 ps, and sign-off extracts the layout again, but the cause of
+  these readings has not been found.
 - **Margins at sign-off are small.** Hold is +1.73 ps at FF on the APB input path in
   `capture` and +2.66 ps on scan connections at FF, and slew is within 12.6 ps of its
   limit. The ECO's own extraction reads the APB path 2.7 ps above sign-off's, and the
   mode steps' 5 ps margin is set from that gap.
 - **Run time.** A fresh build to the GDS took 3 h 12 min in the run of 70fb299 and
-  4 h 30 min or more in the release run beside CI, and `make signoff` 2 h 36 min in the
-  signed-off run. A cold start therefore takes over 6 hours. The stages keep content
-  stamps, so a build that is carried on redoes only the stages whose inputs changed.
+  4 h 40 min in the release run, beside CI for its first 47 min. `make signoff` took
+  2 h 36 min in the signed-off run. A cold start therefore takes over 6 hours. The
+  stages keep content stamps, so a build that is carried on redoes only the stages whose
+  inputs changed.
 - **Size.** About 148,000 synthesized cells against 50,000 planned, with
   `COALESCE_SLOTS` at 6 (*Sizing of the coalescing slots*).
 - **Design weakness without a bench case.** A packet of the same QP that starts in the
