@@ -98,7 +98,9 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   setup of -815.4 ps after its setup swap with 0 failing endpoints, and the `shift` mode
   step read -498.4 ps after swapping one register. The stage's timing after its own
   extraction read +19.0 ps, and sign-off extracts the layout again, but the cause of
-  these readings has not been found.
+  these readings has not been found. A probe on the database after the mode steps, in
+  `shift` on the stage's extraction, swapped that register back to LVT and read 743.1 ps
+  at SS before and after, so one swap alone does not reproduce it.
 - **Margins at sign-off are small.** Hold is +1.73 ps at FF on the APB input path in
   `capture` and +2.66 ps on scan connections at FF, and slew is within 12.6 ps of its
   limit. The ECO's own extraction reads the APB path 2.7 ps above sign-off's, and the
