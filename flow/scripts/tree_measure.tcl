@@ -120,23 +120,11 @@ foreach name $clocks {
   puts "tree: $line"
   puts $report $line
 
-  # Judge insertion over every sink, and skew over the registers
-  # The SRAM clocks come early by design, so they are reported apart and left out of the skew.
-  # In shift only the scanned flops count.
-  set judged $flops
-  if {$mode eq "shift"} {
-    set judged {}
-    foreach pin $flops {
-      if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend judged $pin
-      }
-    }
-  }
-  lassign [spread $judged] first last
-  set skew [expr {$last - $first}]
+  # Judge insertion and skew over every sink
+  set skew [expr {$late - $early}]
   if {$skew > $skew_limit} {
     set line [format "FAIL  %s %s %s skew %.1f ps over %d pins, limit %.0f" $mode $corner $name $skew \
-      [llength $judged] $skew_limit]
+      [llength [concat $flops $macros]] $skew_limit]
     puts $line
     puts $report $line
     incr failed
