@@ -214,8 +214,10 @@ Resets
 ``rst_core_n``, ``rst_host_n`` and ``rst_apb_n`` are active low and asynchronous to
 every clock. Each can be asserted alone while the other domains keep working. To clear
 everything, including the state that survives a reset of one domain, you assert all
-three together, overlapping. In ``test_mode`` the tester drives the internal resets
-directly.
+three together, overlapping. That reset also clears the record of busy ATU tags and of
+the W beats owed to accepted AWs. Reset the ATU and the host interconnect with a reset
+of all three domains, so that no translation response or W beat is owed across it. In
+``test_mode`` the tester drives the internal resets directly.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1

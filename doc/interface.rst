@@ -418,7 +418,7 @@ header pipeline (*Marquetry-WPE specification*, section Header pipeline).
      - D
      - Dropped, one event until the gap closes
      - DROP_SEQUENCE
-   * - Middle or Last with no open message
+   * - Middle or Last at the expected PSN with no open message
      - D
      - As for a gap
      - DROP_SEQUENCE
@@ -488,9 +488,11 @@ Rollback
 When an accepted packet fails its ICRC, or a translation fault answers it, its QP is
 rolled back. The packet and every younger packet of its QP are dropped, and so is
 every header of that QP at H, D or K when the rollback is written. The context returns
-to the failed packet's PSN, VA, remaining length and message state. One event with the
-failed packet's PSN is reported if a younger accepted packet or such a header existed,
-and the gap flag is set. Otherwise no event is reported and the gap flag is cleared.
+to the failed packet's PSN, VA, remaining length and message state. For a First or
+Only, the VA, remaining length and key index are those of its RETH, and the
+message-open flag is the one from before it. One event with the failed packet's PSN is
+reported if a younger accepted packet or such a header existed, and the gap flag is
+set. Otherwise no event is reported and the gap flag is cleared.
 The ICRC result of a packet already dropped is ignored and not counted. A fault rolls
 back the oldest failed packet of each QP, one rollback at a time.
 
@@ -554,6 +556,10 @@ The key table has 256 entries of 128 bits, indexed by R_Key bits 7:0.
    * - 127:96
      - Length in bytes
 
+Base plus length must not exceed 2\ :sup:`57`. The VA check covers only bits 63:57 of
+the start, and the bounds check is made in 64-bit arithmetic, so a key that reaches
+past the top admits a payload whose bytes wrap to VPN 0.
+
 Translation cache
 -----------------
 
@@ -585,10 +591,10 @@ blocks the QP.
 Sequence-error events
 =====================
 
-Events wait in a queue of four. ``evt_valid`` stays high with its fields stable until
-``evt_ready``. When the queue is full, a new event is lost. The gap flag is set
-whether the event is queued or lost, so a lost event is not raised again for the same
-expected PSN.
+Events wait in a queue of four, the event on the port included. ``evt_valid`` stays
+high with its fields stable until ``evt_ready``. When the queue is full, a new event is
+lost. The gap flag is set whether the event is queued or lost, so a lost event is not
+raised again for the same expected PSN.
 
 Host writes
 ===========
@@ -603,10 +609,13 @@ one 512-byte window and therefore within one 4 KB page. ``m_axi_wstrb`` marks th
 bytes of the record, from its first byte in the first beat to its last byte in the
 last beat.
 
-AWVALID rises 2 host cycles after a commit entry is taken from the crossing, and AW
-runs at most two bursts ahead of W. Consecutive bursts stream with no idle W cycle when
-the port is always ready. ``m_axi_bready`` is high outside a host reset, and a
-BRESP other than OKAY is counted in BRESP_ERRORS. Rows and records are returned
+AWVALID rises 2 host cycles after a commit entry is taken from the crossing. The first
+W beat of a burst comes 3 host cycles after its AW handshake at the earliest. At most
+four accepted AWs have W beats outstanding, so AW runs at most three bursts ahead of
+the burst in W. When the port is always ready, consecutive bursts stream with no idle
+W cycle, except at most one after a burst of one row when the next burst is waiting.
+``m_axi_bready`` is high outside a host reset, and a BRESP other than OKAY is counted
+in BRESP_ERRORS. Rows and records are returned
 without waiting for BRESP, so a write error is reported only by the count.
 
 Within a QP, bursts leave in PSN order. Bursts of different QPs may interleave in any
@@ -631,12 +640,14 @@ Registers
 =========
 
 The register port is APB3 without PSTRB, with a 16-bit byte address and 32-bit data.
-Registers in the APB domain complete with no wait state. Registers in the core or host
+Registers in the APB domain complete with one wait state. Registers in the core or host
 domain are reached through a four-phase handshake, and ``apb_pready`` stays low until
 it completes. The request is acted on 3 to 4 cycles of the domain clock after it is
-raised, and the reply takes 4 ``pclk`` cycles to return. An access to a domain in
+raised, and the reply takes 4 ``pclk`` cycles to return. At the rated clocks an access
+to a core or host register takes 5 wait states, or 6 when its setup cycle directly
+follows the completion of an access to the same domain. An access to a domain in
 reset completes with ``apb_pslverr`` (a write is ignored and a read returns 0). An
-unmapped address, or one with bits 1:0 not zero, completes at once with
+unmapped address, or one with bits 1:0 not zero, completes with one wait state and
 ``apb_pslverr``. A write to a read-only register completes without error and is
 ignored.
 
@@ -674,7 +685,9 @@ ignored.
      - core
      - RW
      - 64
-     - [15:0] core cycles an open write may stay idle. 0 disables the time-out.
+     - [15:0] core cycles an open write may stay idle. 0 disables the time-out. The
+       AW of a write closed this way comes about IDLE_TIMEOUT + 16 core cycles after
+       the ``tlast`` handshake of its last packet, and never sooner than about 25.
    * - 0x010
      - STATUS
      - core
@@ -722,7 +735,8 @@ ignored.
      - Counts
    * - 0
      - RX_PACKETS
-     - Headers that reach D
+     - Headers that pass the malformed and MTU checks, including those that a rollback
+       drops at H
    * - 1
      - DROP_MALFORMED
      - Malformed headers. This check comes before the MTU check.
@@ -734,8 +748,8 @@ ignored.
      - Duplicates
    * - 4
      - DROP_SEQUENCE
-     - Gaps, Middle or Last without a message, and headers dropped by a rollback
-       of their QP at H, D or K
+     - Gaps, Middle or Last at the expected PSN with no open message, and headers
+       dropped by a rollback of their QP at H, D or K
    * - 5
      - DROP_KEY
      - Key and length violations
@@ -766,7 +780,7 @@ ignored.
    * - 14
      - HOST_DISCARD
      - Records pushed to the host and not returned when the core side sees a host
-       reset
+       reset. A host reset that overlaps a core reset counts nothing.
    * - 15
      - ROLLBACKS
      - Rollbacks that wrote the context. Rollbacks superseded by an APB context

@@ -80,7 +80,8 @@ The block is hardened once, flat, as the level ``wpe`` in ASAP7.
 SRAMs, clock gates, clock muxes and synchronizers are only instantiated through these
 wrappers. The sizing parameter ``COALESCE_SLOTS`` (6 to 12, planned 8) sets the number
 of open write slots. It is fixed once, after the first synthesis, at the value whose
-cell count is nearest 50,000, which is 6 (see `Cells and area`_).
+cell count is nearest 50,000, which is 6 (see `Cells and area`_). The coalescing target
+holds at that value and not at 8 or more (see `Buffer rows and records`_).
 
 Clocks and modes
 ================
@@ -211,9 +212,11 @@ Resets
 
 Each domain has an active-low reset port (``rst_core_n``, ``rst_host_n``,
 ``rst_apb_n``), asynchronous to every clock. A three-stage synchronizer in each domain
-releases a synchronous, active-high internal reset. Functional flops use synchronous
-reset because ASAP7 scan flops have no asynchronous reset. In ``test_mode`` the
-synchronizers are bypassed and the tester drives reset directly.
+releases a synchronous, active-high internal reset. The fall of a reset port passes the
+same three stages, so the ports of that domain can still complete transfers at up to
+five rising edges of its clock after the fall, and are quiet from the sixth. Functional
+flops use synchronous reset because ASAP7 scan flops have no asynchronous reset. In
+``test_mode`` the synchronizers are bypassed and the tester drives reset directly.
 
 A reset of one domain alone leaves the others consistent, under these rules:
 
@@ -386,18 +389,20 @@ Rollback
 --------
 
 The ICRC result of a packet arrives after its ``tlast`` handshake (see `Latency`_), so
-acceptance at D is speculative. The commit unit keeps a snapshot of the context before
-each accepted packet, one for each packet table entry. If an accepted packet fails its
-ICRC, its QP is rolled back:
+acceptance at D is speculative. The commit unit keeps a rollback snapshot for each
+accepted packet, one for each packet table entry. It holds the PSN, VA, remaining
+length and key index with which the packet starts, and the message-open and enable
+bits from before it. For a First or Only, the VA, remaining length and key index are
+those of its RETH. If an accepted packet fails its ICRC, its QP is rolled back:
 
 * The packet and every younger packet of its QP are dropped, and so is every header
   of that QP at H, D or K in the cycle in which the rollback is written. Those headers
   count as sequence drops, and the one at H is not judged against the rolled-back
   context. Their payload is discarded.
-* The context returns to the failed packet's PSN, VA, remaining length and message
-  state, and the enable bit is not touched. The event and the gap flag follow
-  *Marquetry-WPE interface*, section Rollback. When no event is reported the gap flag
-  is cleared, so the next gap reports the restored PSN.
+* The context returns to the snapshot of the failed packet, and the enable bit is not
+  touched. The event and the gap flag follow *Marquetry-WPE interface*, section
+  Rollback. When no event is reported the gap flag is cleared, so the next gap reports
+  the restored PSN.
 * The rollback is written 3 cycles after the ICRC result at the earliest (pick,
   snapshot read, write). It replaces the W write-back of a header of the same QP, or
   else waits for a cycle with no write at W and an empty write buffer.
@@ -614,11 +619,15 @@ keeps its claim until it leaves. A host reset alone returns records to the free 
 and changes no claim.
 
 The host unit pops a commit entry, reads one record a cycle and raises AWVALID 2
-cycles after the pop, at most two bursts ahead of W. It reads the rows of a burst from
-the cycle after its AW is accepted, and W follows one cycle later. Consecutive bursts
-stream with no idle W cycle when the port is always ready. Each record and its rows
-go back through the second asynchronous FIFO at the burst's last W beat, without
-waiting for BRESP.
+cycles after the pop. It holds two bursts for reading. It reads the rows of a burst
+from the cycle after its AW is accepted, and W follows two cycles later, because the
+read data passes a register before the port register. The beats of two more bursts
+can wait in the port register and the spare register, so AW runs at most three bursts
+ahead of the burst in W. A burst's place is freed only when its last row is read, so
+the burst after a one-row burst is taken two cycles late. Consecutive bursts therefore
+stream with no idle W cycle, except at most one after a burst of one row when the next
+burst is waiting. Each record and its rows go back through the second asynchronous
+FIFO at the burst's last W beat, without waiting for BRESP.
 
 Memories
 ========
@@ -783,6 +792,12 @@ At 6 slots this leaves 10 records for closed writes, which covers the five write
 one maximum packet and the writes closed during one ICRC wait. The commit entry names
 up to five records in 3 + 5 x 4 = 23 bits.
 
+This record arithmetic and the *Interleaved messages* target of `Performance targets`_
+hold at the delivered value of 6 slots. The 128 rows hold eight 512-byte windows, so
+eight or more open writes of up to 511 bytes and an arriving packet do not fit. At 8
+slots and above the rows therefore cannot hold that many open writes, and writes split
+when fewer than 16 rows are free.
+
 Decision loop
 -------------
 
@@ -848,9 +863,8 @@ four full windows of 16 beats, 68 host cycles or 60.4 ns, and the host keeps a 2
 margin.
 
 The worst case is an unmerged, unaligned 2,048-byte packet, which leaves as five bursts
-with 65 beats in all, in 65 host cycles (57.8 ns), 4.3 ns less than the packet's
-arrival. With one idle W cycle per burst it would take 70 host cycles (62.2 ns), 0.1 ns
-more than the arrival, so the bursts must stream back to back.
+with 65 beats in all. At most one of them is a burst of one row, which costs one idle
+W cycle, so the packet drains in 66 host cycles (58.7 ns) against 62.1 ns of arrival.
 
 Power grid
 ----------
@@ -1241,7 +1255,7 @@ Performance targets
    * - ``ingress_beat_pct``
      - Percentage of core cycles in which a beat is accepted, over the workload run's
        window of at least 10,000 cycles, with a beat offered every cycle and the host
-       port always ready
+       port always ready, on the workload below
      - at least 99.9
    * - ``commit_latency_max_cycles``
      - Core cycles from the ``tlast`` handshake of a packet to the push of the commit
@@ -1250,8 +1264,40 @@ Performance targets
        every page is preloaded.
      - at most 8
    * - Interleaved messages
-     - Messages of ``COALESCE_SLOTS`` QPs in round robin coalesce without a split write
+     - Messages of ``COALESCE_SLOTS`` (6) QPs in round robin coalesce without a split
+       write, when the packets of each QP come less than IDLE_TIMEOUT core cycles
+       apart, every page is in the cache and the host port is always ready
      - every write whole
+
+The workload run drives 8 QPs, three of them on IPv6, at MTU 2,048, with every page of
+each QP's 32 KB region in the translation cache (64 pages). Each message goes whole to
+a QP picked at random, at the next VA of that QP's region after a gap of 0 to 40
+bytes, so payloads start at any byte offset. Its length comes from one of four equally
+likely ranges: 1 to 96 bytes, 97 to 1,024, 1,025 to 2,047, or 2, 4 or 6 KB less up to
+31 bytes. A message longer than the MTU is sent as packets of 2,048 bytes, except the
+last.
+
+Two-beat packets, and small packets whose payload crosses a 512-byte window, run below
+one beat a cycle. Each such packet makes one or two one-row bursts and claims two write
+records at beat 0. With every page in the cache and the host port always ready, a
+stream of one kind of packet reads:
+
+.. list-table:: Beats accepted with small packets
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Payload of every packet
+     - Beats accepted (% of cycles)
+   * - 4 bytes at window offset 510
+     - 58 to 62
+   * - 36 bytes at window offset 496
+     - 78
+   * - 64 bytes at window offset 480
+     - 94
+   * - 4 bytes, each an Only in a window of its own
+     - 90 to 100
+
+Every figure stays above the packet rate of a 200G port.
 
 Ordering models
 ===============
