@@ -573,14 +573,14 @@ package wpe_model;
 
       next = state;
       length = packet.payload.size();
-      // A Middle or Last with no open message is a sequence drop even at a duplicate PSN.
+      // Judge the PSN first, so that a stale Middle or Last with no open message is a duplicate.
       distance = packet.psn - state.expected_psn;
       if (distance != 0 && distance < PSN_HALF)
         return OUTCOME_SEQUENCE;
-      if (!has_reth(packet.opcode) && !state.open)
-        return OUTCOME_SEQUENCE;
       if (distance != 0)
         return OUTCOME_DUPLICATE;
+      if (!has_reth(packet.opcode) && !state.open)
+        return OUTCOME_SEQUENCE;
 
       // take VA, length and key from RETH or from the open message
       if (has_reth(packet.opcode)) begin
@@ -676,9 +676,6 @@ package wpe_model;
       if (planted_fault(packet))
         return undefined(packet, "planted fault behind a failed packet");
       if (speculative >= PSN_HALF && restored >= PSN_HALF) begin
-        if (judge(window.speculative, packet, next) != OUTCOME_DUPLICATE
-            || judge(contexts[packet.qp], packet, next) != OUTCOME_DUPLICATE)
-          return undefined(packet, "Middle or Last duplicate behind a failed packet");
         count(CNT_DROP_DUPLICATE);
         return OUTCOME_DUPLICATE;
       end

@@ -139,7 +139,7 @@ module wpe_commit
   logic [ENTRIES-1:0][PPN_BITS-1:0]      entry_ppn1;
   logic [ENTRIES-1:0]                    superseded;
 
-  // Rollback snapshots, the state before each entry
+  // Rollback snapshots, the context that each entry starts from
   logic [ENTRIES-1:0][PSN_BITS-1:0] snapshot_psn;
   logic [ENTRIES-1:0][VA_BITS-1:0]  snapshot_va;
   logic [ENTRIES-1:0][30:0]         snapshot_remaining;
