@@ -67,12 +67,30 @@ switch $mode {
   capture { set clocks {core_clk host_clk scan_clk} }
 }
 
+# Collect the clock pins
+# all_registers leaves out the write clock of the two-port register files, so every clock pin of
+# an SRAM is added by name.
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  dict set sinks [get_full_name $pin] $pin
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match *clk [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      dict set sinks [$iterm getName] [get_pins [$iterm getName]]
+    }
+  }
+}
+
 # Sort the clock pins by clock
 # A pin belongs to the clocks that reach it under the mode's case analysis. The controllers' own
 # flops run on the PLL pin ahead of the tree and are left out.
 set members {}
-foreach pin [all_registers -clock_pins] {
-  if {[string match u_occ_* [get_full_name $pin]]} {
+dict for {name pin} $sinks {
+  if {[string match u_occ_* $name]} {
     continue
   }
   foreach clock [get_property $pin clocks] {
