@@ -100,6 +100,11 @@ export TREE_HOST_LEVELS  = 2
 export TREE_CORE_SRAM_STAGES = 3
 export TREE_HOST_SRAM_STAGES = 2
 export TREE_SRAM_BUFFER  = BUFx16f_ASAP7_75t_SL
+# Hold each SRAM clock at most TREE_SRAM_LEAD ps ahead of its domain's latest register, at SS on the
+# placement estimate of the tree step. Skew over every sink must stay within 80 ps, and the span
+# over all sinks grew by 13.8 ps from that estimate to the routed layout with the M6 reserve.
+export TREE_SRAM_LEAD         = 55
+export TREE_SRAM_DELAY_BUFFER = BUFx2_ASAP7_75t_SL
 export TREE_TAP_BUFFERS  = 2 BUFx4_ASAP7_75t_SL 4 BUFx8_ASAP7_75t_SL 8 BUFx12_ASAP7_75t_SL \
   12 BUFx16f_ASAP7_75t_SL 1000 BUFx24_ASAP7_75t_SL
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL

@@ -9,8 +9,9 @@ set ::clock_tree_built 1
 source $::env(WPE_SDC)
 estimate_parasitics -placement
 
-# Balance the scan_clk legs
+# Balance the scan_clk legs and bound the SRAM clock lead
 source flow/scripts/scan_legs.tcl
+source flow/scripts/sram_clocks.tcl
 
 # Repair setup, within a pass cap
 # Cap the passes to bound the run time. On an RTL that missed setup by 519 ps, repair gained about

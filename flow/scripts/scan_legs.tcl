@@ -34,9 +34,10 @@ proc iterm_center {iterm} {
 }
 
 # Balance the legs in shift
-# In shift all three trees run on scan_clk, and the host and APB trees are shallower than the core
-# tree. Buffers on the scan_clk legs into u_occ_host and u_apb_clock_mux bring the mean arrival at
-# their clock pins to within 15 ps of the core's, measured at the slow corner.
+# In shift all three trees run on scan_clk, whose pin lies beside the core controller and about
+# 100 um from the host controller. Buffers on the scan_clk legs of the two earlier trees bring the
+# mean arrival at their clock pins to within 15 ps of the latest tree's, measured at the slow
+# corner.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports test_scan_en]
 
@@ -56,17 +57,26 @@ proc root_select {root} {
   }
 }
 
-set core_mean [mean_arrival [tree_sinks [$block findNet core_clk_int]]]
-puts [format "legs: core tree mean arrival %.1f ps on scan_clk" $core_mean]
 set leg_buffer $::env(SCAN_LEG_BUFFER)
+set latest_mean -1e9
+foreach root {core_clk_int host_clk_int apb_clk_int} {
+  set sinks($root) [tree_sinks [$block findNet $root]]
+  set mean($root) [mean_arrival $sinks($root)]
+  if {$mean($root) > $latest_mean} {
+    set latest_mean $mean($root)
+    set latest_root $root
+  }
+}
+puts [format "legs: %s latest tree, mean arrival %.1f ps on scan_clk" $latest_root $latest_mean]
 set step 20.0
-foreach root {host_clk_int apb_clk_int} {
-  set sinks [tree_sinks [$block findNet $root]]
+foreach root {core_clk_int host_clk_int apb_clk_int} {
+  if {$root eq $latest_root} {
+    continue
+  }
   set select [root_select $root]
-  set mean [mean_arrival $sinks]
   set added 0
-  for {set round 0} {$round < 6 && $core_mean - $mean > 15.0} {incr round} {
-    set count [expr {max(1, int(($core_mean - $mean) / $step))}]
+  for {set round 0} {$round < 6 && $latest_mean - $mean($root) > 15.0} {incr round} {
+    set count [expr {max(1, int(($latest_mean - $mean($root)) / $step))}]
     lassign [iterm_center $select] x y
     # Name the buffers and nets apart, because a netlist reader refuses a cell named like a net.
     for {set k 0} {$k < $count} {incr k} {
@@ -75,15 +85,15 @@ foreach root {host_clk_int apb_clk_int} {
         -buffer_name scan_leg_buffer_$root -net_name scan_leg_net_$root
     }
     estimate_parasitics -placement
-    set before $mean
-    set mean [mean_arrival $sinks]
+    set before $mean($root)
+    set mean($root) [mean_arrival $sinks($root)]
     incr added $count
-    set step [expr {max(5.0, ($mean - $before) / $count)}]
+    set step [expr {max(5.0, ($mean($root) - $before) / $count)}]
     puts [format "legs: %s round %d, %d buffers, mean arrival %.1f ps, %.1f ps a buffer" \
-      $root $round $count $mean $step]
+      $root $round $count $mean($root) $step]
   }
-  puts [format "legs: %s %d buffers on the scan_clk leg, mean arrival %.1f ps against the core's %.1f ps" \
-    $root $added $mean $core_mean]
+  puts [format "legs: %s %d buffers on the scan_clk leg, mean arrival %.1f ps against %.1f ps" \
+    $root $added $mean($root) $latest_mean]
 }
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports test_scan_en]

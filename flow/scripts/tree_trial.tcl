@@ -26,6 +26,7 @@ set ::clock_tree_built 1
 read_sdc $::env(WPE_SDC)
 estimate_parasitics -placement
 source flow/scripts/scan_legs.tcl
+source flow/scripts/sram_clocks.tcl
 detailed_placement
 
 write_db $::env(TREE_ODB)
