@@ -45,42 +45,46 @@ no clock output and no divided clock at its boundary.
 
 To match the neighbours' trees, the specification holds the insertion delay from the
 clock pin through the controller to every register under 350 ps, and the skew within a
-domain to 80 ps, in every mode. The routed layout meets both limits.
+domain to 80 ps over every clock pin, registers and SRAMs alike, in every mode. The
+SRAM clock pins come early on purpose, at most 55 ps before the latest register of
+their domain at SS on the tree step's estimate. The figures below are those of the
+tree trial of the current flow, a placement estimate. The routed figures are given
+once the layout of this flow is signed off.
 
-.. list-table:: Insertion and skew over the registers, routed layout with the M6 reserve (*Routed run with the M6 reserve*)
+.. list-table:: Insertion and skew over every clock pin, tree trial of the current flow (*Clock skew over every sink*)
    :header-rows: 1
    :widths: 12 26 22 20 20
 
    * - Mode
-     - Clock (registers)
+     - Clock (pins)
      - Insertion at SS (ps)
      - Skew at SS (ps)
      - Skew at FF (ps)
    * - ``func``
-     - ``core_clk`` (21,444)
-     - 306.5 to 344.9
-     - 38.4
-     - 31.6
+     - ``core_clk`` (21,453)
+     - 288.3 to 336.7
+     - 48.4
+     - 46.0
    * - ``func``
-     - ``host_clk`` (1,319)
-     - 261.1 to 299.0
-     - 37.9
-     - 29.2
+     - ``host_clk`` (1,323)
+     - 262.1 to 295.4
+     - 33.3
+     - 35.6
    * - ``func``
      - ``pclk`` (234)
-     - 149.1 to 157.9
-     - 8.9
-     - 6.7
+     - 152.9 to 159.4
+     - 6.6
+     - 4.8
    * - ``shift``
-     - ``scan_clk`` (22,997)
-     - 279.8 to 326.6
-     - 46.8
-     - 59.4
+     - ``scan_clk`` (23,010)
+     - 284.8 to 333.7
+     - 48.9
+     - 46.5
 
 In ``capture`` the core and host registers are on the same trees as in ``func``. The
-SRAM clock pins are deliberately earlier than the registers, down to 248.3 ps on
-``core_clk`` and 248.0 ps on ``host_clk`` at SS. The routed trees arrive within 7.4 ps of
-their placement estimate. You should balance your trees to the routed figures above.
+earliest SRAM clock pin is 288.3 ps on ``core_clk`` and 262.1 ps on ``host_clk`` at SS,
+against registers from 306.5 ps and 266.0 ps. You should balance your trees to the
+routed figures once they are given.
 
 Ports
 =====

@@ -1026,9 +1026,10 @@ listed in *Marquetry-WPE integration notes*.
 Clocking
 ========
 
-Skew within a domain must stay within 80 ps over its registers, and insertion delay
-from the clock pin through the controller under 350 ps, in every mode, to match the
-neighbours' trees. Every register clock pin must see at most 60 ps of slew at TT.
+Skew within 80 ps per domain, and insertion delay under 350 ps from the clock pin
+through the controller, in every mode, to match the neighbours' trees. Skew is judged
+over every clock pin of the domain, registers and SRAMs alike. Every register clock pin
+must see at most 60 ps of slew at TT.
 
 Clock sources
 -------------
@@ -1196,9 +1197,11 @@ the pin along the tree, and the root, centre and level-1 stages, which cover the
 The core tree leaves no margin at the tree step, and the routed tree will read higher.
 
 In ``shift`` every scanned flop is on ``scan_clk`` through three roots. The
-``scan_clk`` legs into ``u_occ_host`` and ``u_apb_clock_mux`` are delayed with buffers
-to bring the mean arrival of their trees to within 15 ps of the core tree's, and skew
-in ``shift`` is reported over all scanned flops. These legs carry no functional clock.
+``scan_clk`` pin lies beside the core controller and about 100 um from the host
+controller. The legs of the two earlier trees are delayed with buffers to bring the
+mean arrival of their trees to within 15 ps of the latest tree's, measured at SS. On the
+head placement the host tree is the latest, so the legs into ``u_occ_core`` and
+``u_apb_clock_mux`` get the buffers. These legs carry no functional clock.
 
 SRAM clocks
 -----------
@@ -1208,39 +1211,57 @@ which drives the wire to the SRAM. Its clock therefore comes earlier than that o
 registers that feed it. The kit's SRAMs need 50 ps of hold at every corner, on top of
 the hold uncertainty. A scan flop's clock to QN at FF is 35 to 42 ps, so a flop
 that feeds an SRAM input directly misses hold by about 25 ps when both clocks arrive
-together, and by 44 ps in the routed layout with OCV. The SRAM clock must therefore be
-about 45 ps early at FF, which is about 65 ps at SS, because a tree stage at SS takes
-about 1.4 times its FF delay. Three stages less one buffer give that on the core tree
+together, and by 44 ps in the routed layout with OCV. Three stages less one buffer
+above the registers give up to 73 ps of lead at SS on the core tree
 (``TREE_CORE_SRAM_STAGES`` = 3, on a level-1 branch).
 
-The early clock costs the same amount of setup at SS on every path into an SRAM (write
-data, address and enables), and gives it back to every path out of an SRAM, including
-the decision loop at stage D, which starts at the translation ways.
+The lead is bounded by the skew limit. The core registers span about 30 ps at SS, and
+the span over every sink grew by 13.8 ps from the tree step's estimate to the routed
+layout (*Routed run with the M6 reserve*). An SRAM clock may therefore come at most
+``TREE_SRAM_LEAD`` = 55 ps before the latest register of its domain in ``func``, and of
+all three trees in ``shift``, at SS on the tree step's estimate. After the trees and
+the ``scan_clk`` legs are built, ``flow/scripts/sram_clocks.tcl`` adds BUFx2 delay
+cells ahead of the buffer of each SRAM clock that leads by more, until it meets that
+floor in both modes. A cell adds 14 to 24 ps, so a clock can end up to one cell past its
+floor. Hold at the SRAM inputs that the clock no longer covers is repaired with the
+rest, by delay buffers on the write data, address and enable inputs, where the later
+clock gives back the same amount of setup.
 
-.. list-table:: SRAM clocks ahead of their domain's mean register arrival (tree trial, ps)
+The lead costs the same amount of setup at SS on every path into an SRAM, and gives it
+back to every path out of an SRAM, including the decision loop at stage D, which
+starts at the translation ways.
+
+.. list-table:: SRAM clock arrival at SS in ``func``, tree trial on the head placement (ps)
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 40 22 22 16
 
    * - SRAM clock
-     - SS
-     - FF
-   * - ``u_buf_sram0`` to ``u_buf_sram3`` write clocks
-     - 63 to 73
-     - 43 to 53
+     - Lead unbounded
+     - Lead bounded
+     - Delay cells
    * - ``u_ctx_sram0``, ``u_ctx_sram1``
-     - 69, 44
-     - 46, 21
+     - 254.7, 281.0
+     - 288.3, 298.4
+     - 2, 1
    * - ``u_xlat_way0``, ``u_xlat_way1``, ``u_key_sram``
-     - 32, -1, -2
-     - 11, -21, -22
+     - 288.8, 321.2, 322.0
+     - 288.8, 321.2, 320.5
+     - 0
+   * - ``u_buf_sram0`` to ``u_buf_sram3`` write clocks
+     - 257.4, 248.1, 249.4, 249.7
+     - 294.1, 300.6, 299.3, 300.7
+     - 2, 3, 3, 3
    * - ``u_buf_sram0`` to ``u_buf_sram3`` read clocks (host)
-     - -8 to 21
-     - -20 to 8
+     - 291.0, 262.1, 271.9, 279.9
+     - 291.0, 262.1, 271.9, 279.9
+     - 0
 
-The SRAMs far from a level-1 branch point (the key table, the second way and the host
-read clocks) get little or none of the offset yet, because their buffer drives up
-to 100 um of wire. Skew is judged over the registers, and the SRAM clocks are reported
-apart.
+The script read the latest register at 336.1 ps in ``func`` and 333.6 ps in ``shift``,
+so the floors were 281.1 ps on the core tree and 278.6 ps in ``shift``. Its first round
+assumed 14 ps a cell against the 17.8 ps measured, so the trimmed clocks end 7 to
+19 ps past their floors. Over every sink, the core tree spans 48.4 ps at SS and 46.0 ps
+at FF in ``func``, and ``scan_clk`` 48.9 ps and 46.5 ps in ``shift`` (89.5, 74.0, 108.6
+and 81.9 ps with the lead unbounded).
 
 Performance targets
 ===================
