@@ -118,7 +118,8 @@ First review
        derate. Clock pins beside the controllers.
      - ``make tree-trial`` in every mode, and the clock-tree script of ``make signoff``
      - pass. In the ``make signoff`` run of ac58a64, ``make clock-tree`` reports
-       0 failed in every mode and corner on the ECO layout, with the latest flop at
+       0 failed in every mode and corner on the ECO layout, with skew then judged over
+       the registers only, and the latest flop at
        340.6 ps in ``func`` and 329.2 ps in ``shift`` at SS (*Last slew and hold
        misses*). The
        routed layout of 7998425 had read 499.9 ps on ``core_clk``, 392.3 ps on
@@ -128,16 +129,15 @@ First review
      - In ``shift`` the APB path from a far pin was 70 to 100 ps earlier than the path
        through the core controller.
      - medium
-     - Delay the ``scan_clk`` legs into ``u_occ_host`` and ``u_apb_clock_mux`` to
-       within 30 ps of the core path, and report skew in ``shift`` over all scanned
-       flops.
+     - Delay the ``scan_clk`` legs of the two earlier trees to within 15 ps of the
+       latest tree's mean arrival, and judge skew in ``shift`` over every clock pin.
      - ``make tree-trial`` in ``shift``, and the clock-tree script of ``make signoff``
-     - pass. In the ``make signoff`` run of ac58a64, skew over all scanned flops in
-       ``shift`` reads 50.0 ps at SS and 58.1 ps at FF on the ECO layout
-       (``make clock-tree``, *Last slew and hold misses*). On the routed layout of
-       7998425 the legs were balanced after the tree (mean arrival at SS of 430.5 ps
-       for the host, 434.5 ps for APB and 438.0 ps for the core), but the skew read
-       132.5 ps at SS and 97.7 ps at FF (*Second whole sign-off run*).
+     - open. Over every clock pin, the tree of the flow signed off in ac58a64 reads
+       108.6 ps at SS and 81.9 ps at FF in ``shift``, because the host tree is the
+       latest there and the legs were only delayed toward the core tree. With the legs
+       balanced to the latest tree and the SRAM clock lead bounded (d5c368c), the tree
+       trial reads 48.9 ps and 46.5 ps (*Clock skew over every sink*). The routed
+       layout of that flow is not measured yet.
    * - R13
      - A 2,048-byte packet of QP 1 missed and parked 65 rows. The next maximum packet
        of QP 2 stalled for the whole ATU round trip.
@@ -252,9 +252,13 @@ run. A row stays open until a routed layout shows it closed.
        leaves. Derived in the specification, section Clocking. Core clock pins moved below
        the centre of the H.
      - *Clock trees of the core and host domains*, ``make clock-tree``
-     - pass on the routed layout with the M6 reserve: ``core_clk`` 306.5 to 344.9 ps
-       (skew 38.4 ps), ``host_clk`` 261.1 to 299.0 ps (37.9 ps), ``shift`` 279.8 to
-       326.6 ps (46.8 ps, 59.4 ps at FF), port registers within the spread. Clock pin
+     - open for skew over every clock pin. The routed layout with the M6 reserve read,
+       over the registers only, ``core_clk`` 306.5 to 344.9 ps (skew 38.4 ps),
+       ``host_clk`` 261.1 to 299.0 ps (37.9 ps), ``shift`` 279.8 to 326.6 ps (46.8 ps,
+       59.4 ps at FF), port registers within the spread. Its SRAM clocks came from
+       248.3 ps, so ``core_clk`` spanned 96.6 ps over every pin. With the SRAM clock lead
+       bounded (d5c368c) the tree trial reads 48.4 ps in ``func`` and 48.9 ps in
+       ``shift`` at SS (*Clock skew over every sink*). Clock pin
        slew missed on one host leaf (75.8 ps at TT on 23 pins), whose registers lay in
        two groups 30 um apart. Leaves are now also bounded to a 45 um span, which takes
        the slowest leaf from 61.6 to 32.3 ps at TT on the tree trial's estimate, and

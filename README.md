@@ -13,20 +13,23 @@ each queue pair. It is one flat block, `wpe`, in ASAP7, with nine SRAMs and four
 The picture is the ECO layout of the signed-off run below, drawn by `make picture` with
 cells in blue, SRAMs in grey and fill left out.
 
-**Status: SIGNOFF PASS, not yet released.** `make signoff` of ac58a64 ended in SIGNOFF
-PASS in `func`, `shift` and `capture`, and every project check passed in the same
-target. Its build began as a fresh clone of 70fb299 and was carried on from global
-route (*Last slew and hold misses*), so the release waits for `make release` of one
-commit from a fresh clone with an empty `build/`. That run, of d0c19bc, had passed its
-ECO stage and was in sign-off when these figures were written. The figures below come
-from the signed-off run unless a row names another.
+**Status: not signed off at the head commit.** Skew is judged over every clock pin of a
+domain, SRAMs included, as the requirement states. The layout signed off as ac58a64
+(SIGNOFF PASS in `func`, `shift` and `capture`, with every project check passing under
+the earlier rule, which judged skew over the registers only) misses that limit. The
+tree that its flow builds reads 89.5 ps in `func` and 108.6 ps in `shift` at SS over
+every pin on the tree trial (*Clock skew over every sink*). The flow of d5c368c bounds
+the SRAM clock lead and balances the `scan_clk` legs to the latest tree, and its tree
+trial reads 48.4 ps and 48.9 ps. A run of that flow from a fresh placement is under way
+(rows `sram_lead_*` of `runs/runs.csv`), and its layout has not been signed off. The
+figures below come from the signed-off run of ac58a64 unless a row names another.
 
 ## Status by class
 
 | Class | State | Figure | Record |
 |---|---|---|---|
 | Floorplan and outline | closed | 286.362 x 190.890 um (54,663.6 um2, aspect 1.500), starting utilization 51.8% | *Floorplan and outline* |
-| Clock trees | closed | `clocks` passes, clock-pin slew 43.7 ps at TT (limit 60 ps); `make clock-tree` 0 failed in every mode | *Clock leaf span*, *Last slew and hold misses* |
+| Clock trees | open | skew over every pin missed by the signed-off flow (89.5 ps in `func`, 108.6 ps in `shift` at SS, tree trial); 48.4 and 48.9 ps on the tree trial of d5c368c, not yet routed; `clocks` passes and clock-pin slew is 43.7 ps at TT on the signed-off layout | *Clock skew over every sink*, *Last slew and hold misses* |
 | Setup at SS | closed | +23.1 ps in `func` and `capture` | *Last slew and hold misses* |
 | Hold at SS, TT and FF | closed | +1.73 ps at FF in `capture`, +2.66 ps in `func` and `shift`; +4.8 ps at TT, +11.5 ps at SS | same |
 | Slew, capacitance, fanout | closed | worst slew 307.4 ps at SS (limit 320 ps); capacitance 15.9 fF (limit 23.04 fF) | same |
@@ -59,7 +62,7 @@ recorded in *Routed run with the M6 reserve*.
 | Clock-pin slew at TT | at most 60 ps | 43.7 ps | same |
 | Port registers' spread at FF | `clocks` limit | 7.0 of 47.05 ps (`core_clk`), 12.1 of 44.4 ps (`host_clk`) | same |
 | Insertion, pin through controller, SS | under 350 ps | latest flop 340.6 ps (`func`, `capture`), 329.2 ps (`shift`) | signed-off run, `make clock-tree` |
-| Skew over the registers | at most 80 ps | SS: `core_clk` 37.1 ps, `host_clk` 42.4 ps, `shift` 50.0 ps; FF: 31.0, 34.7, 58.1 ps | same |
+| Skew over every clock pin | at most 80 ps | missed by the signed-off flow, tree trial SS: `core_clk` 89.5 ps, `host_clk` 33.3 ps, `shift` 108.6 ps; FF: 74.0, 35.6, 81.9 ps. Flow of d5c368c, tree trial SS: 48.4, 33.3, 48.9 ps; FF: 46.0, 35.6, 46.5 ps | *Clock skew over every sink* (the signed-off run's `make clock-tree` judged the registers only) |
 | Detailed route | no violation | 0 violations | signed-off run |
 | Setup, SS, routed | 0 | +23.1 ps in `func` and `capture` | signed-off run, sign-off `slack` |
 | Hold, routed | 0 | +1.73 ps at FF in `capture`, +2.66 ps in `func` and `shift`; +4.8 ps at TT; +11.5 ps at SS | same |
@@ -78,22 +81,14 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
 
 ## What is open
 
-- **Release run.** `make release` of d0c19bc runs from a fresh clone with an empty
-  `build/` at 8 threads (rows `rel_d0c19bc_route` and `rel_d0c19bc_eco` of
-  `runs/runs.csv`). It is `make signoff` under the sign-off command's release bars, under
-  which a pending item fails, with the hand-off views built and read back after
-  sign-off. The pending list is empty at that commit. Commits after d0c19bc change
-  documents and run records only.
-  - The stages up to the tree repeat those of the fresh clone of 70fb299 (setup
-    +0.64 ps, hold -10.95 ps at the 2.5% buffer cap), and the global-route stage repeats
-    that of the unfinished fresh clone of ac58a64. Its final slew repair put 106 buffers
-    on 60 nets, where the signed-off build put 89 on 52, so the layouts differ.
-  - Detailed route ended with 0 violations (1 h 14 min, 26.0 GB). The GDS was written
-    4 h 40 min after the start.
-  - The ECO stage swapped 644 cells to SLVT and read setup +19.0 ps at SS and hold
-    +2.2 ps at FF on its own extraction, in the flow's mode. The mode steps swapped one
-    capturing register in `shift` and two in `capture`.
-  - Sign-off of this layout has not been read. Release 1.0 waits for it.
+- **Layout with the bounded SRAM clock lead.** `make place`, `make cts` and `make route`
+  of d5c368c at 8 threads, from a fresh synthesis in an empty `build/`.
+  - The tree step took 2 h 10 min, 1 h 10 min of it in hold repair, which stopped at
+    its 2.5% cap (3,775 buffers, RSZ-0060). It ended at setup -0.42 ps and hold
+    -8.93 ps on the estimate, against +0.64 ps and -10.95 ps for the flow of d0c19bc.
+  - Global route, detailed route, the ECO stage and sign-off of this layout have not
+    been read. Release 1.0 waits for them. The release run of d0c19bc did not finish,
+    and its layout is superseded by this one.
 - **ECO timing after a swap, not traced.** In the release run the ECO stage read a worst
   setup of -815.4 ps after its setup swap with 0 failing endpoints, and the `shift` mode
   step read -498.4 ps after swapping one register. The stage's timing after its own
@@ -112,6 +107,12 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   inputs changed.
 - **Size.** About 148,000 synthesized cells against 50,000 planned, with
   `COALESCE_SLOTS` at 6 (*Sizing of the coalescing slots*).
+- **SRAM clock delay cells.** The first round of `sram_clocks.tcl` assumes 14 ps a cell
+  against the 17.8 ps measured, so the six trimmed SRAM clocks end 7 to 19 ps past their
+  floors, and that much lead is given up at their inputs.
+- **No bench case for a stale Middle or Last.** The reference model now judges the PSN
+  before the opcode order, as the design does, so a Middle or Last behind the expected
+  PSN with no open message is predicted as a duplicate. No bench case sends one.
 - **Design weakness without a bench case.** A packet of the same QP that starts in the
   cycle in which its write's background close is picked still joins the write, and the
   close is dropped. For the idle close the write then closes `IDLE_TIMEOUT` cycles after
