@@ -82,6 +82,7 @@ cont_ac58a64_signoff,RTL of 2670e16,sign-off,23.1,,1.73,,0,,make signoff of ac58
 fresh_ac58a64_grt,RTL of 2670e16,global route,0.9,0.0,3.5,0,,,make signoff of ac58a64 from a fresh clone at 8 threads (not finished): global-route stage repeats the 70fb299 figures up to hold repair (setup +0.9 ps; hold +5.6 ps) and its final slew repair finds 60 violations and inserts 106 buffers on 60 nets (setup +0.9 ps; hold +3.5 ps on the estimate); detailed route running
 rel_d0c19bc_route,RTL of 2670e16,route,-6.7,,2.2,0,0,,make release of d0c19bc from a fresh clone at 8 threads (CI beside it for its first 47 min): placement done 29 min after the start; tree step 1 h 10 min (setup +0.64 ps and hold -10.95 ps at the 2.5% cap as in the 70fb299 run); global route 1 h 35 min without overflow (after hold repair setup +0.9 ps and hold +5.6 ps; final slew repair 60 violations and 106 buffers on 60 nets; hold +3.5 ps on the estimate as in the fresh clone of ac58a64); detailed route 1 h 14 min at 26.0 GB to 0 violations; GDS 4 h 40 min after the start; setup -6.7 ps at SS on 3 endpoints and hold +2.2 ps at FF in the flow's mode as the ECO stage first reads them
 rel_d0c19bc_eco,RTL of 2670e16,ECO,19.0,,2.2,,,,ECO stage of the release run (ECO_ROUTE = 0): 644 cells swapped LVT to SLVT (1 undone) and no hold swap; own extraction in the flow's mode setup +19.0 ps at SS and hold +2.2 ps at FF with 0 failing endpoints; mode steps swapped 1 register in shift (u_regs.ind_req_wdata[87] hold 3.59 to 3.95 ps) and 2 in capture (u_regs.request_wdata[14] 2.59 to 4.60 ps and [21] 3.29 to 5.36 ps); the shift step's own timing read setup -498.4 ps at SS after its swap and the stage -815.4 ps after its setup swap with 0 failing endpoints (not traced); sign-off was running when the run was stopped
-tree_trial_every_sink,RTL of 2670e16,tree trial,,,,,,,make -o place tree-trial at 3 threads on a fresh placement of the flow of d0c19bc with the clock-tree check of 12ef861 (every sink): func core_clk 89.5 ps at SS and 74.0 ps at FF (SRAM clocks from 248.1 ps); shift scan_clk 108.6 ps at SS and 81.9 ps at FF; 4 failures (func SS, capture SS, shift SS and FF); 56 SRAM inputs below 0 ps of hold at FF in func before repair
+tree_trial_every_sink,RTL of 2670e16,tree trial,,,,,,,make -o place tree-trial at 3 threads on a fresh placement of the flow of d0c19bc with the clock-tree check of 12ef861 (every sink): func core_clk 89.5 ps at SS and 74.0 ps at FF (SRAM clocks from 248.1 ps); shift scan_clk 108.6 ps at SS and 81.9 ps at FF; 4 failures (func and capture at SS and shift at SS and FF); 56 SRAM inputs below 0 ps of hold at FF in func before repair
 tree_trial_sram_lead,RTL of 2670e16,tree trial,,,,,,,same placement with the flow of d5c368c (scan_clk legs balanced to the latest tree; SRAM clocks within 55 ps of the latest register by 14 delay cells on 6 SRAM clocks): func core_clk 48.4 ps at SS and 46.0 ps at FF; shift scan_clk 48.9 ps and 46.5 ps; latest sink 336.7 ps; clock-tree check 0 failed in every mode and corner; 178 SRAM inputs below 0 ps of hold at FF in func before repair (worst -23.6 ps on u_xlat_way1 as before; buffer SRAMs down to -10.2 ps)
 sram_lead_tree,RTL of 2670e16,tree,-0.42,,-8.93,,,,make place then make cts of d5c368c at 8 threads in an empty build: placement 40 min; tree step 2 h 10 min; legs 1 core and 2 APB buffers; 14 SRAM clock delay cells; setup -51.68 ps before repair and +0.08 ps after; hold repair 3775 buffers to its 2.5% cap (RSZ-0060) stuck at -7.13 ps on u_coalescer.queue_data[2][174]/SI; end of step setup -0.42 ps and hold -8.93 ps on the placement estimate in the flow's mode
+sram_lead_grt,RTL of 2670e16,global route,-63.3,-24812.1,-14.4,0,,,make route of d5c368c on the tree step above at 8 threads (not finished): no overflow; before repair setup -119.3 ps (TNS -28320.0 ps) and hold -14.4 ps; slew repair 91 buffers on 51 nets; setup repair past 614 moves at -32.2 ps on its own estimate when recorded; hold repair and detailed route not run

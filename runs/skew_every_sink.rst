@@ -94,7 +94,45 @@ All 1,138 inputs                            56 below 0                  178 belo
 The second way and the key table get no lead in either case. The new misses are at
 most 10.2 ps, about one hold buffer each, on inputs whose setup gains the same amount.
 
+Tree step of the flow
+---------------------
+
+``make place`` and ``make cts`` of d5c368c ran at 8 threads in an empty ``build/``. The
+placement took 40 min and the tree step 2 h 10 min, 1 h 10 min of it in hold repair. The
+step printed the same leg and SRAM clock lines as the trial, and the clock-tree check on
+its ``4_cts.odb`` reads exactly the trial's figures in every mode and corner (0 failed).
+Its repair lines::
+
+  worst slack max -51.68
+  worst slack max 0.08
+  [INFO RSZ-0032] Inserted 3775 hold buffers.
+  [ERROR RSZ-0060] Max buffer count reached.
+  worst slack max -0.42
+  worst slack min -8.93
+
+The flow of d0c19bc ended the same step at +0.64 ps and -10.95 ps, also at the cap. The
+repair stopped on scan inputs (``u_coalescer.queue_data[2][174]/SI`` at -7.13 ps), and
+every SRAM input passes hold after it, at FF in ``func`` and in ``shift`` on the
+placement estimate (worst +1.5 ps at ``u_buf_sram2``, +2.4 ps at ``u_buf_sram1``, +8.3 ps
+at ``u_key_sram``).
+
+Global route
+------------
+
+``make route`` followed on the same build. Global routing had no overflow, and the
+repair hook read::
+
+  route repair: before repair, setup -119.3 ps (TNS -28320.0 ps), hold -14.4 ps
+  route repair: after slew and capacitance repair, setup -63.3 ps (TNS -24812.1 ps), hold -14.4 ps
+
+Setup repair then passed its 600-move count, at -32.2 ps after 614 moves on its own
+estimate, and the record stops there: hold repair, detailed routing, the ECO stage and
+sign-off of this layout have not run.
+
 What was not checked
 --------------------
 
 - The routed spans are not measured yet.
+- The hold figures at the SRAM inputs come from OpenROAD sessions with one corner
+  loaded and ``find_timing_paths -path_delay min`` to each SRAM's inputs, on the
+  placement estimate. ``capture`` and SS were not probed.

@@ -86,8 +86,12 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   - The tree step took 2 h 10 min, 1 h 10 min of it in hold repair, which stopped at
     its 2.5% cap (3,775 buffers, RSZ-0060). It ended at setup -0.42 ps and hold
     -8.93 ps on the estimate, against +0.64 ps and -10.95 ps for the flow of d0c19bc.
-  - Global route, detailed route, the ECO stage and sign-off of this layout have not
-    been read. Release 1.0 waits for them. The release run of d0c19bc did not finish,
+  - Global route had no overflow. Before repair it read setup -119.3 ps (TNS
+    -28,320.0 ps) and hold -14.4 ps, and -63.3 ps after slew and capacitance repair
+    (91 buffers on 51 nets). When these figures were written, setup repair had made 614
+    moves (worst -32.2 ps on its own estimate), and hold repair had not started.
+  - Detailed route, the ECO stage and sign-off of this layout have not run, so its
+    routed skew is not measured. Release 1.0 waits for them. The release run of d0c19bc did not finish,
     and its layout is superseded by this one.
 - **ECO timing after a swap, not traced.** In the release run the ECO stage read a worst
   setup of -815.4 ps after its setup swap with 0 failing endpoints, and the `shift` mode
@@ -128,8 +132,8 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   on a tree database only. The ECO stage's routed edits (clock-leaf splits and hold
   buffers, `ECO_ROUTE=1`) stopped twice on routing violations and are off
   (*ECO on the routed layout with the M6 reserve*, *Clock leaf span*).
-- **CI** took 38 minutes on d0c19bc from a fresh clone with an empty HOME, beside the
-  release run.
+- **CI** took 71 minutes on 410f54d from a fresh clone with an empty HOME, beside global
+  route of the run above.
 
 ## Using the repository
 
