@@ -20,8 +20,9 @@ the earlier rule, which judged skew over the registers only) misses that limit. 
 tree that its flow builds reads 89.5 ps in `func` and 108.6 ps in `shift` at SS over
 every pin on the tree trial (*Clock skew over every sink*). The flow of d5c368c bounds
 the SRAM clock lead and balances the `scan_clk` legs to the latest tree, and its tree
-trial reads 48.4 ps and 48.9 ps. A run of that flow from a fresh placement is under way
-(rows `sram_lead_*` of `runs/runs.csv`), and its layout has not been signed off. The
+trial reads 48.4 ps and 48.9 ps. A run of that flow from a fresh synthesis has reached setup
+repair at global route (rows `sram_lead_*` of `runs/runs.csv`), and its layout has not
+been routed or signed off. The
 figures below come from the signed-off run of ac58a64 unless a row names another.
 
 ## Status by class
