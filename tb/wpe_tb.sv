@@ -1066,6 +1066,8 @@ module wpe_tb;
     int qp;
     bit [23:0] expected;
     bit [23:0] backs[$];
+    longint duplicates;
+    int unsigned events;
 
     configure(1024, 64);
     add_flow(7, 57'h0_0100_0000, 8, 1);
@@ -1151,6 +1153,24 @@ module wpe_tb;
       send_list(list);
       wait_stream_idle();
     end
+
+    // A Middle and a Last behind the expected PSN with no open message. The PSN is judged
+    // before the opcode order, so each is a duplicate and reports no event.
+    $display("sequence: stale Middle and Last with no open message");
+    list.delete();
+    flows[qp].message(1500, 500, list);
+    send_list(list);
+    wait_stream_idle();
+    duplicates = board.model.count_min[CNT_DROP_DUPLICATE];
+    events = board.events_predicted();
+    send(resend(list[1]));
+    send(resend(list[2]));
+    wait_stream_idle();
+    wait_cycles(50);
+    if (board.model.count_min[CNT_DROP_DUPLICATE] - duplicates != 2 || board.events_predicted() != events)
+      fail($sformatf("sequence: stale Middle and Last predicted as %0d duplicates and %0d events, expected 2 and 0",
+                     board.model.count_min[CNT_DROP_DUPLICATE] - duplicates, board.events_predicted() - events));
+    check_counters("sequence stale");
 
     // a disabled QP drops without an event
     add_flow(20, 57'h0_0140_0000, 2, 1);

@@ -115,9 +115,6 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
 - **SRAM clock delay cells.** The first round of `sram_clocks.tcl` assumes 14 ps a cell
   against the 17.8 ps measured, so the six trimmed SRAM clocks end 7 to 19 ps past their
   floors, and that much lead is given up at their inputs.
-- **No bench case for a stale Middle or Last.** The reference model now judges the PSN
-  before the opcode order, as the design does, so a Middle or Last behind the expected
-  PSN with no open message is predicted as a duplicate. No bench case sends one.
 - **Design weakness without a bench case.** A packet of the same QP that starts in the
   cycle in which its write's background close is picked still joins the write, and the
   close is dropped. For the idle close the write then closes `IDLE_TIMEOUT` cycles after
@@ -128,7 +125,8 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   share a burst with the next message's. The other listed weaknesses (indirect table
   accesses against back-to-back two-beat packets, the full four-entry context write
   buffer, `s_axis_tready` falling with rows free when write records run out, packets
-  without payload) each have a passing bench case.
+  without payload, a Middle or Last behind the expected PSN with no open message) each
+  have a passing bench case.
 - **Trials not carried into the flow.** The host `scan_clk` leg balanced at FF was tried
   on a tree database only. The ECO stage's routed edits (clock-leaf splits and hold
   buffers, `ECO_ROUTE=1`) stopped twice on routing violations and are off
