@@ -85,5 +85,5 @@ rel_d0c19bc_eco,RTL of 2670e16,ECO,19.0,,2.2,,,,ECO stage of the release run (EC
 tree_trial_every_sink,RTL of 2670e16,tree trial,,,,,,,make -o place tree-trial at 3 threads on a fresh placement of the flow of d0c19bc with the clock-tree check of 12ef861 (every sink): func core_clk 89.5 ps at SS and 74.0 ps at FF (SRAM clocks from 248.1 ps); shift scan_clk 108.6 ps at SS and 81.9 ps at FF; 4 failures (func and capture at SS and shift at SS and FF); 56 SRAM inputs below 0 ps of hold at FF in func before repair
 tree_trial_sram_lead,RTL of 2670e16,tree trial,,,,,,,same placement with the flow of d5c368c (scan_clk legs balanced to the latest tree; SRAM clocks within 55 ps of the latest register by 14 delay cells on 6 SRAM clocks): func core_clk 48.4 ps at SS and 46.0 ps at FF; shift scan_clk 48.9 ps and 46.5 ps; latest sink 336.7 ps; clock-tree check 0 failed in every mode and corner; 178 SRAM inputs below 0 ps of hold at FF in func before repair (worst -23.6 ps on u_xlat_way1 as before; buffer SRAMs down to -10.2 ps)
 sram_lead_tree,RTL of 2670e16,tree,-0.42,,-8.93,,,,make place then make cts of d5c368c at 8 threads in an empty build: placement 40 min; tree step 2 h 10 min; legs 1 core and 2 APB buffers; 14 SRAM clock delay cells; setup -51.68 ps before repair and +0.08 ps after; hold repair 3775 buffers to its 2.5% cap (RSZ-0060) stuck at -7.13 ps on u_coalescer.queue_data[2][174]/SI; end of step setup -0.42 ps and hold -8.93 ps on the placement estimate in the flow's mode
-sram_lead_grt,RTL of 2670e16,global route,-63.3,-24812.1,-14.4,0,,,make route of d5c368c on the tree step above at 8 threads (not finished): no overflow; before repair setup -119.3 ps (TNS -28320.0 ps) and hold -14.4 ps; slew repair 91 buffers on 51 nets; setup repair past 614 moves at -32.2 ps on its own estimate when recorded; hold repair and detailed route not run
+sram_lead_grt,RTL of 2670e16,global route,1.1,0.0,3.1,0,,,make route of d5c368c on the tree step above at 8 threads: global route with its repairs 3 h 4 min; no overflow; before repair setup -119.3 ps (TNS -28320.0 ps) and hold -14.4 ps; slew repair 91 buffers on 51 nets (setup -63.3 ps); setup repair 1783 resizes (1601 of them threshold swaps) 55 pin swaps and 9 clones to +2.4 ps (RSZ-0062); hold repair 940 buffers to +5.2 ps (RSZ-0064); final slew repair 95 buffers on 53 nets; end setup +1.1 ps and hold +3.1 ps on the global-route estimate
 bench_stale_middle_last,RTL of 2670e16,bench,,,,,,,signoff run --only bench with the sequence case that resends a Middle and a Last of a closed message: 18 of 18 passed; the model predicts 2 duplicates and 0 events and the counters match the design; with the model judging the opcode order before the PSN the case fails (17 of 18)

@@ -20,10 +20,9 @@ the earlier rule, which judged skew over the registers only) misses that limit. 
 tree that its flow builds reads 89.5 ps in `func` and 108.6 ps in `shift` at SS over
 every pin on the tree trial (*Clock skew over every sink*). The flow of d5c368c bounds
 the SRAM clock lead and balances the `scan_clk` legs to the latest tree, and its tree
-trial reads 48.4 ps and 48.9 ps. A run of that flow from a fresh synthesis has reached setup
-repair at global route (rows `sram_lead_*` of `runs/runs.csv`), and its layout has not
-been routed or signed off. The
-figures below come from the signed-off run of ac58a64 unless a row names another.
+trial reads 48.4 ps and 48.9 ps. A run of that flow from a fresh synthesis has passed
+global route without overflow (rows `sram_lead_*` of `runs/runs.csv`), and its layout
+has not been signed off. The figures below come from the signed-off run of ac58a64 unless a row names another.
 
 ## Status by class
 
@@ -87,10 +86,12 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   - The tree step took 2 h 10 min, 1 h 10 min of it in hold repair, which stopped at
     its 2.5% cap (3,775 buffers, RSZ-0060). It ended at setup -0.42 ps and hold
     -8.93 ps on the estimate, against +0.64 ps and -10.95 ps for the flow of d0c19bc.
-  - Global route had no overflow. Before repair it read setup -119.3 ps (TNS
-    -28,320.0 ps) and hold -14.4 ps, and -63.3 ps after slew and capacitance repair
-    (91 buffers on 51 nets). When these figures were written, setup repair had made 614
-    moves (worst -32.2 ps on its own estimate), and hold repair had not started.
+  - Global route had no overflow, and with its repairs took 3 h 4 min. Before repair it
+    read setup -119.3 ps (TNS -28,320.0 ps) and hold -14.4 ps. Slew and capacitance
+    repair (91 buffers on 51 nets) left -63.3 ps. Setup repair (1,783 resizes, 1,601 of
+    them threshold swaps, 55 pin swaps and 9 clones) reached +2.4 ps, hold repair (940
+    buffers) +5.2 ps, and the final slew repair (95 buffers on 53 nets) ended the stage
+    at setup +1.1 ps and hold +3.1 ps on the global-route estimate.
   - Detailed route, the ECO stage and sign-off of this layout have not run, so its
     routed skew is not measured. Release 1.0 waits for them. The release run of d0c19bc did not finish,
     and its layout is superseded by this one.
