@@ -21,8 +21,9 @@ tree that its flow builds reads 89.5 ps in `func` and 108.6 ps in `shift` at SS 
 every pin on the tree trial (*Clock skew over every sink*). The flow of d5c368c bounds
 the SRAM clock lead and balances the `scan_clk` legs to the latest tree, and its tree
 trial reads 48.4 ps and 48.9 ps. A run of that flow from a fresh synthesis has passed
-global route without overflow (rows `sram_lead_*` of `runs/runs.csv`), and its layout
-has not been signed off. The figures below come from the signed-off run of ac58a64 unless a row names another.
+global route without overflow and detailed route without violations (rows
+`sram_lead_*` of `runs/runs.csv`), and its layout has not been signed off. The
+figures below come from the signed-off run of ac58a64 unless a row names another.
 
 ## Status by class
 
@@ -92,9 +93,10 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
     them threshold swaps, 55 pin swaps and 9 clones) reached +2.4 ps, hold repair (940
     buffers) +5.2 ps, and the final slew repair (95 buffers on 53 nets) ended the stage
     at setup +1.1 ps and hold +3.1 ps on the global-route estimate.
-  - Detailed route, the ECO stage and sign-off of this layout have not run, so its
-    routed skew is not measured. Release 1.0 waits for them. The release run of d0c19bc did not finish,
-    and its layout is superseded by this one.
+  - Detailed route took 1 h 56 min and ended with 0 violations (row
+    `sram_lead_droute`). The final stage, the ECO stage and sign-off of this layout have
+    not finished, so its routed skew is not measured. Release 1.0 waits for them. The
+    release run of d0c19bc did not finish, and its layout is superseded by this one.
 - **ECO timing after a swap, not traced.** In the release run the ECO stage read a worst
   setup of -815.4 ps after its setup swap with 0 failing endpoints, and the `shift` mode
   step read -498.4 ps after swapping one register. The stage's timing after its own
