@@ -136,8 +136,9 @@ First review
        108.6 ps at SS and 81.9 ps at FF in ``shift``, because the host tree is the
        latest there and the legs were only delayed toward the core tree. With the legs
        balanced to the latest tree and the SRAM clock lead bounded (d5c368c), the tree
-       trial reads 48.9 ps and 46.5 ps (*Clock skew over every sink*). The routed
-       layout of that flow is not measured yet.
+       trial reads 48.9 ps and 46.5 ps, and the routed layout of that flow, before its
+       ECO stage, 75.7 ps at SS and 57.9 ps at FF (*Clock skew over every sink*). That
+       layout is not signed off yet.
    * - R13
      - A 2,048-byte packet of QP 1 missed and parked 65 rows. The next maximum packet
        of QP 2 stalled for the whole ATU round trip.
@@ -258,7 +259,9 @@ run. A row stays open until a routed layout shows it closed.
        59.4 ps at FF), port registers within the spread. Its SRAM clocks came from
        248.3 ps, so ``core_clk`` spanned 96.6 ps over every pin. With the SRAM clock lead
        bounded (d5c368c) the tree trial reads 48.4 ps in ``func`` and 48.9 ps in
-       ``shift`` at SS (*Clock skew over every sink*). Clock pin
+       ``shift`` at SS, and the routed layout of that flow, before its ECO stage and not
+       yet signed off, 75.7 ps in both, with its SRAM clocks about 20 ps earlier than on
+       the trial (*Clock skew over every sink*). Clock pin
        slew missed on one host leaf (75.8 ps at TT on 23 pins), whose registers lay in
        two groups 30 um apart. Leaves are now also bounded to a 45 um span, which takes
        the slowest leaf from 61.6 to 32.3 ps at TT on the tree trial's estimate, and

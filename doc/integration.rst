@@ -48,8 +48,13 @@ clock pin through the controller to every register under 350 ps, and the skew wi
 domain to 80 ps over every clock pin, registers and SRAMs alike, in every mode. The
 SRAM clock pins come early on purpose, at most 55 ps before the latest register of
 their domain at SS on the tree step's estimate. The figures below are those of the
-tree trial of the current flow, a placement estimate. The routed figures are given
-once the layout of this flow is signed off.
+tree trial of the current flow, a placement estimate. On the routed layout of this
+flow, before its ECO stage and not yet signed off, ``make clock-tree`` reads skew over
+every pin of 75.7 ps on ``core_clk`` (268.8 to 344.4 ps) and 47.3 ps on ``host_clk``
+(248.1 to 295.4 ps) in ``func``, and 75.7 ps on ``scan_clk`` in ``shift`` at SS, with
+the SRAM clock pins about 20 ps earlier than on the trial (*Clock skew over every
+sink*, section Routed layout). The signed-off figures are given once that layout is
+signed off.
 
 .. list-table:: Insertion and skew over every clock pin, tree trial of the current flow (*Clock skew over every sink*)
    :header-rows: 1

@@ -88,3 +88,4 @@ sram_lead_tree,RTL of 2670e16,tree,-0.42,,-8.93,,,,make place then make cts of d
 sram_lead_grt,RTL of 2670e16,global route,1.1,0.0,3.1,0,,,make route of d5c368c on the tree step above at 8 threads: global route with its repairs 3 h 4 min; no overflow; before repair setup -119.3 ps (TNS -28320.0 ps) and hold -14.4 ps; slew repair 91 buffers on 51 nets (setup -63.3 ps); setup repair 1783 resizes (1601 of them threshold swaps) 55 pin swaps and 9 clones to +2.4 ps (RSZ-0062); hold repair 940 buffers to +5.2 ps (RSZ-0064); final slew repair 95 buffers on 53 nets; end setup +1.1 ps and hold +3.1 ps on the global-route estimate
 bench_stale_middle_last,RTL of 2670e16,bench,,,,,,,signoff run --only bench with the sequence case that resends a Middle and a Last of a closed message: 18 of 18 passed; the model predicts 2 duplicates and 0 events and the counters match the design; with the model judging the opcode order before the PSN the case fails (17 of 18)
 sram_lead_droute,RTL of 2670e16,detailed route,,,,,0,,make route of d5c368c continued from the global route above at 8 threads: detailed route 1 h 56 min (peak 25.8 GB); 60287 violations after the first round and 9737 after the second; 0 after the ninth; wire 1116447 um (M6 141913 um and M7 5594 um); make route 5 h 2 min in all
+sram_lead_routed_tree,RTL of 2670e16,final,,,,,,,make clock-tree on 6_final.odb and 6_final.spef of the base variant of the layout above (before the ECO stage): 0 failed in every mode and corner; skew over every pin at SS core_clk 75.7 ps (268.8 to 344.4) host_clk 47.3 ps pclk 8.7 ps and scan_clk in shift 75.7 ps; at FF 51.6 29.3 and 57.9 ps; SRAM clocks about 20 ps earlier than on the tree trial

@@ -125,14 +125,48 @@ repair hook read::
   route repair: before repair, setup -119.3 ps (TNS -28320.0 ps), hold -14.4 ps
   route repair: after slew and capacitance repair, setup -63.3 ps (TNS -24812.1 ps), hold -14.4 ps
 
-Setup repair then passed its 600-move count, at -32.2 ps after 614 moves on its own
-estimate, and the record stops there: hold repair, detailed routing, the ECO stage and
-sign-off of this layout have not run.
+Setup repair (1,783 resizes, 1,601 of them threshold swaps, 55 pin swaps, 9 clones)
+reached +2.4 ps, hold repair (940 buffers) +5.2 ps, and the final slew repair (95 buffers
+on 53 nets) ended global route at setup +1.1 ps and hold +3.1 ps on its estimate, after
+3 h 4 min. Detailed routing took 1 h 56 min and ended with 0 violations (60,287 after
+its first round, 9,737 after its second).
+
+Routed layout
+-------------
+
+``make clock-tree`` ran on the final database of this layout (``6_final.odb`` of the
+``base`` variant with its ``6_final.spef``, before the ECO stage, which swaps threshold
+variants and changes no clock wire), one corner loaded at a time. It read 0 failed in
+every mode and corner::
+
+  func    slow  core_clk  21453 sinks  insertion  268.8 to  344.4 ps  skew   75.7 ps
+  func    slow  core_clk  21444 flops  insertion  308.0 to  344.4 ps  skew   36.5 ps
+  func    slow  core_clk      9 macros insertion  268.8 to  304.7 ps  skew   36.0 ps
+  func    slow  host_clk   1323 sinks  insertion  248.1 to  295.4 ps  skew   47.3 ps
+  func    slow  pclk        234 sinks  insertion  150.0 to  158.7 ps  skew    8.7 ps
+  func    fast  core_clk  21453 sinks  insertion  197.2 to  248.8 ps  skew   51.6 ps
+  func    fast  host_clk   1323 sinks  insertion  179.6 to  208.9 ps  skew   29.3 ps
+  shift   slow  scan_clk  23010 sinks  insertion  265.3 to  340.9 ps  skew   75.7 ps
+  shift   fast  scan_clk  23010 sinks  insertion  187.9 to  245.8 ps  skew   57.9 ps
+  capture slow  core_clk  21453 sinks  insertion  268.8 to  344.4 ps  skew   75.7 ps
+  capture slow  host_clk   1323 sinks  insertion  248.1 to  295.4 ps  skew   47.3 ps
+  capture fast  core_clk  21453 sinks  insertion  197.2 to  248.8 ps  skew   51.6 ps
+  capture fast  host_clk   1323 sinks  insertion  179.6 to  208.9 ps  skew   29.3 ps
+
+Every domain meets 80 ps over every clock pin, and the latest register is 344.4 ps
+against 350 ps. The margins are small: 4.3 ps of skew on ``core_clk`` and ``scan_clk``
+at SS, and 5.6 ps of insertion. The registers read much as on the trial (308.0 to
+344.4 ps against 306.5 to 336.7 ps), but the SRAM clocks arrive about 20 ps earlier than
+the trial's estimate: from 268.8 ps on the core tree (trial 288.3 ps) and from 248.1 ps
+on the host tree (trial 262.1 ps). The cause of that gap between the estimate and the
+extraction has not been traced, and the per-SRAM arrivals of the routed layout were not
+listed.
 
 What was not checked
 --------------------
 
-- The routed spans are not measured yet.
+- The routed spans were measured before the ECO stage. The ECO stage and sign-off of
+  this layout have not finished.
 - The hold figures at the SRAM inputs come from OpenROAD sessions with one corner
   loaded and ``find_timing_paths -path_delay min`` to each SRAM's inputs, on the
   placement estimate. ``capture`` and SS were not probed.

@@ -21,8 +21,9 @@ tree that its flow builds reads 89.5 ps in `func` and 108.6 ps in `shift` at SS 
 every pin on the tree trial (*Clock skew over every sink*). The flow of d5c368c bounds
 the SRAM clock lead and balances the `scan_clk` legs to the latest tree, and its tree
 trial reads 48.4 ps and 48.9 ps. A run of that flow from a fresh synthesis has passed
-global route without overflow and detailed route without violations (rows
-`sram_lead_*` of `runs/runs.csv`), and its layout has not been signed off. The
+global route without overflow and detailed route without violations, and its routed
+trees read 75.7 ps in both modes (rows `sram_lead_*` of `runs/runs.csv`), but its
+layout has not been signed off. The
 figures below come from the signed-off run of ac58a64 unless a row names another.
 
 ## Status by class
@@ -30,7 +31,7 @@ figures below come from the signed-off run of ac58a64 unless a row names another
 | Class | State | Figure | Record |
 |---|---|---|---|
 | Floorplan and outline | closed | 286.362 x 190.890 um (54,663.6 um2, aspect 1.500), starting utilization 51.8% | *Floorplan and outline* |
-| Clock trees | open | skew over every pin missed by the signed-off flow (89.5 ps in `func`, 108.6 ps in `shift` at SS, tree trial); 48.4 and 48.9 ps on the tree trial of d5c368c, not yet routed; `clocks` passes and clock-pin slew is 43.7 ps at TT on the signed-off layout | *Clock skew over every sink*, *Last slew and hold misses* |
+| Clock trees | open | skew over every pin missed by the signed-off flow (89.5 ps in `func`, 108.6 ps in `shift` at SS, tree trial); the routed layout of d5c368c, not yet signed off, meets it: 75.7 ps in `func` and in `shift` at SS (`make clock-tree` before its ECO stage); `clocks` passes and clock-pin slew is 43.7 ps at TT on the signed-off layout | *Clock skew over every sink*, *Last slew and hold misses* |
 | Setup at SS | closed | +23.1 ps in `func` and `capture` | *Last slew and hold misses* |
 | Hold at SS, TT and FF | closed | +1.73 ps at FF in `capture`, +2.66 ps in `func` and `shift`; +4.8 ps at TT, +11.5 ps at SS | same |
 | Slew, capacitance, fanout | closed | worst slew 307.4 ps at SS (limit 320 ps); capacitance 15.9 fF (limit 23.04 fF) | same |
@@ -63,7 +64,7 @@ recorded in *Routed run with the M6 reserve*.
 | Clock-pin slew at TT | at most 60 ps | 43.7 ps | same |
 | Port registers' spread at FF | `clocks` limit | 7.0 of 47.05 ps (`core_clk`), 12.1 of 44.4 ps (`host_clk`) | same |
 | Insertion, pin through controller, SS | under 350 ps | latest flop 340.6 ps (`func`, `capture`), 329.2 ps (`shift`) | signed-off run, `make clock-tree` |
-| Skew over every clock pin | at most 80 ps | missed by the signed-off flow, tree trial SS: `core_clk` 89.5 ps, `host_clk` 33.3 ps, `shift` 108.6 ps; FF: 74.0, 35.6, 81.9 ps. Flow of d5c368c, tree trial SS: 48.4, 33.3, 48.9 ps; FF: 46.0, 35.6, 46.5 ps | *Clock skew over every sink* (the signed-off run's `make clock-tree` judged the registers only) |
+| Skew over every clock pin | at most 80 ps | missed by the signed-off flow, tree trial SS: `core_clk` 89.5 ps, `host_clk` 33.3 ps, `shift` 108.6 ps; FF: 74.0, 35.6, 81.9 ps. Routed layout of d5c368c (not signed off), SS: 75.7, 47.3, 75.7 ps; FF: 51.6, 29.3, 57.9 ps; latest register 344.4 ps | *Clock skew over every sink* (the signed-off run's `make clock-tree` judged the registers only; the routed figures are from `make clock-tree` on the final database before the ECO stage) |
 | Detailed route | no violation | 0 violations | signed-off run |
 | Setup, SS, routed | 0 | +23.1 ps in `func` and `capture` | signed-off run, sign-off `slack` |
 | Hold, routed | 0 | +1.73 ps at FF in `capture`, +2.66 ps in `func` and `shift`; +4.8 ps at TT; +11.5 ps at SS | same |
@@ -95,8 +96,14 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
     at setup +1.1 ps and hold +3.1 ps on the global-route estimate.
   - Detailed route took 1 h 56 min and ended with 0 violations (row
     `sram_lead_droute`). The final stage, the ECO stage and sign-off of this layout have
-    not finished, so its routed skew is not measured. Release 1.0 waits for them. The
-    release run of d0c19bc did not finish, and its layout is superseded by this one.
+    not finished. Release 1.0 waits for them. The release run of d0c19bc did not
+    finish, and its layout is superseded by this one.
+  - `make clock-tree` on the final database before the ECO stage (which changes no
+    clock wire) reads 0 failed in every mode and corner: skew over every pin 75.7 ps on
+    `core_clk` in `func` and on `scan_clk` in `shift` at SS, latest register 344.4 ps.
+    The margins are small (4.3 ps of skew, 5.6 ps of insertion). The SRAM clocks arrive
+    about 20 ps earlier than on the tree trial (from 268.8 ps against 288.3 ps on the
+    core tree), and the cause of that gap is not traced.
 - **ECO timing after a swap, not traced.** In the release run the ECO stage read a worst
   setup of -815.4 ps after its setup swap with 0 failing endpoints, and the `shift` mode
   step read -498.4 ps after swapping one register. The stage's timing after its own
