@@ -117,7 +117,8 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   mode steps' 5 ps margin is set from that gap.
 - **Run time.** A fresh build to the GDS took 3 h 12 min in the run of 70fb299 and
   4 h 40 min in the release run, beside CI for its first 47 min. `make signoff` took
-  2 h 36 min in the signed-off run. A cold start therefore takes over 6 hours. The
+  2 h 36 min in the signed-off run, and `make route` of d5c368c 5 h 2 min (global route
+  3 h 4 min, most of it in setup repair). A cold start therefore takes over 6 hours. The
   stages keep content stamps, so a build that is carried on redoes only the stages whose
   inputs changed.
 - **Size.** About 148,000 synthesized cells against 50,000 planned, with
