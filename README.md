@@ -111,6 +111,8 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   these readings has not been found. A probe on the database after the mode steps, in
   `shift` on the stage's extraction, swapped that register back to LVT and read 743.1 ps
   at SS before and after, so one swap alone does not reproduce it.
+  The ECO stage of the d5c368c layout read the same: -433.9 ps at SS after its setup swap
+  (697 cells) with 0 failing endpoints, and +15.5 ps after its own extraction.
 - **Margins at sign-off are small.** Hold is +1.73 ps at FF on the APB input path in
   `capture` and +2.66 ps on scan connections at FF, and slew is within 12.6 ps of its
   limit. The ECO's own extraction reads the APB path 2.7 ps above sign-off's, and the
