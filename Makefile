@@ -119,7 +119,7 @@ TURNED_ODB      := build/ci/turned_macro.odb
 .PHONY: check-grid-bad
 
 check: check-flow-logs-bad check-function ci-flow check-flow-logs check-early check-floorplan \
-	check-floorplan-bad check-grid-bad
+	check-floorplan-bad check-grid-bad workload-streams workload-streams-bad
 	@echo "check: every CI check passed"
 
 check-function:
@@ -164,6 +164,28 @@ check-grid-bad: ci-flow
 	grep -q '^grid: M8 edge of 0.011 um' $(LOGS)/grid_check_strap_end.log
 	grep -q 'grid: [1-9][0-9]* M8 edges shorter' $(LOGS)/grid_check_strap_end.log
 	@echo "check-grid-bad: the overhanging via was caught"
+
+# Ingress rate of the workload over many random streams
+# Each stream is the workload run of the bench with its own seed, and each must reach the target.
+WORKLOAD_STREAMS ?= 16
+WORKLOAD_JOBS    ?= 4
+WORKLOAD_BAD     := build/workload-bad
+
+.PHONY: workload-streams workload-streams-bad
+workload-streams:
+	tests/workload/run.sh $(abspath build/workload) $(WORKLOAD_STREAMS) $(WORKLOAD_JOBS)
+
+# The check must fail on the design with 16 write records, whose records run short on this workload.
+workload-streams-bad:
+	rm -rf $(WORKLOAD_BAD)
+	mkdir -p $(WORKLOAD_BAD)/tree
+	cp -r rtl tb model models tests design.json $(WORKLOAD_BAD)/tree/
+	patch -s -d $(WORKLOAD_BAD)/tree -p1 < tests/cases/workload/records16.patch
+	! $(WORKLOAD_BAD)/tree/tests/workload/run.sh $(abspath $(WORKLOAD_BAD))/out $(WORKLOAD_STREAMS) \
+	  $(WORKLOAD_JOBS) > $(WORKLOAD_BAD)/run.log
+	grep -q '^FAIL  stream' $(WORKLOAD_BAD)/run.log
+	grep -q 'streams failed$$' $(WORKLOAD_BAD)/run.log
+	@echo "workload-streams-bad: the design with 16 write records was caught"
 
 # Layout picture of the routed database, fill left out
 .PHONY: picture

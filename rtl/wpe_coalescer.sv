@@ -1429,10 +1429,10 @@ module wpe_coalescer
     other_entry[2:0] = 3'd1;
     if (snap_valid) begin
       other_entry_valid = snap_release;
-      other_entry[6:3]  = snap_first;
+      other_entry[3 +: REC_BITS] = snap_first;
     end else begin
       other_entry_valid = close_now & close_has_record & count_is_zero[close_record];
-      other_entry[6:3]  = close_record;
+      other_entry[3 +: REC_BITS] = close_record;
     end
   end
 
@@ -1451,7 +1451,7 @@ module wpe_coalescer
       released = released | b_sweep_hit;
     end
     if (other_entry_valid) begin
-      released[other_entry[6:3]] = 1'b1;
+      released[other_entry[3 +: REC_BITS]] = 1'b1;
     end
   end
 

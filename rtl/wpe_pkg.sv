@@ -35,8 +35,8 @@ package wpe_pkg;
   localparam int ROWS        = 128;
   localparam int ROW_BITS    = 7;
   localparam int WINDOW_ROWS = 16;
-  localparam int RECORDS     = 16;
-  localparam int REC_BITS    = 4;
+  localparam int RECORDS     = 20;
+  localparam int REC_BITS    = 5;
   localparam int ENTRY_RECS  = 5;
 
   // commit entry: a count and up to five record numbers

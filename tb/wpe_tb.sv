@@ -826,7 +826,7 @@ module wpe_tb;
               0: length = $urandom_range(1, 96);
               1: length = $urandom_range(97, 1024);
               2: length = $urandom_range(1025, 2047);
-              default: length = 2048 * $urandom_range(1, 3) - $urandom_range(0, 1) * $urandom_range(0, 31);
+              default: length = 2048 * $urandom_range(1, 3) - $urandom_range(0, 31);
             endcase
             list.delete();
             flows[qp].message(length, 2048, list);
@@ -836,22 +836,28 @@ module wpe_tb;
         end
       end
       begin
-        wait_cycles(1500);
+        // the first beat and 500 more cycles, then the read that clears LATENCY_MAX
+        while (stream.accepted_beats == 0)
+          @(posedge core_clk);
+        wait_cycles(500);
         apb_read(REG_LATENCY_MAX, latency_register);
         window_start = core_cycle;
         beats_before = stream.accepted_beats;
         $display("workload: window opens at core cycle %0d", window_start);
         wait_cycles(window_cycles);
         beats_in_window = stream.accepted_beats - beats_before;
-        $display("workload: window closes at core cycle %0d with %0d beats accepted", core_cycle, beats_in_window);
+        apb_read(REG_LATENCY_MAX, latency_register);
+        $display("workload: window closes at core cycle %0d with %0d beats accepted", window_start + window_cycles,
+                 beats_in_window);
       end
     join
 
     drain("workload");
-    apb_read(REG_LATENCY_MAX, latency_register);
     percent = 100.0 * real'(beats_in_window) / real'(window_cycles);
     $display("FIGURE ingress_beat_pct %0.2f", percent);
     $display("FIGURE commit_latency_max_cycles %0d", latency_register[7:0]);
+    if (percent < 99.9)
+      fail($sformatf("workload: ingress_beat_pct %0.2f, below its target of 99.9", percent));
     $display("workload: last beat to AWVALID at most %0d core cycles over %0d packets that found the host port idle",
              board.latency_max(), board.latency.size());
     if (board.latency.size() == 0)
@@ -1483,9 +1489,9 @@ module wpe_tb;
     drain("xlat late second page");
   endtask
 
-  // With the host held, two written records wait for it, and nine packets of one QP wait
-  // behind a miss, each in a record and a packet table entry of its own. A maximum packet of
-  // another QP then takes the five records left. Five packets without payload fill all but two
+  // With the host held, RECORDS - 14 written records wait for it, and nine packets of one QP
+  // wait behind a miss, each in a record and a packet table entry of its own. A maximum packet
+  // of another QP then takes the five records left. Five packets without payload fill all but two
   // table entries behind the miss, and one without payload of the other QP commits while the
   // nine records stay closed.
   task automatic waiting_records_case();
@@ -1507,10 +1513,10 @@ module wpe_tb;
     wait_stream_idle();
     drain("xlat records warm-up");
 
-    // two records for the held host, then nine packets behind the miss
+    // records for the held host, then nine packets behind the miss
     host_hold = 1;
     atu_hold = 1;
-    for (int n = 0; n < 2; n++) begin
+    for (int n = 0; n < RECORDS - 14; n++) begin
       packet = flows[85].packet(OP_ONLY, 64, other + 57'(n * 512 + 64), 64, board.make_message());
       packet.build();
       send(packet);
@@ -1960,7 +1966,7 @@ module wpe_tb;
     end
   endtask
 
-  // With the host held, fourteen writes keep their records, so the next two writes take the
+  // With the host held, all writes but two keep their records, so the next two writes take the
   // last two. The second is left open, and a new message of its QP must still follow it out.
   task automatic abandon_case();
     wpe_packet packet;
@@ -1972,7 +1978,7 @@ module wpe_tb;
     add_flow(193, 57'h0_7F40_0000, 1, 1);
     add_flow(194, 57'h0_7F80_0000, 1, 1);
     host_hold = 1;
-    for (int n = 0; n < 14; n++) begin
+    for (int n = 0; n < RECORDS - 2; n++) begin
       packet = flows[192].packet(OP_ONLY, 40, flows[192].base + 57'(n * 512 + 32), 40, board.make_message());
       packet.build();
       send(packet);
@@ -1998,8 +2004,8 @@ module wpe_tb;
     drain("coalesce abandoned write");
   endtask
 
-  // Writes waiting for a held host and packets behind a held miss take fourteen records while
-  // few rows are in use. A maximum packet then finds two free records and needs five. It must
+  // Writes waiting for a held host and packets behind a held miss take all records but two
+  // while few rows are in use. A maximum packet then finds two free records and needs five. It must
   // still stream, since only an empty free map may stop a packet past its first two beats.
   task automatic records_case();
     wpe_packet packet;
@@ -2009,8 +2015,8 @@ module wpe_tb;
     $display("coalesce: write records run out while rows remain");
     host_hold = 1;
     add_flow(180, 57'h0_7C00_0000, 2, 1);
-    for (int n = 0; n < 7; n++) begin
-      packet = flows[180].packet(OP_ONLY, 64, flows[180].base + 57'(n * 512 + 64), 64, board.make_message());
+    for (int n = 0; n < RECORDS - 9; n++) begin
+      packet = flows[180].packet(OP_ONLY, 32, flows[180].base + 57'(n * 512 + 64), 32, board.make_message());
       packet.build();
       send(packet);
     end
@@ -2046,8 +2052,8 @@ module wpe_tb;
     $display("coalesce: %s held at its start for %0d cycles and in its middle for %0d", list[0].describe(),
              early_stall_cycles, late_stall_cycles);
     if (late_stall_cycles > 0)
-      defer($sformatf("coalesce: s_axis_tready stayed low for %0d cycles in the middle of %s, with at most 107 of the 128 rows in use",
-                      late_stall_cycles, list[0].describe()));
+      defer($sformatf("coalesce: s_axis_tready stayed low for %0d cycles in the middle of %s, with at most %0d of the 128 rows in use",
+                      late_stall_cycles, list[0].describe(), RECORDS - 9 + 7 * 4 + 65));
     atu_hold = 0;
     drain("coalesce records");
   endtask
@@ -2132,7 +2138,7 @@ module wpe_tb;
     configure(2048, 64);
     add_flow(196, 57'h0_7A00_0000, 4, 1);
     host_hold = 1;
-    for (int n = 0; n < 17; n++) begin
+    for (int n = 0; n < RECORDS + 1; n++) begin
       packet = flows[196].packet(OP_ONLY, 64, flows[196].base + 57'(n * 512 + 64), 64, board.make_message());
       packet.build();
       list.push_back(packet);
@@ -2153,15 +2159,15 @@ module wpe_tb;
     if (waiting == null) begin
       defer("coalesce: every packet streamed with the host held, so no packet waited for write records");
     end else begin
-      if (held < 15)
+      if (held < RECORDS - 1)
         defer($sformatf("coalesce: %s waits with %0d records spare, at least its bound of 2", waiting.describe(),
-                        16 - held));
+                        RECORDS - held));
       if (s_axis_tready || beats < 1 || beats > 2)
         defer($sformatf("coalesce: %s waits for records with %0d beats accepted and s_axis_tready %0d, not at beat 0 or 1",
                         waiting.describe(), beats, s_axis_tready));
 
       // release the host and time the restart from the last W beat that returns a record it lacks
-      needed = 2 - (16 - held);
+      needed = 2 - (RECORDS - held);
       wlast_cycles.delete();
       watch_wlast = 1;
       host_hold = 0;
@@ -2205,8 +2211,8 @@ module wpe_tb;
     drain("coalesce two-beat packets");
   endtask
 
-  // Ten packets wait behind a held miss, each holding a record, and six messages of other
-  // QPs hold open writes with the idle time-out off. A packet of a seventh QP then finds no
+  // Packets wait behind a held miss, each holding a record, and six messages of other QPs hold
+  // open writes with the idle time-out off, so that every record is taken. A packet of a seventh QP then finds no
   // spare record. Its wait makes the coalescer close an idle open write, which commits and
   // returns its record without the translation, so the packet must get in while the ATU is
   // still held.
@@ -2223,7 +2229,7 @@ module wpe_tb;
     for (int n = 0; n < 7; n++)
       add_flow(198 + n, 57'h0_7B40_0000 + 57'(n * 65536), 1, 1);
     atu_hold = 1;
-    for (int n = 0; n < 10; n++) begin
+    for (int n = 0; n < RECORDS - 6; n++) begin
       packet = flows[197].packet(OP_ONLY, 64, flows[197].base + 57'(n * 256 + 64), 64, board.make_message());
       packet.build();
       send(packet);
@@ -2341,7 +2347,7 @@ module wpe_tb;
     // with the host held, 64-byte packets take the records down to one spare, and packets without payload still stream
     host_hold = 1;
     list.delete();
-    for (int n = 0; n < 15; n++) begin
+    for (int n = 0; n < RECORDS - 1; n++) begin
       packet = flows[206].packet(OP_ONLY, 64, base + 57'(4096 + n * 512 + 64), 64, board.make_message());
       packet.build();
       send(packet);
