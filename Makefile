@@ -187,6 +187,11 @@ workload-streams-bad:
 	grep -q 'streams failed$$' $(WORKLOAD_BAD)/run.log
 	@echo "workload-streams-bad: the design with 16 write records was caught"
 
+# Interleaved messages at the delivered slot count, a probe outside CI
+.PHONY: interleave
+interleave:
+	tests/interleave/run.sh $(abspath build/interleave) 4 $(WORKLOAD_JOBS)
+
 # Layout picture of the routed database, fill left out
 .PHONY: picture
 picture:

@@ -346,13 +346,13 @@ run. A row stays open until a routed layout shows it closed.
 Testbench results
 =================
 
-Results are from the sign-off function checks (``design``, ``bench``, ``coverage``,
-``mutants``) on the RTL and bench of 46fa29a. The head keeps that RTL. The bench has
-changed once since, when commit 2063df4 added a case to the ``coalesce`` run
-(``idle_join_case``) in which a Middle joins its write in the cycle in which the
-write's idle close is picked. The ``make signoff`` run of ac58a64 ran the head's bench
-and passed every run, with ``ingress_beat_pct`` at 99.96 and
-``commit_latency_max_cycles`` at 8 (*Last slew and hold misses*).
+Results are from the sign-off function checks (``lock``, ``design``, ``bench``,
+``coverage``, ``mutants``) on the RTL and bench of c62f8c3, which has 20 write records
+(*Write records on the workload*): every run passes, lines 98.855% and branches 98.417%
+are covered, and the mutant draws catch 28 of 30 and 17 of 20. ``make workload-streams``
+runs the workload over 16 random streams of the same RTL: ``ingress_beat_pct`` is 99.99
+in each, and ``commit_latency_max_cycles`` 8 in 15 of them and 21 in one, where the
+commit crossing was full behind 16-beat bursts.
 
 .. list-table::
    :header-rows: 1
@@ -363,8 +363,8 @@ and passed every run, with ``ingress_beat_pct`` at 99.96 and
      - Result
    * - ``workload``
      - Sustained traffic of 8 QPs with preloaded pages, MTU 2,048, over a window of
-       12,000 core cycles
-     - pass, ``ingress_beat_pct`` 99.96, ``commit_latency_max_cycles`` 8
+       12,000 core cycles; fails below 99.9
+     - pass, ``ingress_beat_pct`` 99.99, ``commit_latency_max_cycles`` 8
    * - ``icrc``
      - ICRC failures at every offset, with the next header of the QP at each distance
        behind

@@ -686,8 +686,8 @@ ignored.
      - RW
      - 64
      - [15:0] core cycles an open write may stay idle. 0 disables the time-out. The
-       AW of a write closed this way comes about IDLE_TIMEOUT + 16 core cycles after
-       the ``tlast`` handshake of its last packet, and never sooner than about 25.
+       AW of a write closed this way comes about IDLE_TIMEOUT + 12 core cycles after
+       the ``tlast`` handshake of its last packet, and never sooner than about 21.
    * - 0x010
      - STATUS
      - core

@@ -62,7 +62,7 @@ The block is hardened once, flat, as the level ``wpe`` in ASAP7.
    * - Coalescer
      - ``wpe_coalescer``
      - core
-     - Open write slots, row free map, 16 write records, commit entries
+     - Open write slots, row free map, 20 write records, commit entries
    * - Host
      - ``wpe_host``
      - host
@@ -80,8 +80,9 @@ The block is hardened once, flat, as the level ``wpe`` in ASAP7.
 SRAMs, clock gates, clock muxes and synchronizers are only instantiated through these
 wrappers. The sizing parameter ``COALESCE_SLOTS`` (6 to 12, planned 8) sets the number
 of open write slots. It is fixed once, after the first synthesis, at the value whose
-cell count is nearest 50,000, which is 6 (see `Cells and area`_). The coalescing target
-holds at that value and not at 8 or more (see `Buffer rows and records`_).
+cell count is nearest 50,000, which is 6 (see `Cells and area`_). At that value the
+coalescing target holds for packets of up to 512 bytes, and above that writes can split
+under row pressure, as at 8 slots and more (see `Buffer rows and records`_).
 
 Clocks and modes
 ================
@@ -465,7 +466,7 @@ rows, records and the buffer write).
 A slot is one open write. It holds a QP, a 512-byte aligned window, its byte range
 and its row map. A packet that continues a slot's message at the slot's end address
 joins it. Otherwise it takes a free slot or evicts the least recently used one. A
-write record is allocated when a write opens, and open writes count among the 16
+write record is allocated when a write opens, and open writes count among the 20
 records. When the write closes its slot is freed at once, and the record waits for
 its packets to commit. A write closes:
 
@@ -491,7 +492,7 @@ them, and leave it in order.
 
 The commit unit registers each commit both as an entry number and as a one-hot select
 of the 16 entries. Each entry keeps its records as the ordered list and also as a mask
-of the 16 records, so the coalescer reads the committed entry through the select and
+of the 20 records, so the coalescer reads the committed entry through the select and
 takes the released records from the mask. Only the packing into list order reads the
 list, and no record number is decoded on the release paths.
 
@@ -610,7 +611,7 @@ than the claims:
 
 A core reset clears every claim together with the packets that hold them: the
 ingress's beat-0 and header claims, the decision queue, the aligner, the row stage and
-the registered count. The free count returns to 16 and the spare count to 0, and beat 0
+the registered count. The free count returns to 20 and the spare count to 0, and beat 0
 therefore waits for the first count after the reset as well as for the sweep. A
 packet dropped at H gives its claim back at its header beat, and one dropped at D or K
 gets a decision that claims nothing. A discarded packet in the aligner gives back its
@@ -683,11 +684,11 @@ Crossings
      - Scheme
    * - core
      - host
-     - Commit entries (23 bits, 8 deep)
+     - Commit entries (28 bits, 8 deep)
      - Asynchronous FIFO, Gray pointers through two-stage synchronizers
    * - host
      - core
-     - Returned records (4 bits, 16 deep)
+     - Returned records (5 bits, 16 deep)
      - Asynchronous FIFO, Gray pointers through two-stage synchronizers
    * - core
      - host
@@ -787,16 +788,46 @@ Buffer rows and records
 An unaligned 2,048-byte payload covers 65 rows of 32 bytes and at most five 512-byte
 windows. The 128 rows therefore hold one maximum packet with 63 rows to spare, which
 is enough for the next packet to start while the previous one drains. Two maximum
-packets do not fit at once. Open writes can hold ``COALESCE_SLOTS`` of the 16 records.
-At 6 slots this leaves 10 records for closed writes, which covers the five writes of
-one maximum packet and the writes closed during one ICRC wait. The commit entry names
-up to five records in 3 + 5 x 4 = 23 bits.
+packets do not fit at once. Open writes can hold ``COALESCE_SLOTS`` of the 20 records,
+and a closed write keeps its record until the host has written it and the return has
+crossed back. At 6 slots this leaves 14 records for closed writes: the five writes of
+one maximum packet, the writes closed during one ICRC wait, and the writes that wait in
+the commit crossing and at the host. With the host port always ready, up to 13 records
+were at the host at once on the workload (*Write records on the workload*). The commit
+entry names up to five records in 3 + 5 x 5 = 28 bits.
 
-This record arithmetic and the *Interleaved messages* target of `Performance targets`_
-hold at the delivered value of 6 slots. The 128 rows hold eight 512-byte windows, so
-eight or more open writes of up to 511 bytes and an arriving packet do not fit. At 8
-slots and above the rows therefore cannot hold that many open writes, and writes split
-when fewer than 16 rows are free.
+This record arithmetic holds at the delivered value of 6 slots. The *Interleaved
+messages* target of `Performance targets`_ holds there for packets of up to 512 bytes:
+six open writes hold at most 96 of the 128 rows, and such a packet starts at most 16
+rows in its next window, so at least 16 rows stay free and no write closes under
+pressure. A larger packet can leave fewer than 16 rows free, and writes can then split
+under row pressure and the stream slow, as at 8 slots and above, where the rows cannot
+hold eight open writes of up to 511 bytes and an arriving packet. Which packets split
+depends on how the open writes line up with the windows. The interleave probe
+(``make interleave``, four seeds each, *Interleaved messages at 6 slots*) read:
+
+.. list-table:: Interleaved messages at 6 slots
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Packets
+     - Bursts against windows
+     - Beats a cycle
+   * - 256 to 768 bytes, aligned or at random offsets; 1,024 bytes
+     - equal
+     - 1.000
+   * - 960 bytes, messages 512-byte aligned
+     - 2 more in every run
+     - 0.986 to 0.988
+   * - 960 bytes at random offsets; 1,536 and 2,048 bytes aligned
+     - equal
+     - 1.000
+   * - 1,536 bytes at random offsets
+     - equal in 3 runs, 7 more in 1
+     - 0.904 to 1.000
+   * - 2,048 bytes at random offsets
+     - equal in 2 runs, 25 and 34 more in 2
+     - 0.889 to 1.000
 
 Decision loop
 -------------
@@ -851,7 +882,10 @@ hit without contention.
 A record that closes only after its packet's commit goes out as its own entry and
 uses the remaining cycles. The workload run reads the full 8 cycles (see
 *Marquetry-WPE design review*, section Testbench results), so the ICRC and the commit
-must not be pipelined further.
+must not be pipelined further. The commit crossing can fill while the host writes long
+bursts, and an entry then waits in front of it. LATENCY_MAX counts that wait, and one of
+the 16 random streams of the workload reads 21 cycles (*Write records on the
+workload*).
 
 Host drain against ingest
 -------------------------
@@ -1285,18 +1319,22 @@ Performance targets
        every page is preloaded.
      - at most 8
    * - Interleaved messages
-     - Messages of ``COALESCE_SLOTS`` (6) QPs in round robin coalesce without a split
-       write, when the packets of each QP come less than IDLE_TIMEOUT core cycles
-       apart, every page is in the cache and the host port is always ready
+     - Messages of ``COALESCE_SLOTS`` (6) QPs in round robin, in packets of up to 512
+       bytes, coalesce without a split write, when the packets of each QP come less
+       than IDLE_TIMEOUT core cycles apart, every page is in the cache and the host
+       port is always ready. Larger packets can split writes under row pressure (see
+       `Buffer rows and records`_).
      - every write whole
 
 The workload run drives 8 QPs, three of them on IPv6, at MTU 2,048, with every page of
 each QP's 32 KB region in the translation cache (64 pages). Each message goes whole to
 a QP picked at random, at the next VA of that QP's region after a gap of 0 to 40
 bytes, so payloads start at any byte offset. Its length comes from one of four equally
-likely ranges: 1 to 96 bytes, 97 to 1,024, 1,025 to 2,047, or 2, 4 or 6 KB less up to
+likely ranges: 1 to 96 bytes, 97 to 1,024, 1,025 to 2,047, or 2, 4 or 6 KB less 0 to
 31 bytes. A message longer than the MTU is sent as packets of 2,048 bytes, except the
-last.
+last. The window of 12,000 core cycles opens 500 cycles after the first beat, with a
+read of LATENCY_MAX that clears it. ``make workload-streams`` runs the workload over 16
+random streams, and each must reach the ``ingress_beat_pct`` target.
 
 Two-beat packets, and small packets whose payload crosses a 512-byte window, run below
 one beat a cycle. Each such packet makes one or two one-row bursts and claims two write

@@ -89,3 +89,7 @@ sram_lead_grt,RTL of 2670e16,global route,1.1,0.0,3.1,0,,,make route of d5c368c 
 bench_stale_middle_last,RTL of 2670e16,bench,,,,,,,signoff run --only bench with the sequence case that resends a Middle and a Last of a closed message: 18 of 18 passed; the model predicts 2 duplicates and 0 events and the counters match the design; with the model judging the opcode order before the PSN the case fails (17 of 18)
 sram_lead_droute,RTL of 2670e16,detailed route,,,,,0,,make route of d5c368c continued from the global route above at 8 threads: detailed route 1 h 56 min (peak 25.8 GB); 60287 violations after the first round and 9737 after the second; 0 after the ninth; wire 1116447 um (M6 141913 um and M7 5594 um); make route 5 h 2 min in all
 sram_lead_routed_tree,RTL of 2670e16,final,,,,,,,make clock-tree on 6_final.odb and 6_final.spef of the base variant of the layout above (before the ECO stage): 0 failed in every mode and corner; skew over every pin at SS core_clk 75.7 ps (268.8 to 344.4) host_clk 47.3 ps pclk 8.7 ps and scan_clk in shift 75.7 ps; at FF 51.6 29.3 and 57.9 ps; SRAM clocks about 20 ps earlier than on the tree trial
+workload_streams_records16,RTL of c62f8c3 with tests/cases/workload/records16.patch,bench,,,,,,,make workload-streams-bad (16 write records): 16 streams of the specification's workload; ingress_beat_pct 99.91 to 99.99 in 14 streams and 99.88 (stream 12) and 99.85 (stream 15) below the 99.9 target; LATENCY_MAX 10 on stream 12 and 21 on stream 15 and 8 on the others; the check fails as it must
+workload_streams_records20,RTL of c62f8c3,bench,,,,,,,make workload-streams (20 write records): ingress_beat_pct 99.99 in each of 16 streams; LATENCY_MAX 8 in 15 streams and 21 in stream 15 (commit crossing full for about 16 cycles behind 16-beat bursts; listed); 4 min with the Verilator build
+function_records20,RTL of c62f8c3,function,,,,,,,signoff run --only lock design bench coverage mutants at -j 4 (20 min): pass; bench 18 of 18 with ingress_beat_pct 99.99 and commit_latency_max_cycles 8; lines 98.855% and branches 98.417%; mutants 28 of 30 (1 proved equivalent) and 17 of 20; survivors 9 26 93 103 106
+interleave_6_slots,RTL of c62f8c3,bench,,,,,,,make interleave (probe outside CI; seeds 1 to 4 per size): six QPs round robin; 256 to 1024-byte packets aligned or not keep every write whole except 960-byte aligned (2 more bursts than windows per run and 0.986 to 0.988 beats a cycle); 1536 and 2048 bytes at random offsets up to 7 and 34 more bursts and 0.904 and 0.889 beats a cycle at the lowest; first probe run discarded (messages placed off the flow's base)

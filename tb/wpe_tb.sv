@@ -3612,6 +3612,70 @@ module wpe_tb;
     check_counters("random");
   endtask
 
+  // interleave: a probe outside the sign-off runs (tests/interleave/run.sh). COALESCE_SLOTS QPs
+  // each get one message of 4 to 11 packets of +packet bytes, at offset 0 of a window with
+  // +aligned=1 or at a random byte offset otherwise, and the packets go round robin, one per QP in
+  // turn, back to back, with every page in the cache, IDLE_TIMEOUT 2000 and the host port always
+  // ready. It prints the bursts against the windows that the messages touch, and the beats
+  // accepted a cycle from the first beat to the last.
+  longint interleave_last_beat;
+
+  always @(posedge core_clk)
+    if (s_axis_tvalid && s_axis_tready)
+      interleave_last_beat = core_cycle;
+
+  task automatic test_interleave();
+    wpe_packet interleaved[int];
+    wpe_packet list[$];
+    int size;
+    int aligned;
+    int packets[int];
+    int most;
+    int offset;
+    int windows;
+    int bursts_before;
+    longint beats_before;
+    longint first_beat;
+    longint beats;
+
+    if (!$value$plusargs("packet=%d", size))
+      size = 960;
+    if (!$value$plusargs("aligned=%d", aligned))
+      aligned = 1;
+    configure(2048, 2000);
+    windows = 0;
+    most = 0;
+    for (int n = 0; n < COALESCE_SLOTS; n++) begin
+      add_flow(8'(40 + n), 57'h0_5000_0000 + 57'(n * 65536), 8, 1);
+      offset = aligned ? 0 : $urandom_range(0, 511);
+      flows[40 + n].cursor = flows[40 + n].base + 57'(offset);
+      flows[40 + n].skew = 0;
+      packets[n] = $urandom_range(4, 11);
+      if (packets[n] > most)
+        most = packets[n];
+      windows += (offset + packets[n] * size - 1) / 512 + 1;
+      list.delete();
+      flows[40 + n].message(packets[n] * size, size, list);
+      foreach (list[k])
+        interleaved[k * COALESCE_SLOTS + n] = list[k];
+    end
+    $display("interleave: %0d QPs, %0d-byte packets, %s", COALESCE_SLOTS, size, aligned ? "messages 512-byte aligned" : "messages at random offsets");
+    bursts_before = host_memory.burst_count;
+    beats_before = stream.accepted_beats;
+    for (int index = 0; index < most * COALESCE_SLOTS; index++)
+      if (interleaved.exists(index))
+        send(interleaved[index]);
+    while (stream.accepted_beats == beats_before)
+      @(posedge core_clk);
+    first_beat = core_cycle;
+    wait_stream_idle();
+    beats = stream.accepted_beats - beats_before;
+    drain("interleave");
+    $display("interleave: bursts %0d for windows %0d, %0d beats in %0d cycles, %0.3f beats a cycle",
+             host_memory.burst_count - bursts_before, windows, beats, interleave_last_beat - first_beat + 1,
+             real'(beats) / real'(interleave_last_beat - first_beat + 1));
+  endtask
+
   // run
 
   initial begin
@@ -3654,6 +3718,7 @@ module wpe_tb;
       "reset_host": test_reset_host();
       "reset_apb":  test_reset_apb();
       "random":     test_random();
+      "interleave": test_interleave();
       default:      fail($sformatf("unknown test %s", test));
     endcase
 

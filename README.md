@@ -13,25 +13,33 @@ each queue pair. It is one flat block, `wpe`, in ASAP7, with nine SRAMs and four
 The picture is the ECO layout of the signed-off run below, drawn by `make picture` with
 cells in blue, SRAMs in grey and fill left out.
 
-**Status: not signed off at the head commit.** Skew is judged over every clock pin of a
-domain, SRAMs included, as the requirement states. The layout signed off as ac58a64
-(SIGNOFF PASS in `func`, `shift` and `capture`, with every project check passing under
-the earlier rule, which judged skew over the registers only) misses that limit. The
-tree that its flow builds reads 89.5 ps in `func` and 108.6 ps in `shift` at SS over
-every pin on the tree trial (*Clock skew over every sink*). The flow of d5c368c bounds
-the SRAM clock lead and balances the `scan_clk` legs to the latest tree, and its tree
-trial reads 48.4 ps and 48.9 ps. A run of that flow from a fresh synthesis has passed
-global route without overflow and detailed route without violations, and its routed
-trees read 75.7 ps in both modes (rows `sram_lead_*` of `runs/runs.csv`), but its
-layout has not been signed off. The
-figures below come from the signed-off run of ac58a64 unless a row names another.
+**Status: not signed off at the head commit.** The head RTL has 20 write records, where
+the signed-off RTL had 16: with 16, the records that wait at the host left a maximum
+packet short on some random streams of the specification's workload, and the ingress
+rate fell to 99.85 (*Write records on the workload*). The RTL of the head reaches 99.99
+in each of 16 streams. Its layout runs from a fresh synthesis with the flow of
+d5c368c, which bounds the SRAM clock lead and balances the `scan_clk` legs, and it has
+not been routed or signed off yet.
+
+Skew is judged over every clock pin of a domain, SRAMs included, as the requirement
+states. The layout signed off as ac58a64 (RTL with 16 records; SIGNOFF PASS in `func`,
+`shift` and `capture`, with every project check passing under the earlier rule, which
+judged skew over the registers only) misses that limit: its tree reads 89.5 ps in
+`func` and 108.6 ps in `shift` at SS over every pin on the tree trial (*Clock skew over
+every sink*). The flow of d5c368c, run on that RTL from a fresh synthesis through
+detailed route, read 75.7 ps in both modes on the routed trees (rows `sram_lead_*` of
+`runs/runs.csv`); that layout was not signed off and is superseded. Layout figures below
+come from the signed-off run of ac58a64 unless a row names another, and so describe the
+RTL with 16 records.
 
 ## Status by class
 
 | Class | State | Figure | Record |
 |---|---|---|---|
-| Floorplan and outline | closed | 286.362 x 190.890 um (54,663.6 um2, aspect 1.500), starting utilization 51.8% | *Floorplan and outline* |
-| Clock trees | open | skew over every pin missed by the signed-off flow (89.5 ps in `func`, 108.6 ps in `shift` at SS, tree trial); the routed layout of d5c368c, not yet signed off, meets it: 75.7 ps in `func` and in `shift` at SS (`make clock-tree` before its ECO stage); `clocks` passes and clock-pin slew is 43.7 ps at TT on the signed-off layout | *Clock skew over every sink*, *Last slew and hold misses* |
+| Floorplan and outline | closed | 286.362 x 190.890 um (54,663.6 um2, aspect 1.500), starting utilization 51.8% on the signed-off RTL and 54.0% on the head RTL (its floorplan step, within the check's 3 points of 52%) | *Floorplan and outline* |
+| Ingress on random workload streams | closed | lowest `ingress_beat_pct` 99.99 over 16 streams of the head RTL (99.85 with 16 records) | *Write records on the workload* |
+| Commit latency on random workload streams | open | LATENCY_MAX 21 cycles on 1 of 16 streams (the commit crossing full behind 16-beat bursts), 8 on the others | same |
+| Clock trees | open | skew over every pin missed by the signed-off flow (89.5 ps in `func`, 108.6 ps in `shift` at SS, tree trial); the routed layout of d5c368c on the RTL with 16 records, not signed off, met it: 75.7 ps in `func` and in `shift` at SS (`make clock-tree` before its ECO stage); `clocks` passes and clock-pin slew is 43.7 ps at TT on the signed-off layout | *Clock skew over every sink*, *Last slew and hold misses* |
 | Setup at SS | closed | +23.1 ps in `func` and `capture` | *Last slew and hold misses* |
 | Hold at SS, TT and FF | closed | +1.73 ps at FF in `capture`, +2.66 ps in `func` and `shift`; +4.8 ps at TT, +11.5 ps at SS | same |
 | Slew, capacitance, fanout | closed | worst slew 307.4 ps at SS (limit 320 ps); capacitance 15.9 fF (limit 23.04 fF) | same |
@@ -49,14 +57,14 @@ recorded in *Routed run with the M6 reserve*.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Ingress throughput (`ingress_beat_pct`) | at least 99.9 | 99.96 | signed-off run, sign-off `bench` |
-| Commit latency (`commit_latency_max_cycles`) | at most 8 | 8 | same |
+| Ingress throughput (`ingress_beat_pct`) | at least 99.9 | 99.99 in the bench's workload run and in each of 16 random streams | function run and `make workload-streams` of c62f8c3 (*Write records on the workload*) |
+| Commit latency (`commit_latency_max_cycles`) | at most 8 | 8 in the bench's workload run; 8 in 15 of 16 random streams and 21 in one (listed below) | same |
 | Bench | every run passes | every run passes | same |
-| RTL coverage, lines and branches | 90% | 98.63% and 98.23% | same |
-| Mutants, all modules and control | 85% and 70% | 93.3% and 90.0% | same |
-| Synthesized cells | size check 300,000 | 147,529 | same |
-| Outline | die at most 54,664 um2, aspect 1.49 to 1.51 | 286.362 x 190.890 um, 54,663.6 um2, 1.500 | same |
-| Starting utilization | 52% | 51.8% | signed-off run, `make cell-mix` |
+| RTL coverage, lines and branches | 90% | 98.86% and 98.42% | function run of c62f8c3 |
+| Mutants, all modules and control | 85% and 70% | 93.3% and 85.0% (survivors listed below) | same |
+| Synthesized cells | size check 300,000 | 147,529 on the signed-off RTL; 156,419 on the head RTL | signed-off run; synthesis of the layout run of c62f8c3 |
+| Outline | die at most 54,664 um2, aspect 1.49 to 1.51 | 286.362 x 190.890 um, 54,663.6 um2, 1.500 | signed-off run |
+| Starting utilization | 52% | 51.8% on the signed-off RTL; 54.0% on the head RTL, at the same outline | signed-off run, `make cell-mix`; floorplan step of the layout run of c62f8c3 |
 | Floorplan check | 0 failed | 0 failed, 0 open | run of 7482c29 |
 | Crossings and structure | pass | pass | signed-off run |
 | RTL comparison (`rtl`) | every item passes | pass | same |
@@ -83,27 +91,31 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
 
 ## What is open
 
-- **Layout with the bounded SRAM clock lead.** `make place`, `make cts` and `make route`
-  of d5c368c at 8 threads, from a fresh synthesis in an empty `build/`.
-  - The tree step took 2 h 10 min, 1 h 10 min of it in hold repair, which stopped at
-    its 2.5% cap (3,775 buffers, RSZ-0060). It ended at setup -0.42 ps and hold
-    -8.93 ps on the estimate, against +0.64 ps and -10.95 ps for the flow of d0c19bc.
-  - Global route had no overflow, and with its repairs took 3 h 4 min. Before repair it
-    read setup -119.3 ps (TNS -28,320.0 ps) and hold -14.4 ps. Slew and capacitance
-    repair (91 buffers on 51 nets) left -63.3 ps. Setup repair (1,783 resizes, 1,601 of
-    them threshold swaps, 55 pin swaps and 9 clones) reached +2.4 ps, hold repair (940
-    buffers) +5.2 ps, and the final slew repair (95 buffers on 53 nets) ended the stage
-    at setup +1.1 ps and hold +3.1 ps on the global-route estimate.
-  - Detailed route took 1 h 56 min and ended with 0 violations (row
-    `sram_lead_droute`). The final stage, the ECO stage and sign-off of this layout have
-    not finished. Release 1.0 waits for them. The release run of d0c19bc did not
-    finish, and its layout is superseded by this one.
-  - `make clock-tree` on the final database before the ECO stage (which changes no
-    clock wire) reads 0 failed in every mode and corner: skew over every pin 75.7 ps on
-    `core_clk` in `func` and on `scan_clk` in `shift` at SS, latest register 344.4 ps.
-    The margins are small (4.3 ps of skew, 5.6 ps of insertion). The SRAM clocks arrive
-    about 20 ps earlier than on the tree trial (from 268.8 ps against 288.3 ps on the
-    core tree), and the cause of that gap is not traced.
+- **Layout of the head RTL.** `make cts` of c62f8c3 at 8 threads, from a fresh synthesis
+  in an empty `build/`, with the flow of d5c368c: synthesis 156,419 cells, starting
+  utilization 54.0% at the fixed outline. Placement is running at this commit, and the
+  tree step follows it.
+  Global route, detailed route, the ECO stage, sign-off in the three modes and
+  `make clock-tree` on its final layout have not run. Release 1.0 waits for them.
+- **The same flow on the RTL with 16 records** (d5c368c, rows `sram_lead_*` of
+  `runs/runs.csv`) passed global route without overflow (3 h 4 min, ending at setup
+  +1.1 ps and hold +3.1 ps on the estimate) and detailed route with 0 violations
+  (1 h 56 min). `make clock-tree` on its final database read 0 failed in every mode and
+  corner, 75.7 ps over every pin at SS in `func` and `shift`, latest register 344.4 ps,
+  with small margins (4.3 ps of skew, 5.6 ps of insertion). Its SRAM clocks arrived about
+  20 ps earlier than on its tree trial (from 268.8 ps against 288.3 ps), and the cause
+  is not traced. That layout was not signed off and is superseded.
+- **Commit latency on one random workload stream.** Stream 15 of `make workload-streams`
+  reads LATENCY_MAX 21 cycles, with 16 records and with 20. The commit crossing was full
+  for about 16 cycles while the host wrote 16-beat bursts, and LATENCY_MAX counts that
+  wait. The target's definition leaves out packets that met a stall, but the register
+  cannot tell them apart. The check judges only the ingress rate, and this is not
+  mended (*Write records on the workload*).
+- **Mutant survivors.** The draw on c62f8c3 leaves 9 (the return crossing's reset flag,
+  analysed in *Mutants*), 26 (the claim of a decided packet with bit 2 stuck at 1,
+  which over-claims records), 93 (the idle-write choice of slot 5), 103 (a fresh count in
+  the record count) and 106 (the sweep of a linked write). Numbers 26, 93, 103 and 106
+  have no better test yet.
 - **ECO timing after a swap, not traced.** In the release run the ECO stage read a worst
   setup of -815.4 ps after its setup swap with 0 failing endpoints, and the `shift` mode
   step read -498.4 ps after swapping one register. The stage's timing after its own
@@ -123,7 +135,7 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   3 h 4 min, most of it in setup repair). A cold start therefore takes over 6 hours. The
   stages keep content stamps, so a build that is carried on redoes only the stages whose
   inputs changed.
-- **Size.** About 148,000 synthesized cells against 50,000 planned, with
+- **Size.** About 156,000 synthesized cells against 50,000 planned, with
   `COALESCE_SLOTS` at 6 (*Sizing of the coalescing slots*).
 - **SRAM clock delay cells.** The first round of `sram_clocks.tcl` assumes 14 ps a cell
   against the 17.8 ps measured, so the six trimmed SRAM clocks end 7 to 19 ps past their
@@ -155,7 +167,9 @@ the project's sign-off and is required. Debian's `rumur` is needed for `make mod
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command run by CI: function checks, flow through global placement, early sign-off run, floorplan check |
+| `make check` | the test command run by CI: function checks, the workload over 16 random streams and its bad input, flow through global placement, early sign-off run, floorplan check |
+| `make workload-streams` | the bench's workload run over seeds 1 to 16 (Verilator build by `tests/bench_build.sh`), each stream required to reach `ingress_beat_pct` 99.9; `make workload-streams-bad` must fail on the design with 16 write records |
+| `make interleave` | the interleaved-message probe: `COALESCE_SLOTS` messages round robin for several packet sizes, aligned and at random offsets, with bursts against windows and beats a cycle (outside CI) |
 | `make` | the flow from synthesis to GDS |
 | `make eco` | the ECO stage on the routed database: threshold-voltage swaps for setup and hold in the flow's mode, then a hold step in each sign-off mode (`shift`, `capture`, `func`), none of which changes a wire, and the final report and GDS of the `eco` flow variant, which sign-off reads (`ECO_ROUTE=1` adds clock-leaf splits and hold buffers, routed alone; it is off) |
 | `make signoff` | everything from a clean checkout: the flow, the ECO stage, the whole sign-off run in all three modes with its figures written to `runs/signoff.csv`, and beside it the project's clock-tree, cell-mix and netlist checks with their bad-input cases, then the pulse simulation and its bad-input case |
