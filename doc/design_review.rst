@@ -348,8 +348,9 @@ Testbench results
 
 Results are from the sign-off function checks (``lock``, ``design``, ``bench``,
 ``coverage``, ``mutants``) on the RTL and bench of c62f8c3, which has 20 write records
-(*Write records on the workload*): every run passes, lines 98.855% and branches 98.417%
-are covered, and the mutant draws catch 28 of 30 and 17 of 20. ``make workload-streams``
+(*Write records on the workload*), with the bench that followed it: every run passes,
+lines 98.855% and branches 98.417% are covered, and the mutant draws catch 28 of 30 and
+18 of 20 (*Mutants*). ``make workload-streams``
 runs the workload over 16 random streams of the same RTL: ``ingress_beat_pct`` is 99.99
 in each, and ``commit_latency_max_cycles`` 8 in 15 of them and 21 in one, where the
 commit crossing was full behind 16-beat bursts.
@@ -386,7 +387,9 @@ commit crossing was full behind 16-beat bursts.
      - Interleaved messages, back-to-back maximum packets, small packets behind a
        miss, an idle close after commit, rows dropped by a rollback, a maximum
        packet admitted while write records are short, write records run out with rows
-       free, and packets without payload
+       free, a stream of 4-byte packets in windows of their own (at least 90% of the
+       cycles), a pressure close that must take the least recently used write first,
+       and packets without payload
      - pass. The 2,048-byte packet now waits at its first beat until its records are
        spare, and a Last without payload closes its message's write.
    * - ``apb``

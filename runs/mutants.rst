@@ -37,25 +37,25 @@ all        22 of 30 (73%)   26 of 30 (87%)   85%    passes
 control    17 of 20 (85%)   17 of 20 (85%)   70%    passes
 =========  ===============  ===============  =====  ========
 
-=====  ======  ===========================================================  ========
-No.    Draw    Mutant                                                       Now
-=====  ======  ===========================================================  ========
-6      all     ``wpe_commit.sv``, ``fill_ppn[12]`` stuck at 1               caught
-9      all     ``wpe_async_fifo.sv``, ``u_return_fifo.r_cleared`` stuck at  survives
-               1
-12     all     ``wpe_occ.sv``, ``u_occ_host.occ_pulse_count`` bit 0 stuck   caught
-               at 1
-19     all     ``u_coalescer.linked_busy`` or-tree, bit 15 stuck at 1       survives
-21     all     ``wpe_coalescer.sv``, ``4'(i) >= first`` stuck at 1          caught
-22     all     ``wpe_xlat.sv``, ``miss_no_fill[fill_pick]`` stuck at 0      survives
-23     all     ``wpe_coalescer.sv``, ``b_slot`` compare inverted            survives
-24     all     ``wpe_xlat.sv``, ``ind_req_index == result_vpn[7:0]``        caught
-               inverted
-94     control ``wpe_coalescer.sv``, ``slot_idle_write[5]`` stuck at 0      survives
-99     control ``wpe_context.sv``, ``source_apb`` inverted in ``h_defer``   survives
-107    control ``wpe_coalescer.sv``, ``RECORD_OPEN`` compare inverted in    survives
-               ``sweep_close``
-=====  ======  ===========================================================  ========
+=====  =======  ===========================================================  ========
+No.    Draw     Mutant                                                       Now
+=====  =======  ===========================================================  ========
+6      all      ``wpe_commit.sv``, ``fill_ppn[12]`` stuck at 1               caught
+9      all      ``wpe_async_fifo.sv``, ``u_return_fifo.r_cleared`` stuck at  survives
+                1
+12     all      ``wpe_occ.sv``, ``u_occ_host.occ_pulse_count`` bit 0 stuck   caught
+                at 1
+19     all      ``u_coalescer.linked_busy`` or-tree, bit 15 stuck at 1       survives
+21     all      ``wpe_coalescer.sv``, ``4'(i) >= first`` stuck at 1          caught
+22     all      ``wpe_xlat.sv``, ``miss_no_fill[fill_pick]`` stuck at 0      survives
+23     all      ``wpe_coalescer.sv``, ``b_slot`` compare inverted            survives
+24     all      ``wpe_xlat.sv``, ``ind_req_index == result_vpn[7:0]``        caught
+                inverted
+94     control  ``wpe_coalescer.sv``, ``slot_idle_write[5]`` stuck at 0      survives
+99     control  ``wpe_context.sv``, ``source_apb`` inverted in ``h_defer``   survives
+107    control  ``wpe_coalescer.sv``, ``RECORD_OPEN`` compare inverted in    survives
+                ``sweep_close``
+=====  =======  ===========================================================  ========
 
 Caught survivors
 ----------------
@@ -134,3 +134,42 @@ judges no mutant::
 
 The mutant figures above are therefore the last judged ones, and the check is listed
 until the coalescer passes that case.
+
+Draw on the RTL with 20 write records
+-------------------------------------
+
+With ``RECORDS`` at 20 (*Write records on the workload*) the draw moved.
+``signoff run signoff/wpe.toml --only lock,design,bench,coverage,mutants -j 4`` on
+c62f8c3 (20 min) caught 28 of 30 over all modules (1 proved equivalent) and 17 of 20 in
+control logic. The survivors were 9 (as above), 26, 93, 103 and 106.
+
+Number 93 hides slot 5 from the choice of the least recently used idle write in one
+slot's term, so that a pressure close can take a newer write first. The case in which a
+packet waits for records held by open writes and by packets behind a miss did not reach
+it, because its first open write took slot 0. Five short messages now open slots 0 to 4
+and end, so that the first of the six open writes takes slot 5 and stays the least
+recently used, and the case requires that write to be the first one written. With the
+condition hidden for every slot in a copy of the RTL the case fails::
+
+  BENCH FAIL coalesce: the first open write closed for packet 2579 (QP 204, PSN a40d45,
+  opcode 0a, 64 bytes) was that of packet 2574 (QP 199, PSN 861e51, opcode 06, 64 bytes),
+  not the least recently used one, of packet 2554 (QP 198, ...)
+
+The first version of the check read a packet's ``bytes_left`` before the packet was
+judged, when it is still 0, and failed on the RTL as written; it now counts only packets
+that have ended. The same function run on the bench of this change (17 min) catches 28
+of 30 and 18 of 20, and number 93 is caught by ``coalesce``.
+
+Number 26 sets bit 2 of the claim of each decided packet with payload, so that it claims
+4 to 7 records instead of 1 to 5. The claims of decided packets count only while the
+decision waits in the coalescer's queue, which with every page in the cache lasts a
+cycle or two. ``coalesce`` gained a stream of 4-byte packets, each in a window of its
+own, which the specification gives at 90 to 100% of the cycles and the case requires at
+90%. It reads 100.0% with and without this mutant (applied by hand in a copy of the
+RTL), so it does not catch it. The over-claim matters only while decisions queue behind
+a stalled row stage, which stops the stream by itself, and no case that separates the
+two was found. It stays a survivor.
+
+Numbers 103 (a fresh count inverted for record 3 in the zero-count decision) and 106
+(the sweep close of a discard taking an open write whose slot carries the packet in
+progress) were not analysed.

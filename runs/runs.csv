@@ -93,3 +93,4 @@ workload_streams_records16,RTL of c62f8c3 with tests/cases/workload/records16.pa
 workload_streams_records20,RTL of c62f8c3,bench,,,,,,,make workload-streams (20 write records): ingress_beat_pct 99.99 in each of 16 streams; LATENCY_MAX 8 in 15 streams and 21 in stream 15 (commit crossing full for about 16 cycles behind 16-beat bursts; listed); 4 min with the Verilator build
 function_records20,RTL of c62f8c3,function,,,,,,,signoff run --only lock design bench coverage mutants at -j 4 (20 min): pass; bench 18 of 18 with ingress_beat_pct 99.99 and commit_latency_max_cycles 8; lines 98.855% and branches 98.417%; mutants 28 of 30 (1 proved equivalent) and 17 of 20; survivors 9 26 93 103 106
 interleave_6_slots,RTL of c62f8c3,bench,,,,,,,make interleave (probe outside CI; seeds 1 to 4 per size): six QPs round robin; 256 to 1024-byte packets aligned or not keep every write whole except 960-byte aligned (2 more bursts than windows per run and 0.986 to 0.988 beats a cycle); 1536 and 2048 bytes at random offsets up to 7 and 34 more bursts and 0.904 and 0.889 beats a cycle at the lowest; first probe run discarded (messages placed off the flow's base)
+function_lru_case,RTL of c62f8c3,function,,,,,,,signoff run --only lock design bench coverage mutants at -j 4 (17 min) on the bench with the pressure close required to take the least recently used write first and the 4-byte packet stream: pass; bench 18 of 18 (RTL simulation 24.0 s); lines 98.855% and branches 98.417%; mutants 28 of 30 and 18 of 20; survivors 9 26 103 106; number 93 caught by coalesce

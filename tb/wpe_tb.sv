@@ -1910,6 +1910,7 @@ module wpe_tb;
     abandon_case();
     records_case();
     record_stall_case();
+    small_packet_case();
     pressure_close_case();
     empty_packet_case();
     idle_join_case();
@@ -2211,14 +2212,62 @@ module wpe_tb;
     drain("coalesce two-beat packets");
   endtask
 
+  // A stream of 4-byte Only packets, each in a window of its own, with every page in the cache
+  // and the host port always ready. Each packet is two beats and a one-row burst, and claims one
+  // record from its decision until its row takes it. The specification gives 90 to 100% of the
+  // cycles for this stream, and the case requires 90% over 2,000 cycles.
+  task automatic small_packet_case();
+    wpe_packet packet;
+    longint beats_before;
+    longint window_start;
+    real percent;
+    int window;
+
+    $display("coalesce: a stream of 4-byte packets, each in a window of its own");
+    configure(2048, 64);
+    add_flow(236, 57'h0_7E80_0000, 8, 1);
+    window = 0;
+    window_start = 0;
+    fork
+      begin
+        while (window_start == 0 || core_cycle < window_start + 2100) begin
+          if (stream.queue.size() < 6) begin
+            packet = flows[236].packet(OP_ONLY, 4, flows[236].base + 57'(window * 512 + 200), 4, board.make_message());
+            packet.build();
+            send(packet);
+            window = (window + 1) % 64;
+          end
+          @(posedge core_clk);
+        end
+      end
+      begin
+        wait_cycles(300);
+        window_start = core_cycle;
+        beats_before = stream.accepted_beats;
+        wait_cycles(2000);
+        percent = 100.0 * real'(stream.accepted_beats - beats_before) / 2000.0;
+      end
+    join
+    wait_stream_idle();
+    drain("coalesce small packets");
+    $display("coalesce: 4-byte packets in windows of their own took beats in %0.1f%% of 2000 cycles", percent);
+    if (percent < 90.0)
+      defer($sformatf("coalesce: 4-byte packets in windows of their own took beats in %0.1f%% of the cycles, below 90%%",
+                      percent));
+  endtask
+
   // Packets wait behind a held miss, each holding a record, and six messages of other QPs hold
-  // open writes with the idle time-out off, so that every record is taken. A packet of a seventh QP then finds no
-  // spare record. Its wait makes the coalescer close an idle open write, which commits and
-  // returns its record without the translation, so the packet must get in while the ATU is
-  // still held.
+  // open writes with the idle time-out off, so that every record is taken. A packet of a seventh
+  // QP then finds no spare record. Its wait makes the coalescer close an idle open write, which
+  // commits and returns its record without the translation, so the packet must get in while the
+  // ATU is still held. Five short messages first fill slots 0 to 4, so that the first of the six
+  // open writes takes slot 5 and stays the least recently used. The pressure close takes the
+  // least recently used idle write first, so that write must be the first one written.
   task automatic pressure_close_case();
     wpe_packet packet;
+    wpe_packet short_first[5];
     wpe_packet opened[$];
+    int first_written;
     wpe_packet waiting;
     longint wait_start;
     int closed;
@@ -2228,6 +2277,27 @@ module wpe_tb;
     add_flow(197, 57'h0_7B00_0000, 1, 0);
     for (int n = 0; n < 7; n++)
       add_flow(198 + n, 57'h0_7B40_0000 + 57'(n * 65536), 1, 1);
+    for (int n = 0; n < 5; n++)
+      add_flow(230 + n, 57'h0_7BC0_0000 + 57'(n * 65536), 1, 1);
+
+    // five short messages open slots 0 to 4, the first long one slot 5, and the short ones end
+    for (int n = 0; n < 5; n++) begin
+      short_first[n] = flows[230 + n].packet(OP_FIRST, 64, flows[230 + n].base + 57'h40, 128, board.make_message());
+      short_first[n].build();
+      send(short_first[n]);
+    end
+    packet = flows[198].packet(OP_FIRST, 64, flows[198].base + 57'h40, 1024, board.make_message());
+    packet.build();
+    opened.push_back(packet);
+    send(packet);
+    for (int n = 0; n < 5; n++) begin
+      packet = flows[230 + n].packet(OP_LAST, 64, flows[230 + n].base + 57'h80, 128, short_first[n].message);
+      packet.build();
+      send(packet);
+    end
+    wait_stream_idle();
+    wait_cycles(300);
+
     atu_hold = 1;
     for (int n = 0; n < RECORDS - 6; n++) begin
       packet = flows[197].packet(OP_ONLY, 64, flows[197].base + 57'(n * 256 + 64), 64, board.make_message());
@@ -2236,7 +2306,7 @@ module wpe_tb;
     end
     wait_stream_idle();
     wait_cycles(100);
-    for (int n = 0; n < 6; n++) begin
+    for (int n = 1; n < 6; n++) begin
       packet = flows[198 + n].packet(OP_FIRST, 64, flows[198 + n].base + 57'h40, 1024, board.make_message());
       packet.build();
       opened.push_back(packet);
@@ -2246,8 +2316,13 @@ module wpe_tb;
     waiting.build();
     send(waiting);
     wait_start = core_cycle;
-    while (!waiting.ended && core_cycle - wait_start < 3000)
+    first_written = -1;
+    while (!waiting.ended && core_cycle - wait_start < 3000) begin
       wait_cycles(1);
+      foreach (opened[n])
+        if (first_written < 0 && opened[n].ended && opened[n].bytes_left == 0)
+          first_written = n;
+    end
     if (!waiting.ended) begin
       defer($sformatf("coalesce: %s waited 3000 cycles for write records held by open writes and a held miss", waiting.describe()));
     end else begin
@@ -2259,6 +2334,11 @@ module wpe_tb;
                waiting.describe(), core_cycle - wait_start, closed);
       if (closed == 0)
         defer($sformatf("coalesce: %s got in with the ATU held, but no open write was closed for it", waiting.describe()));
+      else if (first_written < 0)
+        defer($sformatf("coalesce: no open write was written while %s waited", waiting.describe()));
+      else if (first_written != 0)
+        defer($sformatf("coalesce: the first open write closed for %s was that of %s, not the least recently used one, of %s",
+                        waiting.describe(), opened[first_written].describe(), opened[0].describe()));
     end
     atu_hold = 0;
 
