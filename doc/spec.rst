@@ -751,8 +751,10 @@ The floorplan step writes the count for the current netlist and prints beside it
 outline that 52% would give. In the run of 4cac836 it read 51.8%, and 52% would have
 given a die of 285.867 x 190.578 um (*Floorplan and outline*). The netlist of the
 signed-off run (RTL of 2670e16, 147,529 cells in its sign-off figures) also counts
-51.8% (*Last slew and hold misses*). A netlist counted at the floorplan, after buffer
-removal and with taps, reads about two points lower.
+51.8% (*Last slew and hold misses*). The RTL with 20 write records (c62f8c3) gives
+156,419 cells and counts 54.0% at the same outline, in the floorplan step of its layout
+run (row ``rec20_place`` of ``runs/runs.csv``). A netlist counted at the floorplan, after
+buffer removal and with taps, reads about two points lower.
 
 The first estimate, made before any synthesis, was about 12,000 flops and 35,000 gates
 before clock and hold buffers. At 0.36 um2 a scan flop and about 0.1 um2 a gate this

@@ -94,3 +94,5 @@ workload_streams_records20,RTL of c62f8c3,bench,,,,,,,make workload-streams (20 
 function_records20,RTL of c62f8c3,function,,,,,,,signoff run --only lock design bench coverage mutants at -j 4 (20 min): pass; bench 18 of 18 with ingress_beat_pct 99.99 and commit_latency_max_cycles 8; lines 98.855% and branches 98.417%; mutants 28 of 30 (1 proved equivalent) and 17 of 20; survivors 9 26 93 103 106
 interleave_6_slots,RTL of c62f8c3,bench,,,,,,,make interleave (probe outside CI; seeds 1 to 4 per size): six QPs round robin; 256 to 1024-byte packets aligned or not keep every write whole except 960-byte aligned (2 more bursts than windows per run and 0.986 to 0.988 beats a cycle); 1536 and 2048 bytes at random offsets up to 7 and 34 more bursts and 0.904 and 0.889 beats a cycle at the lowest; first probe run discarded (messages placed off the flow's base)
 function_lru_case,RTL of c62f8c3,function,,,,,,,signoff run --only lock design bench coverage mutants at -j 4 (17 min) on the bench with the pressure close required to take the least recently used write first and the 4-byte packet stream: pass; bench 18 of 18 (RTL simulation 24.0 s); lines 98.855% and branches 98.417%; mutants 28 of 30 and 18 of 20; survivors 9 26 103 106; number 93 caught by coalesce
+rec20_place,RTL of c62f8c3,placement,,,,,,,make cts of c62f8c3 at 8 threads in an empty build with the flow of d5c368c: synthesis 156419 cells (12 min); floorplan counts 54.0% at the fixed outline (cells 21651.4 um2 with 24138 flops as scan flops) where 52% would give a die of 291.588 x 194.392 um; placement done 57 min after the start
+rec20_tree,RTL of c62f8c3,tree,0.05,,-8.23,,,,tree step of the layout run of c62f8c3 at 8 threads (3 h 20 min): legs 1 core and 2 APB buffers; 15 SRAM clock delay cells at 17.9 ps; setup -106.03 ps before repair and +0.05 ps after (57 min); hold repair 4000 buffers to its 2.5% cap (RSZ-0060) at -8.72 ps on u_return_fifo.u_read_to_write.stage[3]; tree_measure.tcl on 4_cts.odb: 0 failed in every mode and corner; skew over every pin at SS core_clk 50.1 ps (288.8 to 338.9) host_clk 34.8 ps and scan_clk 50.7 ps; at FF 42.1 and 44.0 ps

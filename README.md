@@ -93,8 +93,13 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
 
 - **Layout of the head RTL.** `make cts` of c62f8c3 at 8 threads, from a fresh synthesis
   in an empty `build/`, with the flow of d5c368c: synthesis 156,419 cells, starting
-  utilization 54.0% at the fixed outline. Placement is running at this commit, and the
-  tree step follows it.
+  utilization 54.0% at the fixed outline; placement done 57 min after the start. The tree
+  step (3 h 20 min) read setup -106.0 ps before repair and +0.05 ps after it; hold repair
+  stopped at its 2.5% cap (4,000 buffers, RSZ-0060) at -8.7 ps on the return crossing's
+  synchronizer, and the step ended at setup +0.05 ps and hold -8.23 ps on the estimate
+  (row `rec20_tree`). The clock-tree check on its database (placement estimate) reads 0
+  failed in every mode and corner: skew over every pin at SS 50.1 ps on `core_clk` in
+  `func` (288.8 to 338.9 ps) and 50.7 ps on `scan_clk` in `shift`; at FF 42.1 and 44.0 ps.
   Global route, detailed route, the ECO stage, sign-off in the three modes and
   `make clock-tree` on its final layout have not run. Release 1.0 waits for them.
 - **The same flow on the RTL with 16 records** (d5c368c, rows `sram_lead_*` of
