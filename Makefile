@@ -10,7 +10,11 @@ REPORTS   := $(WORK_HOME)/reports/asap7/wpe/base
 # line, because the platform overwrites DONT_USE_CELLS in its config.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/stages.mk \
+# Give unchanged inputs their recorded dates before each flow call, so that a new checkout redoes
+# only the stages whose inputs changed.
+INPUT_DATES := flow/scripts/input_dates.sh $(WORK_HOME)/input_dates.txt
+
+ORFS := $(INPUT_DATES) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/stages.mk \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
