@@ -139,8 +139,10 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
 - **Run time.** A fresh build to the GDS took 3 h 12 min in the run of 70fb299 and
   4 h 40 min in the release run, beside CI for its first 47 min. `make signoff` took
   2 h 36 min in the signed-off run, and `make route` of d5c368c 5 h 2 min (global route
-  3 h 4 min, most of it in setup repair). A cold start therefore takes over 6 hours. The
-  stages keep content stamps, so a build that is carried on redoes only the stages whose
+  3 h 4 min, most of it in setup repair). A cold start therefore takes over 6 hours. Each
+  flow call first gives every input whose content matches its record in
+  `build/flow/input_dates.txt` the date recorded with it, and the ECO stage keeps a
+  content stamp, so a build carried into a new checkout redoes only the stages whose
   inputs changed.
 - **Size.** About 156,000 synthesized cells against 50,000 planned, with
   `COALESCE_SLOTS` at 6 (*Sizing of the coalescing slots*).
