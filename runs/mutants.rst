@@ -173,3 +173,74 @@ two was found. It stays a survivor.
 Numbers 103 (a fresh count inverted for record 3 in the zero-count decision) and 106
 (the sweep close of a discard taking an open write whose slot carries the packet in
 progress) were not analysed.
+
+Fourth run
+----------
+
+The three survivors that act on the coalescer were traced to their ports and each got a
+directed case. As the check prints them:
+
+======  =======  =============================================================
+Number  Draw     Mutation
+======  =======  =============================================================
+26      all      ``decision_claim``, bit 2 of ``decision_sum[i][11:9] + 3'd1``
+                 stuck at 1
+103     control  ``count_zero``, ``count_fresh[3]`` inverted as the condition of
+                 ``count_zero[r] = ~b_counts``
+106     control  ``sweep_kept``, ``~linked_busy[r]`` stuck at 1
+======  =======  =============================================================
+
+Numbers 103 and 106 act on record 3 only, and number 26 on place 3 of the decision
+queue. Records are handed out lowest free first, so a new helper task in the bench fills
+all records but one with the host held and drains them. The next writes then take the
+last record and records 0, 1, 2 and 3 in turn.
+
+``shared_cut_case`` (``icrc`` run) opens a First in record 3 while its translation is
+held, and fails the Middle that joins its write. The cut must keep record 3 until the
+First commits. Number 103 releases it at once, and the host writes it with the page of
+the previous user::
+
+  BENCH FAIL host write of e8 at PA 000000010003b020, where no committed byte is due
+
+``superseded_fault_case`` (``xlat`` run) has a packet wait on a faulting page while an
+APB context write supersedes its rollback. The next packet of that QP opens record 3 and
+stalls for rows, which are parked behind a held miss. Number 106 closes that write on the
+fault's discard while the packet is still in the aligner, so its remaining rows are
+dropped::
+
+  BENCH FAIL packet 165 (QP 88, PSN a9f9a1, opcode 0a, 256 bytes) not written in 3000
+  cycles (224 bytes left)
+
+The reference model has no rule for a superseded rollback, so the case takes that
+rollback off the model's expected ``ROLLBACKS`` count by hand, as the register's
+definition in the interface description leaves it out.
+
+``queued_claim_case`` (``reset_core`` run, right after the last core reset) stalls the
+row stage with ten writes held at the host and leaves five decisions in the first five
+places of the decision queue, with exactly 4 records spare. A packet whose bound is two
+records must be admitted. Number 26 over-claims by 4 at place 3::
+
+  BENCH FAIL reset_core: packet 85 (QP 18, PSN 20151f, opcode 0a, 40 bytes) was not
+  admitted with 4 write records spare
+
+The case relies on the decision queue's write pointer starting at 0 after the reset. If
+the spaced packets before it ever queue, it may no longer reach place 3.
+
+Each case failed with its mutant applied by hand in a copy of the RTL and passes on the
+RTL as written. ``signoff run signoff/wpe.toml --only lock,design,bench,coverage,mutants
+-j 4`` on this bench and the RTL of c62f8c3:
+
+=====================  ===================  ===================
+Figure                 Before               After
+=====================  ===================  ===================
+Bench                  18 of 18             18 of 18
+Lines, branches        98.855%, 98.417%     98.855%, 98.417%
+All modules            28 of 30             29 of 30
+Control logic          18 of 20             20 of 20
+Survivors              9, 26, 103, 106      9
+=====================  ===================  ===================
+
+The three runs grew by 6.7 us of simulated time in all (``icrc`` 26.7 to 28.6 us,
+``xlat`` 50.3 to 55.1 us, ``reset_core`` 109.1 to 110.1 us). The RTL simulation read
+20.1 s against 22.2 s, a difference of machine load. Number 9 remains, for the reason
+given above.

@@ -996,6 +996,64 @@ module wpe_tb;
     drain("icrc rollback");
   endtask
 
+  // Records are taken lowest free first, and the next one is chosen a record ahead. From a
+  // drained block, writes in all records but one leave the last free one (19, or 18) chosen,
+  // so the writes after the drain take it and then records 0, 1, 2 and 3 in turn.
+  task automatic order_records(string label, bit [7:0] qp);
+    wpe_packet packet;
+
+    host_hold = 1;
+    for (int n = 0; n < RECORDS - 1; n++) begin
+      packet = flows[qp].packet(OP_ONLY, 32, flows[qp].base + 57'(n * 512 + 64), 32, board.make_message());
+      packet.build();
+      send(packet);
+    end
+    wait_stream_idle();
+    wait_cycles(100);
+    drain({label, ", records ordered"});
+  endtask
+
+  // Fail a Middle that joins the write of its First while the First waits for a translation.
+  // The cut keeps the First's bytes, which are uncommitted, so the record must wait for that
+  // commit. Four single-window packets go first, so the First opens record 3.
+  task automatic shared_cut_case();
+    wpe_packet packet;
+    wpe_packet list[$];
+
+    $display("icrc: cut of a write that a packet waiting for a translation shares");
+    add_flow(21, 57'h0_00A0_0000, 1, 0);
+    order_records("icrc shared cut", 5);
+
+    // take four records, then fail behind a miss
+    host_hold = 1;
+    atu_hold = 1;
+    for (int n = 0; n < 4; n++) begin
+      packet = flows[5].packet(OP_ONLY, 32, flows[5].base + 57'((RECORDS + n) * 512 + 64), 32, board.make_message());
+      packet.build();
+      send(packet);
+    end
+    list.delete();
+    flows[21].cursor = flows[21].base + 57'h20;
+    flows[21].message(256, 64, list);
+    list[1].bad_icrc = 1;
+    list[1].build();
+    send(list[0]);
+    send(list[1]);
+    wait_stream_idle();
+    wait_cycles(100);
+
+    // release the host, then the miss
+    host_hold = 0;
+    wait_cycles(300);
+    atu_hold = 0;
+    wait_written(list[0]);
+    send(resend(list[1]));
+    send(list[2]);
+    send(list[3]);
+    wait_stream_idle();
+    drain("icrc shared cut");
+  endtask
+
   // icrc: failures and the packets right behind them
 
   task automatic test_icrc();
@@ -1059,6 +1117,7 @@ module wpe_tb;
     drain("icrc");
     cut_case();
     snapshot_case();
+    shared_cut_case();
     check_context(5, "icrc");
     check_context(12, "icrc");
     check_counters("icrc");
@@ -1612,6 +1671,69 @@ module wpe_tb;
     end
   endtask
 
+  // A context write supersedes the rollback of an older packet that waits on a faulting page,
+  // so the fault drops that packet alone. The packet sent after the write runs out of rows in
+  // its first window, and the discard must leave that open write alone, since the packet is
+  // still in the aligner and will commit. Packets behind a held miss take the chosen record,
+  // records 0 to 2 and 4 to 6, and 112 rows. A write held at the host takes record 3 and then
+  // frees it, the faulting packet takes record 7 with 15 rows, and the stalled write opens
+  // record 3 again.
+  task automatic superseded_fault_case();
+    wpe_packet packet;
+    wpe_packet parked;
+    wpe_packet failed;
+    wpe_packet stalled;
+    bit [56:0] base;
+
+    $display("xlat: a fault behind a context write, with the next packet out of rows");
+    add_flow(88, 57'h0_2800_0000, 2, 0, 0);
+    base = flows[88].base;
+    board.model.fault_page(88, base);
+    map_page(88, base + 57'h1000, 1);
+    add_flow(89, 57'h0_2900_0000, 1, 0);
+    add_flow(98, 57'h0_2A00_0000, 4, 1);
+    order_records("xlat superseded fault", 98);
+
+    // park 112 rows behind a miss
+    atu_hold = 1;
+    host_hold = 1;
+    parked = flows[89].packet(OP_ONLY, 2048, flows[89].base, 2048, board.make_message());
+    parked.build();
+    send(parked);
+    packet = flows[98].packet(OP_ONLY, 32, flows[98].base + 57'(RECORDS * 512 + 64), 32, board.make_message());
+    packet.build();
+    send(packet);
+    parked = flows[89].packet(OP_ONLY, 1536, flows[89].base + 57'h800, 1536, board.make_message());
+    parked.build();
+    send(parked);
+    wait_stream_idle();
+    wait_cycles(100);
+    host_hold = 0;
+    wait_written(packet);
+    wait_cycles(100);
+
+    // send the faulting packet
+    failed = flows[88].packet(OP_ONLY, 480, base, 480, board.make_message());
+    failed.build();
+    send(failed);
+    wait_stream_idle();
+    wait_cycles(100);
+
+    // The model counts the rollback as the packet starts, and the context write leaves it uncounted.
+    enable_qp(88, flows[88].psn);
+    board.model.count(CNT_ROLLBACKS, -1, -1);
+
+    // stall the next packet, then answer
+    stalled = flows[88].packet(OP_ONLY, 256, base + 57'h1000, 256, board.make_message());
+    stalled.build();
+    send(stalled);
+    wait_cycles(200);
+    atu_hold = 0;
+    wait_written(stalled, 3000);
+    drain("xlat superseded fault");
+    check_context(88, "xlat superseded fault");
+  endtask
+
   task automatic test_xlat();
     wpe_packet list[$];
     wpe_packet packet;
@@ -1742,6 +1864,7 @@ module wpe_tb;
     late_page_case();
     waiting_records_case();
     crossing_chain_case();
+    superseded_fault_case();
     check_counters("xlat");
   endtask
 
@@ -3167,6 +3290,54 @@ module wpe_tb;
     end
   endtask
 
+  // With the host held, ten writes take 115 rows, and the last row of a 14-row packet then
+  // finds no free row. Five short packets behind it wait as decisions, each claiming one
+  // record, so 4 of the 9 free records are spare. A packet whose bound is two records must
+  // then be admitted, and its tlast beat is taken although the row stage stays stalled. The
+  // case runs right after a core reset, so the waiting decisions fill the first five places
+  // of the decision queue.
+  task automatic queued_claim_case();
+    wpe_packet packet;
+    wpe_packet waiting[$];
+    wpe_packet admitted;
+
+    $display("reset_core: admission against the claims of decisions behind a stalled row stage");
+    host_hold = 1;
+
+    // fill 115 rows in ten records
+    for (int n = 0; n < 10; n++) begin
+      packet = flows[16].packet(OP_ONLY, n < 7 ? 512 : 32, flows[16].base + 57'(n * 512), n < 7 ? 512 : 32,
+                                board.make_message());
+      packet.build();
+      send(packet);
+      wait_stream_idle();
+      wait_cycles(20);
+    end
+
+    // stall the row stage, queue five decisions
+    packet = flows[19].packet(OP_ONLY, 448, flows[19].base, 448, board.make_message());
+    packet.build();
+    send(packet);
+    wait_stream_idle();
+    wait_cycles(20);
+    for (int n = 0; n < 5; n++) begin
+      waiting.push_back(flows[17].packet(OP_ONLY, 4, flows[17].base + 57'(n * 512 + 64), 4, board.make_message()));
+      waiting[n].build();
+      send(waiting[n]);
+    end
+    // Leave time for the last claim to reach the registered spare count.
+    admitted = flows[18].packet(OP_ONLY, 40, flows[18].base + 57'h40, 40, board.make_message());
+    admitted.idle_before = 8;
+    admitted.build();
+    send(admitted);
+    wait_cycles(100);
+    if (!admitted.ended)
+      fail($sformatf("reset_core: %s was not admitted with 4 write records spare", admitted.describe()));
+    host_hold = 0;
+    wait_stream_idle();
+    drain("reset_core queued claims");
+  endtask
+
   task automatic test_reset_core();
     int qps[$];
     int hits[$];
@@ -3298,6 +3469,7 @@ module wpe_tb;
     for (int n = 16; n < 20; n++)
       for (int k = 0; k < 4; k++)
         map_page(n, flows[n].base + 57'(k * 4096), 1);
+    queued_claim_case();
     for (int n = 0; n < 20; n++)
       send_message(16 + n % 4, 700, 1024);
     drain("reset_core");

@@ -60,8 +60,8 @@ recorded in *Routed run with the M6 reserve*.
 | Ingress throughput (`ingress_beat_pct`) | at least 99.9 | 99.99 in the bench's workload run and in each of 16 random streams | function run and `make workload-streams` of c62f8c3 (*Write records on the workload*) |
 | Commit latency (`commit_latency_max_cycles`) | at most 8 | 8 in the bench's workload run; 8 in 15 of 16 random streams and 21 in one (listed below) | same |
 | Bench | every run passes | every run passes | same |
-| RTL coverage, lines and branches | 90% | 98.86% and 98.42% | function run of the head's bench on the RTL of c62f8c3 (row `function_lru_case`) |
-| Mutants, all modules and control | 85% and 70% | 93.3% and 90.0% (survivors listed below) | same |
+| RTL coverage, lines and branches | 90% | 98.86% and 98.42% | function run of the head's bench on the RTL of c62f8c3 (row `function_mutant_cases`) |
+| Mutants, all modules and control | 85% and 70% | 96.7% and 100.0% (survivor 9, listed below) | same |
 | Synthesized cells | size check 300,000 | 147,529 on the signed-off RTL; 156,419 on the head RTL | signed-off run; synthesis of the layout run of c62f8c3 |
 | Outline | die at most 54,664 um2, aspect 1.49 to 1.51 | 286.362 x 190.890 um, 54,663.6 um2, 1.500 | signed-off run |
 | Starting utilization | 52% | 51.8% on the signed-off RTL; 54.0% on the head RTL, at the same outline | signed-off run, `make cell-mix`; floorplan step of the layout run of c62f8c3 |
@@ -116,13 +116,13 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   wait. The target's definition leaves out packets that met a stall, but the register
   cannot tell them apart. The check judges only the ingress rate, and this is not
   mended (*Write records on the workload*).
-- **Mutant survivors.** The draw on the RTL with 20 records leaves 9 (the return
-  crossing's reset flag), 26 (the claim of a decided packet with bit 2 stuck at 1, which
-  over-claims records only while decisions queue behind a stalled row stage; a 4-byte
-  packet stream does not separate it), 103 (a fresh count in the zero-count decision of
-  record 3) and 106 (the sweep close of a write whose slot carries the packet in
-  progress). Number 93 is caught by a stricter pressure-close case. Numbers 26, 103 and
-  106 have no test that catches them (*Mutants*).
+- **Mutant survivor.** The draw on the RTL with 20 records leaves number 9 (the return
+  crossing's reset flag), which changes the ports only for a core reset shorter than the
+  specification's 64 cycles. Numbers 26, 103 and 106 are caught by directed cases in the
+  `reset_core`, `icrc` and `xlat` runs (row `function_mutant_cases`, *Mutants*).
+- **Reference model without superseded rollbacks.** The bench's model has no rule for an
+  APB context write that supersedes a rollback, so `superseded_fault_case` takes that
+  rollback off the expected `ROLLBACKS` count by hand.
 - **ECO timing after a swap, not traced.** In the release run the ECO stage read a worst
   setup of -815.4 ps after its setup swap with 0 failing endpoints, and the `shift` mode
   step read -498.4 ps after swapping one register. The stage's timing after its own
