@@ -196,6 +196,11 @@ workload-streams-bad:
 interleave:
 	tests/interleave/run.sh $(abspath build/interleave) 4 $(WORKLOAD_JOBS)
 
+# Ingress rate of streams of small packets, a probe outside CI
+.PHONY: small-packets
+small-packets:
+	tests/small_packets/run.sh $(abspath build/small_packets) 4 $(WORKLOAD_JOBS)
+
 # Layout picture of the routed database, fill left out
 .PHONY: picture
 picture:

@@ -1338,27 +1338,42 @@ last. The window of 12,000 core cycles opens 500 cycles after the first beat, wi
 read of LATENCY_MAX that clears it. ``make workload-streams`` runs the workload over 16
 random streams, and each must reach the ``ingress_beat_pct`` target.
 
-Two-beat packets, and small packets whose payload crosses a 512-byte window, run below
-one beat a cycle. Each such packet makes one or two one-row bursts and claims two write
-records at beat 0. With every page in the cache and the host port always ready, a
-stream of one kind of packet reads:
+Two-beat packets whose payload crosses a 512-byte window run below one beat a cycle.
+Each such packet makes two one-row bursts and claims two write records at beat 0. The bench's ``small_packets`` probe (``make small-packets``, *Small
+packets at 20 write records*) offers RDMA WRITE Only packets over IPv4 back to back, a
+beat every cycle, with every page in the cache and the host port always ready. All
+packets of a stream have the same payload length and window offset, and each goes to
+the next 512-byte window of one QP's 32 KB region. Over 12,000 cycles from 1,000
+cycles after the first beat, seeds 1 to 4 each read:
 
 .. list-table:: Beats accepted with small packets
    :header-rows: 1
-   :widths: 60 20
+   :widths: 40 16 22 22
 
    * - Payload of every packet
+     - Beats a packet
      - Beats accepted (% of cycles)
+     - Packets (millions a second)
    * - 4 bytes at window offset 510
-     - 58 to 62
+     - 2
+     - 70.64
+     - 375
    * - 36 bytes at window offset 496
-     - 78
+     - 3
+     - 100
+     - 354
    * - 64 bytes at window offset 480
-     - 94
-   * - 4 bytes, each an Only in a window of its own
-     - 90 to 100
+     - 4
+     - 100
+     - 266
+   * - 4 bytes at window offset 200
+     - 2
+     - 100
+     - 531
 
-Every figure stays above the packet rate of a 200G port.
+A 200G port delivers at most 245.1 million of the 4-byte packets a second (102 bytes on
+the wire with IPv4), 186.6 million of the 36-byte ones and 154.3 million of the 64-byte
+ones, so every stream is taken faster than the port can send it.
 
 Ordering models
 ===============

@@ -2337,8 +2337,8 @@ module wpe_tb;
 
   // A stream of 4-byte Only packets, each in a window of its own, with every page in the cache
   // and the host port always ready. Each packet is two beats and a one-row burst, and claims one
-  // record from its decision until its row takes it. The specification gives 90 to 100% of the
-  // cycles for this stream, and the case requires 90% over 2,000 cycles.
+  // record from its decision until its row takes it. The specification gives 100% of the cycles
+  // for this stream, and the case requires 90% over 2,000 cycles.
   task automatic small_packet_case();
     wpe_packet packet;
     longint beats_before;
@@ -3928,6 +3928,99 @@ module wpe_tb;
              real'(beats) / real'(interleave_last_beat - first_beat + 1));
   endtask
 
+  // small_packets: a probe outside the sign-off runs (tests/small_packets/run.sh)
+  // Only packets of +packet bytes at +offset in every window, back to back, with the QPs of
+  // +qps taking turns. The last window of a region is skipped when the payload would run past
+  // the region's end, because those bytes lie outside the key's bounds.
+  task automatic test_small_packets();
+    wpe_packet packet;
+    int size;
+    int offset;
+    int qp_count;
+    int settle_cycles;
+    int window_cycles;
+    int windows;
+    int next_window[int];
+    int turn;
+    int qp;
+    longint beats_before;
+    longint packets_before;
+    longint window_start;
+    longint beats_in_window;
+    longint packets_in_window;
+    longint stall_cycles;
+    real percent;
+
+    if (!$value$plusargs("packet=%d", size))
+      size = 4;
+    if (!$value$plusargs("offset=%d", offset))
+      offset = 510;
+    if (!$value$plusargs("qps=%d", qp_count))
+      qp_count = 1;
+    settle_cycles = 1000;
+    window_cycles = 12000;
+    configure(2048, 64);
+    for (int n = 0; n < qp_count; n++) begin
+      add_flow(8'(60 + n), 57'h0_6000_0000 + 57'(n * 65536), 8, 1);
+      next_window[60 + n] = 0;
+    end
+    windows = (8 * 4096 - offset - size) / 512 + 1;
+    $display("small_packets: %0d-byte Only packets at window offset %0d, %0d QPs, %0d windows a region",
+             size, offset, qp_count, windows);
+
+    // keep the stream full through the settling time, the window and a little more
+    turn = 0;
+    window_start = 0;
+    fork
+      begin
+        while (window_start == 0 || core_cycle < window_start + window_cycles + 200) begin
+          if (stream.queue.size() < 6) begin
+            qp = 60 + turn;
+            turn = (turn + 1) % qp_count;
+            packet = flows[qp].packet(OP_ONLY, size, flows[qp].base + 57'(next_window[qp] * 512 + offset), size,
+                                      board.make_message());
+            packet.build();
+            send(packet);
+            next_window[qp] = (next_window[qp] + 1) % windows;
+          end
+          @(posedge core_clk);
+        end
+      end
+      begin
+        while (stream.accepted_beats == 0)
+          @(posedge core_clk);
+        wait_cycles(settle_cycles);
+        window_start = core_cycle;
+        beats_before = stream.accepted_beats;
+        packets_before = board.outcomes.exists(OUTCOME_COMMIT) ? board.outcomes[OUTCOME_COMMIT] : 0;
+        stall_cycles = 0;
+        $display("small_packets: window opens at core cycle %0d", window_start);
+        repeat (window_cycles) begin
+          @(posedge core_clk);
+          if (s_axis_tvalid && !s_axis_tready)
+            stall_cycles++;
+        end
+        beats_in_window = stream.accepted_beats - beats_before;
+        packets_in_window = board.outcomes[OUTCOME_COMMIT] - packets_before;
+        $display("small_packets: window closes at core cycle %0d with %0d beats accepted", core_cycle,
+                 beats_in_window);
+      end
+    join
+
+    // check every byte and counter, then print the rate
+    wait_stream_idle();
+    drain("small_packets");
+    if (board.outcomes.size() != 1 || !board.outcomes.exists(OUTCOME_COMMIT))
+      fail($sformatf("small_packets: a packet was not committed, outcomes%s", board.outcome_summary()));
+    if (board.atu_requests != 0)
+      fail($sformatf("small_packets: %0d translation requests although every page was preloaded", board.atu_requests));
+    check_counters("small_packets");
+    percent = 100.0 * real'(beats_in_window) / real'(window_cycles);
+    $display("small_packets: %0d packets started and %0d stall cycles in the window", packets_in_window, stall_cycles);
+    $display("small_packets: beats accepted in %0.2f%% of %0d cycles, packet %0d offset %0d qps %0d",
+             percent, window_cycles, size, offset, qp_count);
+  endtask
+
   // run
 
   initial begin
@@ -3971,6 +4064,7 @@ module wpe_tb;
       "reset_apb":  test_reset_apb();
       "random":     test_random();
       "interleave": test_interleave();
+      "small_packets": test_small_packets();
       default:      fail($sformatf("unknown test %s", test));
     endcase
 

@@ -179,6 +179,7 @@ the project's sign-off and is required. Debian's `rumur` is needed for `make mod
 | `make check` | the test command run by CI: function checks, the workload over 16 random streams and its bad input, flow through global placement, early sign-off run, floorplan check |
 | `make workload-streams` | the bench's workload run over seeds 1 to 16 (Verilator build by `tests/bench_build.sh`), each stream required to reach `ingress_beat_pct` 99.9; `make workload-streams-bad` must fail on the design with 16 write records |
 | `make interleave` | the interleaved-message probe: `COALESCE_SLOTS` messages round robin for several packet sizes, aligned and at random offsets, with bursts against windows and beats a cycle (outside CI) |
+| `make small-packets` | the small-packet probe: streams of RDMA WRITE Only packets of one size and window offset, back to back, for each row of the specification's table *Beats accepted with small packets*, over four seeds (outside CI) |
 | `make` | the flow from synthesis to GDS |
 | `make eco` | the ECO stage on the routed database: threshold-voltage swaps for setup and hold in the flow's mode, then a hold step in each sign-off mode (`shift`, `capture`, `func`), none of which changes a wire, and the final report and GDS of the `eco` flow variant, which sign-off reads (`ECO_ROUTE=1` adds clock-leaf splits and hold buffers, routed alone; it is off) |
 | `make signoff` | everything from a clean checkout: the flow, the ECO stage, the whole sign-off run in all three modes with its figures written to `runs/signoff.csv`, and beside it the project's clock-tree, cell-mix and netlist checks with their bad-input cases, then the pulse simulation and its bad-input case |
