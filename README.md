@@ -165,8 +165,8 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   on a tree database only. The ECO stage's routed edits (clock-leaf splits and hold
   buffers, `ECO_ROUTE=1`) stopped twice on routing violations and are off
   (*ECO on the routed layout with the M6 reserve*, *Clock leaf span*).
-- **CI** took 57 minutes on 31e5b0b from a fresh clone with an empty HOME, beside the
-  tree step of the run above.
+- **CI** took 50 minutes on b49cc75 from a fresh clone with an empty HOME, beside the
+  tree step of the layout run of c62f8c3.
 
 ## Using the repository
 
