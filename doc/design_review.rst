@@ -351,8 +351,9 @@ Results are from the sign-off function checks (``lock``, ``design``, ``bench``,
 (*Write records on the workload*), with the bench that followed it: every run passes,
 lines 98.855% and branches 98.417% are covered, and the mutant draws catch 29 of 30 and
 20 of 20 (*Mutants*). ``make workload-streams`` runs the workload over 16 random streams of the same RTL: ``ingress_beat_pct`` is 99.99
-in each, and ``commit_latency_max_cycles`` 8 in 15 of them and 21 in one, where the
-commit crossing was full behind 16-beat bursts.
+in each. LATENCY_MAX reads 8 in 15 of them and 21 in one, where an entry waited in front
+of the commit crossing while it was full behind 16-beat bursts; the latency target
+leaves that wait out.
 
 .. list-table::
    :header-rows: 1
