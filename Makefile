@@ -201,6 +201,20 @@ interleave:
 small-packets:
 	tests/small_packets/run.sh $(abspath build/small_packets) 4 $(WORKLOAD_JOBS)
 
+# Hold misses by mode on the tree trial (a probe outside CI)
+# Lists the hold endpoints below zero in the flow's mode and in each sign-off mode, and sums them
+# by pin and startpoint, so that the hold that the tree step repairs can be set against what
+# sign-off checks.
+.PHONY: hold-modes
+hold-modes: tree-trial
+	for mode in flow func shift capture; do \
+	  rm -f $(REPORTS)/hold_$$mode.txt; \
+	  $(ORFS) run RUN_SCRIPT=tests/hold_modes/list.tcl RUN_LOG_NAME_STEM=4_hold_$$mode \
+	    HOLD_ODB=$(RESULTS)/4_tree_trial.odb HOLD_MODE=$$mode HOLD_LIST=$(abspath $(REPORTS))/hold_$$mode.txt; \
+	  grep -q "^hold modes: $$mode, " $(LOGS)/4_hold_$$mode.log || exit 1; \
+	done
+	python3 tests/hold_modes/summary.py $(REPORTS) | tee $(REPORTS)/hold_modes.rpt
+
 # Layout picture of the routed database, fill left out
 .PHONY: picture
 picture:

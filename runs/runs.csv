@@ -98,3 +98,5 @@ rec20_place,RTL of c62f8c3,placement,,,,,,,make cts of c62f8c3 at 8 threads in a
 rec20_tree,RTL of c62f8c3,tree,0.05,,-8.23,,,,tree step of the layout run of c62f8c3 at 8 threads (3 h 20 min): legs 1 core and 2 APB buffers; 15 SRAM clock delay cells at 17.9 ps; setup -106.03 ps before repair and +0.05 ps after (57 min); hold repair 4000 buffers to its 2.5% cap (RSZ-0060) at -8.72 ps on u_return_fifo.u_read_to_write.stage[3]; tree_measure.tcl on 4_cts.odb: 0 failed in every mode and corner; skew over every pin at SS core_clk 50.1 ps (288.8 to 338.9) host_clk 34.8 ps and scan_clk 50.7 ps; at FF 42.1 and 44.0 ps
 function_mutant_cases,RTL of c62f8c3,function,,,,,,,signoff run --only lock design bench coverage mutants at -j 4 on the bench with shared_cut_case (icrc) superseded_fault_case (xlat) and queued_claim_case (reset_core): pass; bench 18 of 18 (RTL simulation 20.1 s); lines 98.855% and branches 98.417%; mutants 29 of 30 (1 proved equivalent) and 20 of 20; survivor 9; 26 caught by reset_core 103 by icrc and 106 by xlat
 small_packets,RTL of c62f8c3,bench,,,,,,,make small-packets (probe outside CI; seeds 1 to 4 per row; one QP; WRITE Only over IPv4 back to back in consecutive windows): beats accepted 70.64% for 4 bytes at window offset 510 and 100% for 36 bytes at 496 and 64 bytes at 480 and 4 bytes at 200 in every seed; 2 4 and 8 QPs in turn read the same; with records16.patch 68.65 96.28 100 100; the earlier table (58 to 62 78 94 and 90 to 100) not reproduced
+rec20_tree_repeat,RTL of c62f8c3,tree,0.05,,-8.23,,,,make route of c62f8c3 at 8 threads from an empty build with the flow of d5c368c: synthesis 5 min 41 s and placement 25 min in all; the tree step repeated every figure of rec20_tree (setup -106.03 ps before repair and +0.05 ps after; hold repair 4000 buffers to its cap at -8.7 ps; hold -8.23 ps) in 1 h 42 min (setup repair 26 min)
+hold_modes,RTL of c62f8c3,tree,,,,,,,make hold-modes on the tree trial of the same placement (placement estimate; clock wires on M6 and M7; SS and FF): endpoints below 0: func 1599 (TNS -14012 ps) shift 1681 (-16111 ps) capture 1616 (-14073 ps) flow 1631 of which 5 in no sign-off mode (-28 ps); hold to find over the three modes 16111 ps and 14137 ps without the unconditional D and SI arcs (runs/hold_modes.rst)

@@ -183,6 +183,7 @@ the project's sign-off and is required. Debian's `rumur` is needed for `make mod
 | `make views` | the hand-off views: GDS, netlist, LEF, Liberty and SPEF at each corner and the SDC of each mode, each read back |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, each restarting from the stage before it |
 | `make placed-timing`, `make tree-trial` | timing at placement, and the clock tree trial |
+| `make hold-modes` | the hold endpoints below zero on the tree trial in the flow's mode and in each sign-off mode, summed by pin and startpoint, with the endpoints that only the flow's mode fails (outside CI) |
 | `make leaf-report LEAF_ODB=... LEAF_SPEF=...` | each clock leaf's registers, span, reach and worst slew at TT, from the routed database by default |
 | `make correlation` | the placement and global-route estimates against the extraction of the routed layout, over the worst setup paths and a sample of clock pins, with layer values fitted to the extraction |
 | `make model` | the two Murphi models of the ordering rules (outside CI) |
