@@ -91,17 +91,27 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
 
 ## What is open
 
-- **Layout of the head RTL.** `make cts` of c62f8c3 at 8 threads, from a fresh synthesis
-  in an empty `build/`, with the flow of d5c368c: synthesis 156,419 cells, starting
-  utilization 54.0% at the fixed outline; placement done 57 min after the start. The tree
-  step (3 h 20 min) read setup -106.0 ps before repair and +0.05 ps after it; hold repair
+- **Layout of the head RTL.** `make route` of c62f8c3 with the flow of d5c368c at 8
+  threads, from a fresh synthesis in an empty `build/`: synthesis 156,419 cells, starting
+  utilization 54.0% at the fixed outline, synthesis and placement in 25 min. The tree
+  step (1 h 42 min) read setup -106.0 ps before repair and +0.05 ps after it; hold repair
   stopped at its 2.5% cap (4,000 buffers, RSZ-0060) at -8.7 ps on the return crossing's
-  synchronizer, and the step ended at setup +0.05 ps and hold -8.23 ps on the estimate
-  (row `rec20_tree`). The clock-tree check on its database (placement estimate) reads 0
-  failed in every mode and corner: skew over every pin at SS 50.1 ps on `core_clk` in
-  `func` (288.8 to 338.9 ps) and 50.7 ps on `scan_clk` in `shift`; at FF 42.1 and 44.0 ps.
-  Global route, detailed route, the ECO stage, sign-off in the three modes and
-  `make clock-tree` on its final layout have not run. Release 1.0 waits for them.
+  synchronizer, and the step ended at setup +0.05 ps and hold -8.23 ps on the estimate.
+  Every figure repeated an earlier run of the same inputs (rows `rec20_tree`,
+  `rec20_tree_repeat`). The clock-tree check on the earlier run's tree database (placement
+  estimate) read 0 failed in every mode and corner: skew over every pin at SS 50.1 ps on `core_clk`
+  in `func` (288.8 to 338.9 ps) and 50.7 ps on `scan_clk` in `shift`; at FF 42.1 and
+  44.0 ps. Global route started from setup -112.3 ps (TNS -42,228 ps) and hold -16.4 ps
+  on its estimate. Global route with its repairs, detailed route, the ECO stage, sign-off
+  in the three modes and `make clock-tree` on the final layout have not finished. Release
+  1.0 waits for them.
+- **Hold work at the tree step.** On the tree trial of the same placement, the flow's
+  mode fails only 5 hold endpoints that no sign-off mode fails, so the free test controls
+  do not make the tree step's hold work (`make hold-modes`, *Hold by mode at the tree
+  step*). The scan flops' hold and setup arcs without a condition stay enabled under case
+  analysis, so `shift` times D and `func` and `capture` time SI; they add 12% of the hold
+  to find. Sign-off times them too, and they are left in. Why hold repair stops at about
+  -9 ps on the return crossing's synchronizer inputs is not traced.
 - **The same flow on the RTL with 16 records** (d5c368c, rows `sram_lead_*` of
   `runs/runs.csv`) passed global route without overflow (3 h 4 min, ending at setup
   +1.1 ps and hold +3.1 ps on the estimate) and detailed route with 0 violations
@@ -132,12 +142,13 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   mode steps' 5 ps margin is set from that gap.
 - **Run time.** A fresh build to the GDS took 3 h 12 min in the run of 70fb299 and
   4 h 40 min in the release run, beside CI for its first 47 min. `make signoff` took
-  2 h 36 min in the signed-off run, and `make route` of d5c368c 5 h 2 min (global route
-  3 h 4 min, most of it in setup repair). A cold start therefore takes over 6 hours. Each
-  flow call first gives every input whose content matches its record in
-  `build/flow/input_dates.txt` the date recorded with it, and the ECO stage keeps a
-  content stamp, so a build carried into a new checkout redoes only the stages whose
-  inputs changed.
+  2 h 36 min in the signed-off run. On the layout run of c62f8c3 at 8 threads, synthesis
+  and placement took 25 min and the tree step 1 h 42 min; `make route` of d5c368c took
+  5 h 2 min (global route 3 h 4 min, most of it in setup repair, and detailed route 1 h
+  56 min). A cold start to sign-off therefore takes about 9 hours. Each flow call first
+  gives every input whose content matches its record in `build/flow/input_dates.txt` the
+  date recorded with it, and the ECO stage keeps a content stamp, so a build carried into
+  a new checkout redoes only the stages whose inputs changed.
 - **Size.** About 156,000 synthesized cells against 50,000 planned, with
   `COALESCE_SLOTS` at 6 (*Sizing of the coalescing slots*).
 - **SRAM clock delay cells.** The first round of `sram_clocks.tcl` assumes 14 ps a cell
@@ -159,7 +170,7 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   on a tree database only. The ECO stage's routed edits (clock-leaf splits and hold
   buffers, `ECO_ROUTE=1`) stopped twice on routing violations and are off
   (*ECO on the routed layout with the M6 reserve*, *Clock leaf span*).
-- **CI** took 50 minutes on b49cc75 from a fresh clone with an empty HOME, beside the
+- **CI** took 34 minutes on 851df92 from a fresh clone with an empty HOME, beside the
   tree step of the layout run of c62f8c3.
 
 ## Using the repository
