@@ -100,3 +100,4 @@ function_mutant_cases,RTL of c62f8c3,function,,,,,,,signoff run --only lock desi
 small_packets,RTL of c62f8c3,bench,,,,,,,make small-packets (probe outside CI; seeds 1 to 4 per row; one QP; WRITE Only over IPv4 back to back in consecutive windows): beats accepted 70.64% for 4 bytes at window offset 510 and 100% for 36 bytes at 496 and 64 bytes at 480 and 4 bytes at 200 in every seed; 2 4 and 8 QPs in turn read the same; with records16.patch 68.65 96.28 100 100; the earlier table (58 to 62 78 94 and 90 to 100) not reproduced
 rec20_tree_repeat,RTL of c62f8c3,tree,0.05,,-8.23,,,,make route of c62f8c3 at 8 threads from an empty build with the flow of d5c368c: synthesis 5 min 41 s and placement 25 min in all; the tree step repeated every figure of rec20_tree (setup -106.03 ps before repair and +0.05 ps after; hold repair 4000 buffers to its cap at -8.7 ps; hold -8.23 ps) in 1 h 42 min (setup repair 26 min)
 hold_modes,RTL of c62f8c3,tree,,,,,,,make hold-modes on the tree trial of the same placement (placement estimate; clock wires on M6 and M7; SS and FF): endpoints below 0: func 1599 (TNS -14012 ps) shift 1681 (-16111 ps) capture 1616 (-14073 ps) flow 1631 of which 5 in no sign-off mode (-28 ps); hold to find over the three modes 16111 ps and 14137 ps without the unconditional D and SI arcs (runs/hold_modes.rst)
+rec20_grt,RTL of c62f8c3,global route,6.6,0.0,2.1,0,,,global route of the same run (1 h 32 min at 8 threads; pin access 7 min and routing 2 min): no overflow with 28.41% of the resources used (M2 51.74% and M6 23.79%) and 1494925 um of wire; repair hook from setup -112.3 ps (TNS -42228.1 ps) and hold -16.4 ps on the estimate: slew 159 buffers on 76 nets; setup 1982 resizes (1825 threshold swaps) 99 buffers 34 pin swaps and 3 clones to +6.6 ps (RSZ-0062 against the 45 ps margin); hold 342 buffers to +2.5 ps; final slew 133 buffers on 79 nets; ends at setup +6.6 ps and hold +2.1 ps

@@ -101,10 +101,10 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   `rec20_tree_repeat`). The clock-tree check on the earlier run's tree database (placement
   estimate) read 0 failed in every mode and corner: skew over every pin at SS 50.1 ps on `core_clk`
   in `func` (288.8 to 338.9 ps) and 50.7 ps on `scan_clk` in `shift`; at FF 42.1 and
-  44.0 ps. Global route started from setup -112.3 ps (TNS -42,228 ps) and hold -16.4 ps
-  on its estimate. Global route with its repairs, detailed route, the ECO stage, sign-off
-  in the three modes and `make clock-tree` on the final layout have not finished. Release
-  1.0 waits for them.
+  44.0 ps. Global route (1 h 32 min) had no overflow (28.41% of the resources used); its repairs
+  took setup from -112.3 ps to +6.6 ps and hold from -16.4 ps to +2.1 ps on its estimate
+  (row `rec20_grt`). Detailed route, the ECO stage, sign-off in the three modes and
+  `make clock-tree` on the final layout have not finished. Release 1.0 waits for them.
 - **Hold work at the tree step.** On the tree trial of the same placement, the flow's
   mode fails only 5 hold endpoints that no sign-off mode fails, so the free test controls
   do not make the tree step's hold work (`make hold-modes`, *Hold by mode at the tree
@@ -143,12 +143,12 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
 - **Run time.** A fresh build to the GDS took 3 h 12 min in the run of 70fb299 and
   4 h 40 min in the release run, beside CI for its first 47 min. `make signoff` took
   2 h 36 min in the signed-off run. On the layout run of c62f8c3 at 8 threads, synthesis
-  and placement took 25 min and the tree step 1 h 42 min; `make route` of d5c368c took
-  5 h 2 min (global route 3 h 4 min, most of it in setup repair, and detailed route 1 h
-  56 min). A cold start to sign-off therefore takes about 9 hours. Each flow call first
-  gives every input whose content matches its record in `build/flow/input_dates.txt` the
-  date recorded with it, and the ECO stage keeps a content stamp, so a build carried into
-  a new checkout redoes only the stages whose inputs changed.
+  and placement took 25 min, the tree step 1 h 42 min and global route 1 h 32 min;
+  detailed route of d5c368c took 1 h 56 min. A cold start to sign-off therefore takes
+  about 8 hours. Each flow call first gives every input whose content matches its record
+  in `build/flow/input_dates.txt` the date recorded with it, and the ECO stage keeps a
+  content stamp, so a build carried into a new checkout redoes only the stages whose
+  inputs changed.
 - **Size.** About 156,000 synthesized cells against 50,000 planned, with
   `COALESCE_SLOTS` at 6 (*Sizing of the coalescing slots*).
 - **SRAM clock delay cells.** The first round of `sram_clocks.tcl` assumes 14 ps a cell
