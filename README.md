@@ -103,8 +103,9 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   in `func` (288.8 to 338.9 ps) and 50.7 ps on `scan_clk` in `shift`; at FF 42.1 and
   44.0 ps. Global route (1 h 32 min) had no overflow (28.41% of the resources used); its repairs
   took setup from -112.3 ps to +6.6 ps and hold from -16.4 ps to +2.1 ps on its estimate
-  (row `rec20_grt`). Detailed route, the ECO stage, sign-off in the three modes and
-  `make clock-tree` on the final layout have not finished. Release 1.0 waits for them.
+  (row `rec20_grt`). Detailed route had 7,836 violations after its second round and had
+  not finished; it, the ECO stage, sign-off in the three modes and `make clock-tree` on
+  the final layout are still to run. Release 1.0 waits for them.
 - **Hold work at the tree step.** On the tree trial of the same placement, the flow's
   mode fails only 5 hold endpoints that no sign-off mode fails, so the free test controls
   do not make the tree step's hold work (`make hold-modes`, *Hold by mode at the tree
@@ -170,8 +171,8 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   on a tree database only. The ECO stage's routed edits (clock-leaf splits and hold
   buffers, `ECO_ROUTE=1`) stopped twice on routing violations and are off
   (*ECO on the routed layout with the M6 reserve*, *Clock leaf span*).
-- **CI** took 34 minutes on 851df92 from a fresh clone with an empty HOME, beside the
-  tree step of the layout run of c62f8c3.
+- **CI** took 37 minutes on 4b1d124 from a fresh clone with an empty HOME, beside the
+  detailed route of the layout run of c62f8c3.
 
 ## Using the repository
 
