@@ -250,6 +250,8 @@ signoff: eco
 	@echo "signoff: every step passed"
 
 # Apply the release bars, under which a pending item fails, and build the views
+# The sign-off command compares a release run's figures with runs/signoff.csv and will not write
+# the record in the same run, so make signoff records the figures and make release compares them.
 release:
 	$(MAKE) --no-print-directory signoff RELEASE=1
 
@@ -259,7 +261,7 @@ signoff-beside: signoff-run-step clock-tree-step cell-mix-step netlist-sims-step
 signoff-after: pulse-step $(if $(RELEASE),views-step)
 
 signoff-run-step:
-	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS="--record$(if $(RELEASE), --release)" \
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS="$(if $(RELEASE),--release,--record)" \
 	  || echo "signoff run" >> $(MISSES)
 clock-tree-step:
 	$(MAKE) --no-print-directory clock-tree || echo "clock tree" >> $(MISSES)
@@ -276,7 +278,8 @@ pulse-step:
 views-step:
 	$(MAKE) --no-print-directory views || echo "views" >> $(MISSES)
 
-# Inside make signoff the run writes its figures to runs/signoff.csv.
+# Inside make signoff the run writes its figures to runs/signoff.csv; inside make release it
+# compares them with that file.
 signoff-run:
 	signoff run signoff/wpe.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
