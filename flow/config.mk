@@ -202,3 +202,12 @@ export ECO_ROUTE_ITERATIONS    = 8
 # (156.2 ps at SS against 155.8 ps at TT on c10d0d1).
 export ECO_CLOCK_SLEW          = 60
 export ECO_CLOCK_BUFFER        = BUFx8_ASAP7_75t_SL
+
+# Split a signal net whose loads read over ECO_SLEW_SPLIT ps at either corner, 10% under the
+# cells' 320 ps limit (ECO_SLEW_LIBERTY), by a buffer for each group of at most ECO_SLEW_GROUP of
+# those loads, and route the changed nets, whatever ECO_ROUTE says. The margin covers the gap
+# between the stage's extraction and sign-off's.
+export ECO_SLEW_SPLIT          = 288
+export ECO_SLEW_LIBERTY        = 320
+export ECO_SLEW_GROUP          = 32
+export ECO_SLEW_BUFFER         = BUFx8_ASAP7_75t_SL

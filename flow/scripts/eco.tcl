@@ -165,8 +165,78 @@ if {$::env(ECO_ROUTE)} {
   part_done "clock leaves"
 }
 
+# Split signal nets whose wire gives far loads a slow edge
+# A load over ECO_SLEW_SPLIT ps at either corner goes to a new buffer. The slow loads of a net are
+# taken in order of x in groups of at most ECO_SLEW_GROUP, and each group hangs on a buffer at its
+# middle. A swap cannot mend such a pin, since the routed wire sets the edge: on the c62f8c3
+# layout one BUFx24 net of 167 loads in a box of about 25 um read 374 ps at FF at its far pins,
+# against 25.8 ps at the driver, after the global-route stage's estimate had passed it. The split
+# nets are routed again with the other changed nets below.
+set ::eco_route $::env(ECO_ROUTE)
+set max_slew_limit $::env(ECO_SLEW_SPLIT)
+set_max_transition $max_slew_limit [current_design]
+set slow_report $::env(REPORTS_DIR)/eco_slew_split.rpt
+report_check_types -max_slew -violators > $slow_report
+set_max_transition $::env(ECO_SLEW_LIBERTY) [current_design]
+set stream [open $slow_report]
+set slow_loads [dict create]
+foreach line [split [read $stream] "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line match name]} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "eco: slew report names $name, which is not a pin"
+  }
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    continue
+  }
+  set net_name [get_full_name $net]
+  if {![dict exists $slow_loads $net_name] || [lsearch -exact [dict get $slow_loads $net_name] $name] < 0} {
+    dict lappend slow_loads $net_name $name
+  }
+}
+close $stream
+set slew_buffers 0
+global_route -start_incremental
+dict for {net_name names} $slow_loads {
+  set placed {}
+  foreach name $names {
+    lappend placed [list $name {*}[pin_center [sta::find_pin $name]]]
+  }
+  set placed [lsort -real -index 1 $placed]
+  set groups [expr {([llength $placed] + $::env(ECO_SLEW_GROUP) - 1) / $::env(ECO_SLEW_GROUP)}]
+  set size [expr {([llength $placed] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $placed]} {incr first $size} {
+    set group [lrange $placed $first [expr {$first + $size - 1}]]
+    set x 0.0
+    set y 0.0
+    foreach entry $group {
+      set x [expr {$x + [lindex $entry 1] / [llength $group]}]
+      set y [expr {$y + [lindex $entry 2] / [llength $group]}]
+    }
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins [lmap entry $group {lindex $entry 0}] \
+      -location [list $x $y] -buffer_name eco_slew_buffer -net_name eco_slew_net
+    puts [format "eco: %s, %d loads over %.0f ps moved to a buffer at (%.1f, %.1f)" \
+      $net_name [llength $group] $max_slew_limit $x $y]
+    incr slew_buffers
+  }
+}
+puts "eco: [dict size $slow_loads] nets with loads over $max_slew_limit ps split by $slew_buffers buffers"
+if {$slew_buffers > 0} {
+  set ::eco_route 1
+  legalize_changed
+}
+global_route -end_incremental
+part_done "slew splits"
+
 # Keep the routed nets
-# Apart from the split clock leaves and the few hold buffers below, the stage changes no net, so the
+# Apart from the split clock leaves, the slew splits and the few hold buffers below, the stage
+# changes no net, so the
 # block keeps its route and parasitics. On the layout with the M6 reserve a full route on the guides
 # moved the delay of long nets that no edit touched by about 20 ps, and a setup and slew repair on
 # the routed block changed 2,084 nets, whose route alone stopped at 3,068 violations after 30
@@ -205,7 +275,7 @@ report_state "after repair, before routing"
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -unique_paths_to_endpoint \
   -fields {slew cap input_pin fanout} -format full_clock_expanded
 
-if {$::env(ECO_ROUTE)} {
+if {$::eco_route} {
   # Take the wires off the changed nets
   # Only the nets whose pins changed or moved lose their wires.
   set unrouted {}
