@@ -117,14 +117,10 @@ First review
      - 20 ps pin to controller, 55 ps SLVT controller and 250 ps SLVT tree, 341 ps with
        derate. Clock pins beside the controllers.
      - ``make tree-trial`` in every mode, and the clock-tree script of ``make signoff``
-     - pass. In the ``make signoff`` run of ac58a64, ``make clock-tree`` reports
-       0 failed in every mode and corner on the ECO layout, with skew then judged over
-       the registers only, and the latest flop at
-       340.6 ps in ``func`` and 329.2 ps in ``shift`` at SS (*Last slew and hold
-       misses*). The
-       routed layout of 7998425 had read 499.9 ps on ``core_clk``, 392.3 ps on
-       ``host_clk`` and 496.9 ps in ``shift`` at SS (*Second whole sign-off run*),
-       against 478.2 ps on ``core_clk`` for c1dbae0.
+     - pass. On the signed-off layout of the RTL with 20 write records, ``make
+       clock-tree`` reports 0 failed in every mode and corner over every clock pin,
+       with the latest clock pin at 336.8 ps in ``func`` and ``capture`` and 333.3 ps
+       in ``shift`` at SS (*Layout and sign-off with 20 write records*).
    * - R12
      - In ``shift`` the APB path from a far pin was 70 to 100 ps earlier than the path
        through the core controller.
@@ -132,13 +128,12 @@ First review
      - Delay the ``scan_clk`` legs of the two earlier trees to within 15 ps of the
        latest tree's mean arrival, and judge skew in ``shift`` over every clock pin.
      - ``make tree-trial`` in ``shift``, and the clock-tree script of ``make signoff``
-     - open. Over every clock pin, the tree of the flow signed off in ac58a64 reads
-       108.6 ps at SS and 81.9 ps at FF in ``shift``, because the host tree is the
-       latest there and the legs were only delayed toward the core tree. With the legs
-       balanced to the latest tree and the SRAM clock lead bounded (d5c368c), the tree
-       trial reads 48.9 ps and 46.5 ps, and the routed layout of that flow, before its
-       ECO stage, 75.7 ps at SS and 57.9 ps at FF (*Clock skew over every sink*). That
-       layout is not signed off yet.
+     - pass. With the legs balanced to the latest tree and the SRAM clock lead
+       bounded, the signed-off layout reads 61.5 ps at SS and 47.3 ps at FF over every
+       clock pin in ``shift``, and 61.5 ps and 46.0 ps on ``core_clk`` in ``func``
+       (*Layout and sign-off with 20 write records*). The earlier flow, with the legs
+       delayed toward the core tree only, had read 108.6 ps at SS in ``shift`` on its
+       tree trial (*Clock skew over every sink*).
    * - R13
      - A 2,048-byte packet of QP 1 missed and parked 65 rows. The next maximum packet
        of QP 2 stalled for the whole ATU round trip.
@@ -253,19 +248,12 @@ run. A row stays open until a routed layout shows it closed.
        leaves. Derived in the specification, section Clocking. Core clock pins moved below
        the centre of the H.
      - *Clock trees of the core and host domains*, ``make clock-tree``
-     - open for skew over every clock pin. The routed layout with the M6 reserve read,
-       over the registers only, ``core_clk`` 306.5 to 344.9 ps (skew 38.4 ps),
-       ``host_clk`` 261.1 to 299.0 ps (37.9 ps), ``shift`` 279.8 to 326.6 ps (46.8 ps,
-       59.4 ps at FF), port registers within the spread. Its SRAM clocks came from
-       248.3 ps, so ``core_clk`` spanned 96.6 ps over every pin. With the SRAM clock lead
-       bounded (d5c368c) the tree trial reads 48.4 ps in ``func`` and 48.9 ps in
-       ``shift`` at SS, and the routed layout of that flow, before its ECO stage and not
-       yet signed off, 75.7 ps in both, with its SRAM clocks about 20 ps earlier than on
-       the trial (*Clock skew over every sink*). Clock pin
-       slew missed on one host leaf (75.8 ps at TT on 23 pins), whose registers lay in
-       two groups 30 um apart. Leaves are now also bounded to a 45 um span, which takes
-       the slowest leaf from 61.6 to 32.3 ps at TT on the tree trial's estimate, and
-       sign-off's ``clocks`` passes on the clean-checkout layout of 70fb299 with 43.65 ps
+     - pass. The signed-off layout reads skew over every clock pin of 61.5 ps on
+       ``core_clk`` (275.3 to 336.8 ps), 43.6 ps on ``host_clk`` and 61.5 ps on
+       ``scan_clk`` in ``shift`` at SS, SRAM clocks included, and sign-off's
+       ``clocks`` passes with 49.6 ps of clock-pin slew at TT (*Layout and
+       sign-off with 20 write records*). Leaves are bounded to a 45 um span, which
+       took the slowest leaf from 61.6 to 32.3 ps at TT on the tree trial's estimate
        (*Clock leaf span*).
    * - C3
      - The controllers were moved beside their pins only after detailed placement, so
@@ -283,10 +271,12 @@ run. A row stays open until a routed layout shows it closed.
        detailed route.
      - *Estimates against extraction on the routed layout*, *Setup on the global-route
        estimate*
-     - pass. On the layout of ac58a64 sign-off reads +23.1 ps of setup at SS and no slew
-       or capacitance miss, after a second slew repair at the end of the global-route
-       stage with a 30% margin and threshold-voltage swaps in the ECO stage (*Last slew
-       and hold misses*). With the M6 reserve the repair took the global-route estimate
+     - pass. On the signed-off layout of the RTL with 20 write records, sign-off reads
+       +16.1 ps of setup at SS and no slew or capacitance miss (worst slew 287.7 ps at
+       FF), after a second slew repair at the end of the global-route stage with a 30%
+       margin, threshold-voltage swaps in the ECO stage, and the ECO stage's slew
+       splits, which handed the far loads of 8 nets to 12 buffers where the routed wire
+       gave up to 374.3 ps (*Layout and sign-off with 20 write records*). With the M6 reserve the repair took the global-route estimate
        from -83.0 to -1.5 ps, and sign-off of the routed layout reads -6.7 ps (25
        endpoints, TNS -78.6 ps) against -300.9 ps, with no slew or capacitance miss
        (*Routed run with the M6 reserve*). The ECO stage works on the residue. Its full
@@ -304,9 +294,9 @@ run. A row stays open until a routed layout shows it closed.
        each SRAM clock comes early against its launching flops. Hold repair again at
        global route on the routed estimate.
      - *Hold at the SRAM inputs and scan inputs*
-     - pass. Sign-off of the layout of ac58a64 reads +1.73 ps at FF (an APB input in
-       ``capture``, after the ECO's hold step of that mode) and +11.5 ps at SS (*Last
-       slew and hold misses*). Sign-off of the routed layout with the M6 reserve reads
+     - pass. Sign-off of the signed-off layout of the RTL with 20 write records reads
+       +1.55 ps at FF in every mode (a scan connection) and +9.8 ps at SS (*Layout and
+       sign-off with 20 write records*). Sign-off of the routed layout with the M6 reserve reads
        +1.1 ps at FF and +13.5 ps at SS in every mode, with no cap reached at global
        route, and +0.9 ps at FF on the swap-only ECO layout. A tree-step repair of the
        misses without margin first, which ended at +3.06 ps with 3,068 hold cells

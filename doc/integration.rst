@@ -7,9 +7,8 @@ and a routing obstruction on M7 that leaves every third track to you. The chip p
 two copies, one per 200G port, from the same views. The copies share nothing, and each
 has its own clocks, resets, APB window, translation port and event port.
 
-The block is not signed off yet. Figures that name a run come from the routed layout
-with the M6 reserve (*Routed run with the M6 reserve*), which is the base layout of the
-ECO stage, and will be replaced by those of the final layout.
+Figures that name no run come from the signed-off layout of the RTL with 20 write
+records and its sign-off run (*Layout and sign-off with 20 write records*).
 
 Clocks
 ======
@@ -47,49 +46,48 @@ To match the neighbours' trees, the specification holds the insertion delay from
 clock pin through the controller to every register under 350 ps, and the skew within a
 domain to 80 ps over every clock pin, registers and SRAMs alike, in every mode. The
 SRAM clock pins come early on purpose, at most 55 ps before the latest register of
-their domain at SS on the tree step's estimate. The figures below are those of the
-tree trial of the current flow, a placement estimate. On the routed layout of this
-flow, before its ECO stage and not yet signed off, ``make clock-tree`` reads skew over
-every pin of 75.7 ps on ``core_clk`` (268.8 to 344.4 ps) and 47.3 ps on ``host_clk``
-(248.1 to 295.4 ps) in ``func``, and 75.7 ps on ``scan_clk`` in ``shift`` at SS, with
-the SRAM clock pins about 20 ps earlier than on the trial (*Clock skew over every
-sink*, section Routed layout). The signed-off figures are given once that layout is
-signed off.
+their domain at SS on the tree step's estimate. The figures below are those of
+``make clock-tree`` on the signed-off layout, with the parasitics of the ECO stage's
+extraction, one corner loaded at a time.
 
-.. list-table:: Insertion and skew over every clock pin, tree trial of the current flow (*Clock skew over every sink*)
+.. list-table:: Insertion and skew over every clock pin, signed-off layout
    :header-rows: 1
-   :widths: 12 26 22 20 20
+   :widths: 12 24 22 14 28
 
    * - Mode
      - Clock (pins)
      - Insertion at SS (ps)
      - Skew at SS (ps)
-     - Skew at FF (ps)
-   * - ``func``
-     - ``core_clk`` (21,453)
-     - 288.3 to 336.7
-     - 48.4
-     - 46.0
-   * - ``func``
-     - ``host_clk`` (1,323)
-     - 262.1 to 295.4
-     - 33.3
-     - 35.6
+     - At FF (ps)
+   * - ``func``, ``capture``
+     - ``core_clk`` (22,552)
+     - 275.3 to 336.8
+     - 61.5
+     - 196.5 to 242.5, skew 46.0
+   * - ``func``, ``capture``
+     - ``host_clk`` (1,351)
+     - 251.8 to 295.4
+     - 43.6
+     - 181.2 to 213.0, skew 31.8
    * - ``func``
      - ``pclk`` (234)
-     - 152.9 to 159.4
-     - 6.6
-     - 4.8
+     - 153.6 to 163.6
+     - 10.0
+     - 94.8 to 103.2, skew 8.4
    * - ``shift``
-     - ``scan_clk`` (23,010)
-     - 284.8 to 333.7
-     - 48.9
-     - 46.5
+     - ``scan_clk`` (24,137)
+     - 271.8 to 333.3
+     - 61.5
+     - 192.2 to 239.5, skew 47.3
+   * - ``capture``
+     - ``scan_clk`` (234, the APB registers)
+     - 307.5 to 317.5
+     - 10.0
+     - 192.2 to 200.6, skew 8.4
 
-In ``capture`` the core and host registers are on the same trees as in ``func``. The
-earliest SRAM clock pin is 288.3 ps on ``core_clk`` and 262.1 ps on ``host_clk`` at SS,
-against registers from 306.5 ps and 266.0 ps. You should balance your trees to the
-routed figures once they are given.
+The SRAM clock pins span 275.3 to 308.5 ps on ``core_clk`` and 251.8 to 266.5 ps on
+``host_clk`` at SS in ``func``, against registers from 302.6 ps and 262.7 ps. Balance
+your trees to these figures.
 
 Ports
 =====
@@ -159,7 +157,7 @@ and ``test_occ_trigger`` is asynchronous. *Marquetry-WPE test control* describes
 the tester drives them.
 
 *Marquetry-WPE pin order* lists the position of every pin and is generated from the
-routed layout of c10d0d1. ``core_clk`` and ``scan_clk`` are in the middle of the south
+signed-off layout. ``core_clk`` and ``scan_clk`` are in the middle of the south
 edge, at 143.1 and 144.1 um from the west corner (50% of the width). ``host_clk`` is at
 247.1 um (86%), and ``pclk`` at 106.3 um on the north edge.
 
@@ -210,11 +208,11 @@ that the block keeps.
 
 The static IR-drop limit is 3% per rail (21 mV of 0.7 V), with the supply applied at
 the M9 pins and each SRAM taken as 3 mW. Your drop down to those pins adds to the
-block's, so the chip budget must leave the block its 3%. The routed layout reads 1.18%
-on VDD and 1.28% on VSS, an estimate on the typical-only SRAM models.
+block's, so the chip budget must leave the block its 3%. The signed-off layout reads
+1.92% on VDD and 1.67% on VSS, an estimate on the typical-only SRAM models.
 
 At TT, with the activity of the testbench's sustained workload at the signed-off
-periods, one copy draws 122.8 mW. This is an estimate, because it rests on the
+periods, one copy draws 125.9 mW. This is an estimate, because it rests on the
 typical-only SRAM models and on the SRAM power taken for the IR-drop limit.
 
 Resets

@@ -749,11 +749,11 @@ This gave the die of 286.362 x 190.890 um (54,663.6 um2) around a core of 282.04
 186.570 um (52,620.6 um2). The flow sets this outline directly and has kept it since.
 The floorplan step writes the count for the current netlist and prints beside it the
 outline that 52% would give. In the run of 4cac836 it read 51.8%, and 52% would have
-given a die of 285.867 x 190.578 um (*Floorplan and outline*). The netlist of the
-signed-off run (RTL of 2670e16, 147,529 cells in its sign-off figures) also counts
-51.8% (*Last slew and hold misses*). The RTL with 20 write records (c62f8c3) gives
-156,419 cells and counts 54.0% at the same outline, in the floorplan step of its layout
-run (row ``rec20_place`` of ``runs/runs.csv``). A netlist counted at the floorplan, after
+given a die of 285.867 x 190.578 um (*Floorplan and outline*). The RTL with 16 write
+records (2670e16, 147,529 cells) also counted 51.8% (*Last slew and hold misses*). The
+RTL with 20 write records (c62f8c3), which is the signed-off one, gives 156,419 cells and
+counts 54.0% at the same outline, in the floorplan step of its layout run (row
+``rec20_place`` of ``runs/runs.csv``; *Layout and sign-off with 20 write records*). A netlist counted at the floorplan, after
 buffer removal and with taps, reads about two points lower.
 
 The first estimate, made before any synthesis, was about 12,000 flops and 35,000 gates
@@ -1296,7 +1296,11 @@ so the floors were 281.1 ps on the core tree and 278.6 ps in ``shift``. Its firs
 assumed 14 ps a cell against the 17.8 ps measured, so the trimmed clocks end 7 to
 19 ps past their floors. Over every sink, the core tree spans 48.4 ps at SS and 46.0 ps
 at FF in ``func``, and ``scan_clk`` 48.9 ps and 46.5 ps in ``shift`` (89.5, 74.0, 108.6
-and 81.9 ps with the lead unbounded).
+and 81.9 ps with the lead unbounded). These are tree-trial estimates. On the signed-off
+layout the SRAM clock pins arrive from 275.3 to 308.5 ps on ``core_clk`` and from 251.8 to
+266.5 ps on ``host_clk`` at SS in ``func``, against registers from 302.6 ps and 262.7 ps,
+and every domain spans at most 61.5 ps over every clock pin (*Layout and sign-off with
+20 write records*).
 
 Performance targets
 ===================

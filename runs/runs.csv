@@ -101,3 +101,7 @@ small_packets,RTL of c62f8c3,bench,,,,,,,make small-packets (probe outside CI; s
 rec20_tree_repeat,RTL of c62f8c3,tree,0.05,,-8.23,,,,make route of c62f8c3 at 8 threads from an empty build with the flow of d5c368c: synthesis 5 min 41 s and placement 25 min in all; the tree step repeated every figure of rec20_tree (setup -106.03 ps before repair and +0.05 ps after; hold repair 4000 buffers to its cap at -8.7 ps; hold -8.23 ps) in 1 h 42 min (setup repair 26 min)
 hold_modes,RTL of c62f8c3,tree,,,,,,,make hold-modes on the tree trial of the same placement (placement estimate; clock wires on M6 and M7; SS and FF): endpoints below 0: func 1599 (TNS -14012 ps) shift 1681 (-16111 ps) capture 1616 (-14073 ps) flow 1631 of which 5 in no sign-off mode (-28 ps); hold to find over the three modes 16111 ps and 14137 ps without the unconditional D and SI arcs (runs/hold_modes.rst)
 rec20_grt,RTL of c62f8c3,global route,6.6,0.0,2.1,0,,,global route of the same run (1 h 32 min at 8 threads; pin access 7 min and routing 2 min): no overflow with 28.41% of the resources used (M2 51.74% and M6 23.79%) and 1494925 um of wire; repair hook from setup -112.3 ps (TNS -42228.1 ps) and hold -16.4 ps on the estimate: slew 159 buffers on 76 nets; setup 1982 resizes (1825 threshold swaps) 99 buffers 34 pin swaps and 3 clones to +6.6 ps (RSZ-0062 against the 45 ps margin); hold 342 buffers to +2.5 ps; final slew 133 buffers on 79 nets; ends at setup +6.6 ps and hold +2.1 ps
+rec20_droute,RTL of c62f8c3,detailed route,,,,,0,,detailed route of the same run (1 h 10 min at 8 threads; peak 26.4 GB): violations 65154 10460 7836 323 11 1 1 then 0; 1201329 um of wire and 1958493 vias; final report 12 min with the flow's IR estimate 2.23% VDD and 1.81% VSS at SS
+rec20_signoff_first,RTL of c62f8c3,sign-off,22.1,,1.5,,0,,make signoff on the swap-only ECO layout (764 cells to SLVT; ECO extraction setup +22.1 ps with 120 slew violations): SIGNOFF FAIL on electrical only (slew 120 pins over at FF 52 at TT 29 at SS in every mode; worst 374.3 ps at _233872_/A1 on net24418 of 167 loads); 27 checks passed; make clock-tree 0 failed with 61.5 ps over every pin at SS
+rec20_eco_split,RTL of c62f8c3,eco,16.1,,1.5,,0,,ECO stage of cd14cb3 on the same routed layout: slew splits of 8 nets by 12 BUFx8 SLVT buffers (loads over 288 ps); 682 cells to SLVT; route of 20 changed nets in 24 min (321 8 5 then 0 violations; peak 34.5 GB); own extraction setup +16.1 ps at SS and hold +1.5 ps at FF with 0 slew violations
+rec20_signoff,RTL of c62f8c3,sign-off,16.1,,1.55,,0,,make signoff of cd14cb3 on the ECO layout with the slew splits: SIGNOFF PASS (28 passed; not applicable: frozen antenna rebuilt levels faults record) in 1 h 25 min; slew 0 pins over (worst 287.7 ps at FF); hold +1.55 ps at FF in every mode; IR 1.92% VDD; power 125.9 mW at TT; make clock-tree 0 failed: over every pin at SS 61.5 ps core_clk and scan_clk 43.6 ps host_clk; latest pin 336.8 ps
