@@ -157,8 +157,11 @@ Cells                       156,410 in sign-off's count; utilization 56.5% at th
 
 Against the first ECO layout, the slew splits moved setup at SS from +22.1 ps to
 +16.1 ps, on another path (``u_coalescer.pending_head[1]`` to ``record_state[3][0]``),
-and left hold, capacitance, IR drop and power as they were. The pulse simulation follows
-the sign-off command and had not finished when this record was written.
+and left hold, capacitance, IR drop and power as they were. The capture pulse simulation
+that follows the sign-off command, on the routed netlist with delays from sign-off's
+parasitics, passed 44 of 44 windows at SS and at FF (``make pulse-sim``); the shortest
+core phase was 442.0 ps of 470.5 ps at SS (28.5 ps of distortion) and the shortest host
+phase 417.5 ps of 444.0 ps. Its bad-input case ran after it.
 
 Clock trees of the layout
 -------------------------

@@ -69,7 +69,7 @@ described above, recorded in *Layout and sign-off with 20 write records*.
 | DRC and LVS | pass | pass | signed-off run |
 | SLVT share | at most 25% | 6.0% (10,313 of 172,486 cells) | signed-off run, `make cell-mix` |
 | Power at TT (estimate) | | 125.9 mW at the workload | signed-off run, sign-off `power` |
-| Capture pulse simulation with delays | every window passes | not finished when this commit was made | signed-off run, `make pulse-sim` |
+| Capture pulse simulation with delays | every window passes | 44 of 44 at SS and at FF; shortest core phase 442.0 ps of 470.5 ps at SS (28.5 ps of distortion), host 417.5 ps of 444.0 ps | signed-off run, `make pulse-sim` |
 | Scan shift, four-state and capture simulations of the netlist | pass | pass | signed-off run, `make netlist-sims` |
 | Bad-input cases of the layout checks | each check fails | each failed | signed-off run, `make layout-bad` |
 | Hand-off views | every view read back | not built for this layout | `make views` not run |
@@ -118,7 +118,7 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
 - **Run time.** On this machine at 8 threads, from an empty `build/`: synthesis and
   placement 25 min, the tree step 1 h 42 min, global route 1 h 32 min, detailed route
   1 h 10 min, the final report 12 min, the ECO stage with its route and mode steps
-  1 h 7 min, and `make signoff` 1 h 25 min for the sign-off command beside the project's checks, then the pulse simulation, so a cold start to sign-off takes
+  1 h 7 min, and `make signoff` 1 h 25 min for the sign-off command beside the project's checks, then the pulse simulation (about 25 min), so a cold start to sign-off takes
   about 7 hours. Each flow call first gives every input whose content matches its record
   in `build/flow/input_dates.txt` the date recorded with it, and the ECO stage keeps a
   content stamp, so a build carried into a new checkout redoes only the stages whose
