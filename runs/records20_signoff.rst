@@ -161,7 +161,8 @@ and left hold, capacitance, IR drop and power as they were. The capture pulse si
 that follows the sign-off command, on the routed netlist with delays from sign-off's
 parasitics, passed 44 of 44 windows at SS and at FF (``make pulse-sim``); the shortest
 core phase was 442.0 ps of 470.5 ps at SS (28.5 ps of distortion) and the shortest host
-phase 417.5 ps of 444.0 ps. Its bad-input case ran after it.
+phase 417.5 ps of 444.0 ps. Its bad-input case (an open clock gate) was caught, and ``make signoff`` ended with
+"signoff: every step passed" after 1 h 58 min.
 
 Clock trees of the layout
 -------------------------

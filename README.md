@@ -118,7 +118,7 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
 - **Run time.** On this machine at 8 threads, from an empty `build/`: synthesis and
   placement 25 min, the tree step 1 h 42 min, global route 1 h 32 min, detailed route
   1 h 10 min, the final report 12 min, the ECO stage with its route and mode steps
-  1 h 7 min, and `make signoff` 1 h 25 min for the sign-off command beside the project's checks, then the pulse simulation (about 25 min), so a cold start to sign-off takes
+  1 h 7 min, and `make signoff` 1 h 58 min (the sign-off command 1 h 25 min beside the project's checks, then the pulse simulation and its bad input), so a cold start to sign-off takes
   about 7 hours. Each flow call first gives every input whose content matches its record
   in `build/flow/input_dates.txt` the date recorded with it, and the ECO stage keeps a
   content stamp, so a build carried into a new checkout redoes only the stages whose
@@ -145,7 +145,7 @@ Figures that touch the SRAMs rest on their typical-only models and are estimates
   hold buffers, `ECO_ROUTE=1`) stopped twice on routing violations and are off
   (*ECO on the routed layout with the M6 reserve*, *Clock leaf span*); its slew splits
   are routed whenever one is made.
-- **CI** took 36 minutes on cd14cb3 from a fresh clone with an empty HOME.
+- **CI** took 33 minutes on d1338d1 from a fresh clone with an empty HOME.
 
 ## Using the repository
 
